@@ -1,0 +1,366 @@
+Georgette-IDE microarchitecture
+===============================
+
+This document splits the block into its units and fixes the signals between them.
+The ports, formats and outcomes that these units must give are in the interface document.
+All units run on ``clk_core`` except the write side of ``ks_ingress``.
+Every register is reset synchronously by its own domain's reset unless stated otherwise.
+Signals between units are named from the driver's point of view and are listed once, under the driving unit.
+
+Module list
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - file
+     - contents
+   * - ``georgette_ide``
+     - ``rtl/georgette_ide.sv``
+     - top: units, port registers that belong to no unit, scan ports
+   * - ``req_encryptor``
+     - ``rtl/req_encryptor.sv``
+     - request parse, configuration hand-off, tag and sequence assignment, pad prefetch, XOR, request GHASH, transmit flits and credits, wait limit, one-beat responses
+   * - ``rsp_decryptor``
+     - ``rtl/rsp_decryptor.sv``
+     - receive buffer and credits, header decode, pad registers, XOR, response GHASH, key schedule, check queue, beat queue, fabric response output
+   * - ``gf128_mul``
+     - ``rtl/gf128_mul.sv``
+     - digit-serial GF(2^128) multiply-accumulate with one reduction stage
+   * - ``pad_store``
+     - ``rtl/pad_store.sv``
+     - 20 ``sram_128x64``, bank select, arbitration, fill write path, root clock gate with idle timer
+   * - ``tag_tracker``
+     - ``rtl/tag_tracker.sv``
+     - per-tag state, fill rules, free list, 2 ``sram_128x64`` of tag state
+   * - ``ks_ingress``
+     - ``rtl/ks_ingress.sv``
+     - keystream input register, asynchronous FIFO, reset crossings and the FIFO clear handshake
+   * - ``config_regs``
+     - ``rtl/config_regs.sv``
+     - registers, hash subkey and its powers, counters
+   * - ``sram_128x64``
+     - ``rtl/sram_128x64.sv``
+     - wrapper of one ``fakeram7_128x64``
+   * - ``clock_gate``
+     - ``rtl/clock_gate.sv``
+     - wrapper of the kit's integrated clock gate, test enable from ``scan_en``
+   * - ``sync_cell``
+     - ``rtl/sync_cell.sv``
+     - two-flop synchronizer
+   * - ``tie_low``
+     - ``rtl/tie_low.sv``
+     - wrapper of the kit's tie-low cell, kept through synthesis
+
+Units may have submodules of their own, one module a file, named after the unit (``rsp_beat_queue``).
+
+Field order and the multiplier
+------------------------------
+
+Inside the block, a 128-bit block ``X`` as carried on the ports (byte 0 in bits 127:120) is multiplied in field order: ``F[i] = X[127 - i]``, so that bit ``i`` of ``F`` is the coefficient of ``x^i``.
+Field-order multiplication is the ordinary product of polynomials reduced by ``x^128 + x^7 + x^2 + x + 1``, and it equals GCM's multiplication under this reversal.
+The reversal is wiring and costs nothing.
+The stored powers of ``H`` are kept in field order.
+
+``gf128_mul #(DIGIT_BITS)`` has these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``step_valid``
+     - in
+     - 1
+     - a digit step in this cycle
+   * - ``step_first``
+     - in
+     - 1
+     - this step starts a new sum (the accumulator is loaded, not added to)
+   * - ``step_last``
+     - in
+     - 1
+     - this step ends the sum; the sum goes to the reduction stage
+   * - ``step_index``
+     - in
+     - ``$clog2(128/DIGIT_BITS)``, at least 1
+     - position ``k`` of the digit in its block
+   * - ``step_digit``
+     - in
+     - ``DIGIT_BITS``
+     - digit ``k`` of the field-order block, ``A[k*DIGIT_BITS +: DIGIT_BITS]``
+   * - ``step_power``
+     - in
+     - 128
+     - the field-order operand ``B`` (a power of ``H``, or ``H`` itself)
+   * - ``result_valid``
+     - out
+     - 1
+     - high for one cycle, two cycles after a ``step_last`` step
+   * - ``result``
+     - out
+     - 128
+     - the reduced sum, held until the next result
+
+A step in cycle ``n`` adds ``digit * B * x^(k*DIGIT_BITS)`` to a 255-bit accumulator at the edge that ends cycle ``n``.
+After a step with ``step_last`` in cycle ``n``, the reduction stage folds the accumulator in cycle ``n+1`` and loads ``result`` at the end of it, so ``result_valid`` is high in cycle ``n+2``.
+A ``step_first`` step may come in cycle ``n+1``; the reduction reads the old sum at the same edge.
+A product of two blocks is ``128/DIGIT_BITS`` steps, and a 64-byte transfer (four products summed) is ``4*128/DIGIT_BITS`` steps: 8 at 64 bits.
+The digit step is AND, a tree of XOR and the accumulate, with no reduction, and must close at 0.943 ns in RVT and LVT cells.
+The reduction is two shift-and-XOR folds by ``x^7 + x^2 + x + 1``.
+The unit adds no powers of its own; ``L*H`` and the tag-mask pad are added by the user of the result.
+
+Top-level wiring
+----------------
+
+.. code-block:: text
+
+   fab_req_* ──► req_encryptor ──► link_tx_*
+                   │  ▲   │ ▲
+       cfg access ─┘  │   │ └─ pads (pad_store), tags (tag_tracker)
+                   config_regs ◄── counters, busy flags
+   link_rx_* ──► rsp_decryptor ──► fab_rsp_*
+                   │  ▲
+                   │  └─ pads (pad_store), tag state (tag_tracker), one-beat responses (req_encryptor)
+   ks_* ──► ks_ingress ──► FIFO head ──► tag_tracker (fill rule) ──► pad_store (fill)
+
+Signals between units
+---------------------
+
+Each table lists what the named unit drives.
+A handshake is valid and ready in one cycle unless the table says otherwise.
+
+``req_encryptor`` drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - to
+     - meaning
+   * - ``alloc_take``, ``alloc_is_read``
+     - tag_tracker
+     - pop the free list head (``alloc_tag``) into RESERVED in this cycle. Only while ``alloc_valid``
+   * - ``reserve_read``, ``reserve_write``, ``reserve_tag[7:0]``, ``reserve_record[63:0]``
+     - tag_tracker
+     - a RESERVED tag goes to PENDING (read; the record is written to the tag state memory) or to EMPTY (write). One cycle pulse
+   * - ``req_lookup_valid``, ``req_lookup_tag[7:0]``
+     - pad_store
+     - read the five pads of a tag; held until ``req_lookup_grant``
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[127:0]``
+     - config_regs
+     - one configuration access; config_regs answers two cycles later, fixed
+   * - ``req_path_busy``
+     - config_regs
+     - a write is in the ciphertext buffer, the request multiplier or the transmit path
+   * - ``onebeat_valid``, ``onebeat_header[63:0]``, ``onebeat_data[127:0]``
+     - rsp_decryptor
+     - a one-beat fabric response (configuration answer or error); held until ``onebeat_ready``
+   * - ``cnt_writes_sent``, ``cnt_reads_sent``, ``cnt_writes_dropped``, ``cnt_reads_refused``
+     - config_regs
+     - one-cycle count pulses
+   * - ``tx_credits[5:0]``
+     - config_regs
+     - transmit credits held, for STATUS
+
+``rsp_decryptor`` drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - to
+     - meaning
+   * - ``rsp_hdr_valid``, ``rsp_hdr_tag[7:0]``
+     - tag_tracker, pad_store
+     - cycle 1: a response header is being decoded. tag_tracker answers ``rsp_hdr_pending`` in the same cycle. When it is high, the tag goes to RESPONSE, the tag state read and the pad lookup start in this same cycle, and pad_store must grant it
+   * - ``rsp_hdr_accept``
+     - tag_tracker, pad_store
+     - ``rsp_hdr_valid`` and ``rsp_hdr_pending`` together, and the decryptor takes the response; this is the lookup request
+   * - ``rsp_stale_valid``, ``rsp_stale_tag[7:0]``
+     - tag_tracker
+     - cycle 4: the response was found stale; the tag goes from RESPONSE back to PENDING
+   * - ``rsp_done_valid``, ``rsp_done_tag[7:0]``, ``rsp_done_stale``
+     - tag_tracker
+     - the last beat of a response left; the tag goes to EMPTY unless ``rsp_done_stale``
+   * - ``key_power_we[4:0]``, ``key_power[127:0]``
+     - config_regs
+     - a computed power (bit 0 ``H^2``, 1 ``H^3``, 2 ``H^4``, 3 ``H^5``, 4 ``L*H``) in field order
+   * - ``key_sched_done``
+     - config_regs
+     - one-cycle pulse when all five powers are written
+   * - ``onebeat_ready``
+     - req_encryptor
+     - the one-beat response is taken into the output
+   * - ``rsp_active``
+     - config_regs
+     - a response is in the receive buffer or the pipeline (for the HASH_KEY rule with ``tags_busy``)
+   * - ``cnt_rsp_ok``, ``cnt_rsp_poisoned``, ``cnt_rsp_dropped``
+     - config_regs
+     - count pulses
+
+``tag_tracker`` drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - to
+     - meaning
+   * - ``alloc_valid``, ``alloc_tag[7:0]``
+     - req_encryptor
+     - the free list is not empty, and its head
+   * - ``rsp_hdr_pending``
+     - rsp_decryptor
+     - combinational: ``rsp_hdr_tag`` is PENDING
+   * - ``rsp_record[63:0]``
+     - rsp_decryptor
+     - cycle 3: the tag state word of the accepted response, straight from the memory (registered by the user in cycle 4)
+   * - ``fill_store``, ``fill_discard``, ``fill_wait``
+     - ks_ingress, pad_store
+     - the fill rule for the FIFO head. ``fill_store`` means write it now (pad_store then grants or not); ``fill_discard`` pops it; ``fill_wait`` leaves it
+   * - ``free_count[8:0]``, ``busy_count[8:0]``, ``tags_busy``
+     - config_regs
+     - tags on the free list, tags PENDING or RESPONSE, and ``busy_count`` nonzero
+   * - ``cnt_pads_discarded``
+     - config_regs
+     - count pulse
+
+The tag state word is ``{28'b0, opcode[3:0], transaction[7:0], source[7:0], sequence[15:0]}``, bits 63:0, in memory ``tag[0]`` at address ``tag[7:1]``.
+The state that a tag's fill changes is updated only when pad_store grants the write (``fill_grant``).
+
+``pad_store`` drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - to
+     - meaning
+   * - ``req_lookup_grant``
+     - req_encryptor
+     - the request lookup wins this cycle
+   * - ``rsp_pads_valid``, ``rsp_pads[639:0]``
+     - rsp_decryptor
+     - cycle 3 of a response lookup: the five pads of the tag, parity selected, straight from the macros (pad ``p`` in bits ``128p+127:128p``, port byte order)
+   * - ``req_pads_valid``, ``req_pads[639:0]``
+     - req_encryptor
+     - the same, two cycles after ``req_lookup_grant``
+   * - ``fill_grant``
+     - tag_tracker, ks_ingress
+     - the FIFO head is written in this cycle; ks_ingress pops it
+
+``ks_ingress`` drives (core side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - to
+     - meaning
+   * - ``head_valid``, ``head_tag[7:0]``, ``head_pos[2:0]``, ``head_data[255:0]``
+     - tag_tracker, pad_store
+     - the FIFO head, popped by ``fill_grant`` or ``fill_discard``
+   * - ``fifo_nonempty``
+     - pad_store
+     - the FIFO holds a beat; stands beside the root gate for stepping A1 and is unused in A0
+
+``config_regs`` drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - to
+     - meaning
+   * - ``cfg_rsp_status[3:0]``, ``cfg_rsp_rdata[127:0]``
+     - req_encryptor
+     - the answer, valid in the second cycle after ``cfg_valid``
+   * - ``req_enable``, ``rsp_enable``, ``key_ready``
+     - all
+     - CONTROL bits and key ready
+   * - ``hash_h[127:0]``, ``hash_h2`` to ``hash_h5``, ``hash_lh``
+     - req_encryptor, rsp_decryptor
+     - the subkey and its powers, field order
+   * - ``key_sched_start``
+     - rsp_decryptor
+     - one-cycle pulse after an accepted HASH_KEY write; the response multiplier then computes the powers
+
+Pad store
+---------
+
+The pad store has ten banks, one for each position (0 to 4) and tag parity (``tag[0]``).
+A bank is two ``sram_128x64`` side by side: the low macro holds pad bits 63:0 and the high macro bits 127:64, at address ``tag[7:1]``.
+A lookup reads the five banks of the tag's parity; a fill writes the banks of one beat's positions (two banks for positions 0 and 2, one for 4).
+Arbitration is one access per parity and cycle, by priority: response lookup, request lookup, fill.
+A response lookup, a request lookup of the other parity and a fill of a parity that neither uses can go in one cycle.
+The lookup's address and chip enables are registered in pad_store in cycle 1 and reach the macros in cycle 2, which latch them at the end of cycle 2.
+Read data is out of the macros in cycle 3, where pad_store selects the parity and hands it on unregistered.
+
+The pad store's macros and registers are behind one root ``clock_gate``.
+Its enable is high while an idle counter is nonzero, or while a lookup or fill is requested.
+The counter loads 16 on any request and counts down otherwise.
+The gate's enable also has an input for ``fifo_nonempty`` that is tied off in A0 (stepping A1 connects it).
+
+Tag tracker
+-----------
+
+The per-tag state is in flip-flops: a state (EMPTY, FREE, RESERVED, PENDING, RESPONSE) and the positions stored of the current set.
+The free list is a first-in, first-out queue of 256 tag-IDs.
+The tag state memory is two ``sram_128x64`` selected by ``tag[0]``.
+A response read goes first; an allocation write waits a cycle, and ``reserve_read`` for that tag is then acted on a cycle later.
+In stepping A1 the stale check compares the response's sequence, registered beside the tag state macros, with the stored sequence.
+In A0 the stale flag into each check queue entry is driven by a ``tie_low`` cell beside the tag state macros, and the logic behind it is kept.
+
+Response decryptor
+------------------
+
+Cycle 0 is the cycle in which the header flit is on the pins.
+The receive input register takes the flit at the end of cycle 0.
+In cycle 1 the header is decoded, the tag tracker is asked whether the tag is PENDING, and the lookup request goes to pad_store.
+In cycle 3 the pads come out of the macros and are loaded into the pad registers at its end.
+In cycle 4 data flit 1 is XORed with pad 0 into the fabric output register (or the beat queue), the tag state word is registered for the fabric header, and the received tag XOR the 96 most significant bits of pad 4 is pushed into the check queue with the response's context.
+The first beat is on ``fab_rsp_data`` in cycle 5.
+
+The receive buffer holds 16 flits in arrival order, headers included.
+The beat queue holds 16 plaintext beats with their fabric headers.
+The check queue holds 4 entries: received tag XOR mask, source, transaction, tag-ID, link status and the stale flag.
+The response multiplier runs the eight steps of each response in arrival order; its result plus ``L*H`` is compared with the check queue head.
+The last beat of a response waits in the beat queue until its check is done.
+The output takes a first beat before a queued beat, and a queued beat before a one-beat response.
+
+The same multiplier computes the key schedule on ``key_sched_start``: ``H^2 = H*H``, ``H^3 = H^2*H``, ``H^4 = H^3*H``, ``H^5 = H^4*H`` and ``L*H``.
+No response is in flight then, by the HASH_KEY rule.
+
+Request encryptor
+-----------------
+
+A request is registered at the port and parsed at the head of the request path.
+The encryptor keeps one tag RESERVED ahead of need, with its five pads read into a pad buffer (the prefetch), so that a write's XOR does not wait for the pad store.
+A read takes the prefetched tag and leaves its pads in the store, since the response needs them.
+Each write beat is XORed with its pad as it arrives and goes into the ciphertext buffer, which holds two packets (eight blocks).
+The request multiplier runs each write's eight steps in order, and its result plus ``L*H`` plus pad 4 gives the tag.
+A write packet leaves with its header, the four ciphertext flits and the tag flit in consecutive order.
+The header is held back until the tag will be ready by the time the fourth data flit has left, so a packet holds the link for no more than six cycles unless credits are short.
+
+The wait counter of the head request counts from 0 to 4096; at 4096 the request is dropped or answered with TIMEOUT.
+Configuration packets are handed to config_regs and answered through the one-beat response path.
+
+Keystream ingress
+-----------------
+
+The ``clk_ks`` side has the input register, the FIFO storage (8 entries of 267 bits: data, tag, position), the write pointer in binary and Gray code, and its half of the clear handshake.
+The core side has the read pointer, the synchronized write pointer, the head outputs and its half of the handshake.
+Each Gray pointer crosses through a ``sync_cell`` per bit, and so do the reset views and the handshake request and acknowledge.
+The FIFO word at the head is read in the core domain without a synchronizer, since the Gray pointer says it is stable.
+
+Clock gating
+------------
+
+Registers at the ports (valid, ready and credit registers) are never gated.
+An input data register is gated only by its own valid.
+Every other register with an enable is expected to be gated by synthesis (leaf gates), and the units with a root gate (pad store, request encryptor, response decryptor) use ``clock_gate``.
+``clock_gate`` has ports ``clk``, ``enable``, ``test_enable`` and ``gated_clk``; ``test_enable`` is ``scan_en``.
