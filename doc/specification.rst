@@ -1,0 +1,325 @@
+Georgette-IDE specification
+===========================
+
+Georgette-IDE is the encrypted memory-link bridge of an HBM-attached accelerator chiplet, and the chiplet carries 32 of them.
+It encrypts fabric writes in counter mode, appends a truncated 96-bit GCM tag, sends reads and writes over a credit-based die-to-die link, and decrypts and checks the read responses, which return out of order.
+It is one flat block on ASAP7 with 22 SRAM macros, closed at 1.06 GHz (``clk_core``, 0.943 ns) at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation.
+A metal-only change (stepping A1) follows the first tape-out (A0), and both revisions ship.
+
+What is seen at the ports and in the registers is in the interface document, and the units and the signals between them are in the microarchitecture document.
+This document gives the plan behind them: data flow, arithmetic, memories, clocking, floorplan, power and the budgets, with the derivations.
+
+Data flow
+---------
+
+Every transfer uses a tag-ID, one of 256.
+A tag-ID is usable only when all five of its pads (four data pads and a tag-mask pad) are in the pad store.
+The keystream cluster sends pads on its own clock, labelled by tag-ID and position.
+They cross to ``clk_core`` through an eight-entry asynchronous FIFO and are written into the pad store, and a tag whose five pads are present joins the free list.
+
+A fabric request takes the tag at the head of the free list and the next 16-bit link sequence number.
+A read sends one header flit, and its tag stays PENDING until the response header arrives.
+A write is XORed with its four data pads as its beats arrive, hashed by the request multiplier, and sent as six flits (header, four ciphertext blocks, tag).
+Writes are posted, and a write's tag needs new pads as soon as its pads have been read.
+
+A response arrives as a header flit and four ciphertext flits.
+Its tag-ID selects the pads, which are read from the pad store in a fixed number of cycles, so the first plaintext beat leaves five cycles after the header.
+The response multiplier computes the tag over the ciphertext while the beats leave, and the last beat waits for the verdict.
+A response that fails is delivered with poison.
+
+The pads are single-use, as counter mode demands.
+A tag that has been used goes back to EMPTY and waits for a new set of pads, and a pad for a tag that is still in use or already full waits at the FIFO head.
+Tags are handed out in the order in which their pad sets were completed, which is the order in which the cluster sends sets, so the FIFO head is almost always for the oldest tag in use.
+
+GHASH arithmetic
+----------------
+
+Every transfer is 64 bytes, with no additional authenticated data, so the GHASH of one transfer has a fixed form:
+
+.. code-block:: text
+
+   S = C1*H^5 + C2*H^4 + C3*H^3 + C4*H^2 + L*H
+
+``L`` is the fixed length block (512 bits of ciphertext).
+``H^2`` to ``H^5`` and ``L*H`` are computed once by the response multiplier after the hash subkey is written, so each transfer needs four independent products and one addition of a constant.
+
+The multipliers use the digit-serial method of the report "Arquitecturas hardware compactas y su implementación en FPGA para multiplicación en campos finitos GF(2^k)" (Morales Sandoval and Díaz Pérez, CINVESTAV, 2014), sections 3 and 4: one step multiplies the full 128-bit power by one D-bit digit of the ciphertext block.
+The report reduces after every step.
+Here the reduction is linear, so the steps of all four products accumulate unreduced in a 255-bit register, and the shift-and-XOR reduction by ``x^7 + x^2 + x + 1`` runs once a transfer, in a stage of its own while the next transfer's steps begin.
+
+.. list-table:: Multiplier cycles a transfer
+   :header-rows: 1
+
+   * - digit D
+     - steps a product
+     - steps a transfer
+     - write interval
+     - meets 10 cycles
+   * - 32
+     - 4
+     - 16
+     - 16
+     - no
+   * - 64
+     - 2
+     - 8
+     - 8 (link: 6 flits)
+     - yes
+
+Only D = 64 meets the write rate, so ``REQ_DIGIT_BITS`` is 64, and D = 32 is not used even though it would save about a third of the request multiplier.
+The response multiplier is fixed at 64 bits.
+
+A digit step is the digit selection and its fan-out to 128 AND gates per digit bit, an XOR tree of 64 inputs (six levels) and the accumulate XOR.
+At SS in RVT and LVT cells this is about 720 ps with 5% OCV, against 943 ps less 28 ps of uncertainty.
+The reduction stage is two folds of the 255-bit sum, about 400 ps.
+With the reduction in the step, the path would be about 850 ps in RVT, which only SLVT cells meet, and the multipliers hold most of the cells, so the SLVT limit would not be met.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - words x bits
+     - macros
+     - organisation
+   * - pad store
+     - 256 x 640
+     - 20 ``fakeram7_128x64``
+     - a bank for each position (0 to 4) and tag parity, each bank two macros side by side (pad bits 63:0 and 127:64), addressed by tag bits 7:1
+   * - tag state
+     - 256 x 64
+     - 2 ``fakeram7_128x64``
+     - by tag bit 0; sequence, source, transaction and opcode of each read
+
+All macros are single-port and sit behind the ``sram_128x64`` wrapper.
+A lookup reads the five banks of one parity in one cycle, so all five pads of a tag arrive together.
+Arbitration is one access per parity and cycle: response lookup first, then request lookup, then keystream fill.
+The fixed response latency depends on the response lookup never losing, and the request path's prefetch absorbs the cycles that a request lookup loses.
+
+Pad store accesses in ten cycles at full load are one response lookup, one request lookup and six fill beats (three beats for each of two tags), eight in all, spread over two parities.
+The macro read data (218 ps clock to output in the typical-only model) reaches the pad registers in the channel between the rows in about 380 ps.
+
+Response chain
+--------------
+
+Cycle 0 is the cycle in which the header flit is on the ``link_rx`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+     - place
+   * - 0
+     - header captured in the receive input register
+     - south edge
+   * - 1
+     - tag-ID decoded, tag PENDING checked, lookup wins arbitration, address registered
+     - centre of the pad store
+   * - 2
+     - address and chip enable at the ten macros of the tag's parity
+     - macro pins
+   * - 3
+     - read data, parity select, pad registers
+     - channel between the rows
+   * - 4
+     - pad XOR data flit 1 into the fabric output register; tag state gives the fabric header; received tag XOR tag-mask pad into the check queue
+     - north band
+   * - 5
+     - first plaintext beat on ``fab_rsp_data``
+     - north edge
+
+Data flits 2 to 4 are XORed in cycles 5 to 7 when they arrive without gaps, before the next lookup can reload the pad registers (in cycle 8 at the earliest, since the next header cannot arrive before cycle 5).
+Beats that cannot leave at once wait as plaintext in the beat queue, so back-pressure never meets a reloaded pad.
+The check ends about 11 cycles after the header, so the received tag XOR mask waits in a four-entry check queue.
+Four entries cover a check up to 40 cycles behind at the full response rate.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - load in 10 cycles at full rate
+     - limit
+   * - request multiplier
+     - 8 steps (one write)
+     - 10
+   * - response multiplier
+     - 8 steps (one response)
+     - 10
+   * - link transmit
+     - 6 flits (write) and 1 flit (read)
+     - 10
+   * - link receive
+     - 5 flits (response)
+     - 10
+   * - fabric response
+     - 4 beats
+     - 10
+   * - keystream
+     - 6 beats of two pads, 8.5 ``clk_ks`` cycles
+     - about 70% busy
+   * - pad store
+     - 8 accesses over two parities
+     - 20
+
+The ciphertext buffer holds two write packets (eight blocks), so that the next write is encrypted and hashed while the previous packet leaves.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - reaches
+   * - ``clk_core``
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     - everything but the keystream input side
+   * - ``clk_ks``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - keystream input register, FIFO storage and write pointer
+
+The clocks are asynchronous.
+Every signal that crosses between them is a Gray-coded pointer bit, a reset view or a handshake level, each through a two-flop ``sync_cell``, or the FIFO word that the synchronized pointer marks as stable.
+These paths are bounded by a maximum delay of one ``clk_core`` period.
+
+Both resets are synchronous to their own clock.
+The minimum lengths in the interface document are derived as follows.
+A core reset reaches every register within three cycles (input register, one fan-out register, the clearing edge), and 8 cycles leave margin for the receive-credit count to restart cleanly.
+A keystream reset likewise needs three ``clk_ks`` cycles.
+For both together, the ``clk_ks`` side must see the core reset while its own reset is asserted: one ``clk_core`` cycle for the input register, two ``clk_ks`` cycles in the synchronizer and one to register the request, about 4.5 ``clk_ks`` cycles, so an overlap of 8 ``clk_ks`` cycles is required.
+The FIFO clear is a four-phase handshake started only by the ``clk_ks`` side, so a short overlap either completes the clear or leaves both pointers alone.
+
+In shift mode ``scan_en`` is 1, both clocks run at 10 ns, and every clock gate is held open through its test enable.
+The scan chains never mix the two clocks and are stitched by placement.
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the east edge.
+An ungated trunk on M6 and M7, at double width and double spacing, carries it to the centre of the die, where the root clock gates stand, one for each unit that has one.
+Below them a balanced tree reaches the leaf gates, which synthesis infers from register enables and which sit in the last level.
+
+The furthest sink is about 330 um of wire from the pin, about 150 ps on the trunk layers.
+The cells on the path (pin buffer, root gate, leaf gate, last buffer) add about 170 ps, so the insertion delay is about 320 ps against the 350 ps limit.
+The skew limit is 80 ps.
+The SRAM clock pins hang on the register tree, not on a tree of their own, so that they are clocked with the flops that feed them.
+
+With the link idle and the clocks running, only the port valid, ready and credit registers, the input data registers whose valid is high, the idle timers and the credit counters are clocked.
+That is under 700 of about 11,000 flops, so at least 93% of the flops are gated, against the 90% target.
+The pad store's root gate closes after 16 idle cycles and opens one cycle ahead of any lookup or fill.
+
+``clk_ks`` also enters on the east edge and clocks only the keystream input registers and the FIFO's write side at the west end.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1 with the long side on the south (link) edge.
+Its core area is set by the first synthesis so that standard cells and macros fill 50% of it:
+
+.. code-block:: text
+
+   core area = (standard-cell area + 22 x 16.72 um x 21.6 um) / 0.5
+   width     = sqrt(1.6 x core area),  height = width / 1.6
+
+With 10,000 to 11,000 um2 of cells and 7,943 um2 of macros this is about 245 x 153 um.
+The outline is fixed at RTL freeze.
+
+.. list-table:: Bands, south to north
+   :header-rows: 1
+
+   * - band
+     - height
+     - contents
+   * - south
+     - about 40 um
+     - link pins, receive buffer, response multiplier, transmit flit path, keystream input registers at the west end
+   * - macro
+     - 67.2 um
+     - the pad store in two rows of ten macros, parity 0 below parity 1, with a 20 um channel between the rows
+   * - north
+     - the rest
+     - fabric pins, request XOR and multiplier, tag tracker with the two tag-state macros at its centre, beat and check queues, configuration, FIFO storage at the west end
+
+In each macro row the five positions stand left to right as pairs (low and high half).
+The two macros of a pair are mirrored so that their pin edges face a shared vertical channel of about 8 um.
+The macro band is 21.6 + 2 + 20 + 2 + 21.6 = 67.2 um high, and a row is five pairs of 2 x 16.72 um with their channels and keep-outs, about 227 um wide.
+The 20 um channel between the rows holds the pad registers, parity selects, the response XOR, the keystream write bus and spare clusters.
+
+A keep-out of 2 um stands round every macro.
+Macros sit on the placement grid with their pin edges to a channel.
+Pins follow the interface document: fabric north, link south, keystream west, clocks, resets and scan east.
+Signals route on M1 to M7, and M8 and M9 carry power.
+
+Power
+-----
+
+Power runs on M1 rails, on straps on M2 to M7 where the grid needs them, and on M8 and M9 straps.
+The static drop is analysed with VDD and VSS fed at bump points on M9, 50 um apart for each net, and 1.2 mW added to each of the 22 SRAMs, all active.
+The limit is 3% of the supply on each rail at the slow corner, which is 18.9 mV at 0.63 V.
+The chiplet's own grid above the block takes its share of the drop separately, so the block's 3% is for the block alone.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+     - limit
+   * - digit step at SS in RVT and LVT
+     - about 720 ps with 5% OCV
+     - 915 ps (943 ps less 28 ps)
+   * - reduction stage
+     - about 400 ps
+     - 915 ps
+   * - macro read to pad register
+     - about 380 ps (typical-only model, estimate)
+     - 915 ps
+   * - ``clk_core`` insertion and skew
+     - about 320 ps on an M6 and M7 trunk
+     - 350 ps and 80 ps
+   * - SLVT share
+     - response chain and clock tree only
+     - 35% of cells
+   * - flops clocked with the link idle
+     - under 700
+     - 10% of flops
+   * - write interval at D = 64
+     - 8 multiplier cycles, 6 link flits
+     - 10 cycles
+   * - response interval
+     - 8 multiplier cycles, 5 link flits
+     - 10 cycles
+   * - response latency
+     - 5 cycles
+     - 5 cycles
+   * - spare cells
+     - 3% of cell area in clusters of gates and scan flops
+     - every point within 40 um of a cluster
+
+Stepping A1
+-----------
+
+A0 already carries what the two changes of A1 need, so that A1 rewires only spare cells in M1 and above.
+
+The stale-pad guard poisons a response whose sequence differs from its tag's stored sequence and returns the tag to PENDING instead of freeing it.
+In A0 each check queue entry has a stale bit that reaches the poison and tag-state logic, driven by a kept tie-low cell beside the tag-state macros.
+The response header's sequence and the stored sequence are both registered beside those macros.
+A1 replaces the tie with a 16-bit comparator of about 20 spare gates.
+The tag returns to PENDING four cycles after the header, before another header for it can be decoded, so a matching response that follows closely is delivered, and the stale response's completion leaves the tag alone.
+
+The keystream prefetch keeps the pad store's root clock gate open while the keystream FIFO holds pads.
+The FIFO's non-empty flag already stands in the core domain beside that gate, and the gate's enable has a spare OR input tied low in A0, so A1 connects it.
+
+Spare clusters stand beside the tag-state macros and beside the pad store root gate, and elsewhere so that no point of the core is more than 40 um from one.
