@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it.
+Each row gives the failing case, its severity, the change that followed (or the reason for none), and the test or run that covers it.
+R1 to R13 come from the first review of the plan, and R14 to R19 from a second one.
+A row whose cover is not yet run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Response A at cycle 0, B at cycle 5. B's lookup reloads the pad registers at cycle 8, but A's tag compare needs its tag-mask pad at cycle 10 or later, so a correct A is poisoned.
+     - high
+     - At cycle 4 the received tag XOR the tag-mask pad goes into a four-entry check queue with the response's context.
+     - bench run ``test=random`` (back-to-back, out-of-order responses, every tag checked)
+   * - R2
+     - A's beats wait with ``fab_rsp_ready`` low in cycles 6 to 9 while B's lookup reloads the pads; A's later beats leave XORed with B's pads and pass unpoisoned.
+     - high
+     - Each flit is XORed as soon as its pad is present and waits as plaintext in a 16-beat queue; a credit returns when both the GHASH and the output are done with a flit.
+     - bench run ``test=random`` with random ``fab_rsp_ready`` back-pressure
+   * - R3
+     - The reference method reduces in every step, so a product at D = 64 takes 3 cycles and a transfer 12, against 10.
+     - medium
+     - Steps accumulate unreduced in a 255-bit register; one reduction stage a transfer runs while the next starts: 8 cycles a transfer.
+     - ``FIGURE write_interval_cycles`` and ``read_interval_cycles`` of ``test=workload``; placed timing of the step and reduction
+   * - R4
+     - The receive input register is clock-gated in idle, so the first header after a long idle is lost with its credit. The same for the fabric request and keystream inputs.
+     - high
+     - Valid, ready and credit registers at the ports are never gated; an input data register is gated only by its own valid.
+     - bench run with idle gaps of hundreds of cycles; the idle-power script
+   * - R5
+     - A subkey write after a write is accepted once the write's tag is freed, and the key schedule rewrites the powers while the write's GHASH still uses them.
+     - high
+     - The subkey is refused with BUSY unless both enables are off, no tag is PENDING or RESPONSE and the request path is empty.
+     - bench run ``test=config``
+   * - R6
+     - ``rst_ks_n`` alone clears the write pointer, and the core sees a mix of old and new Gray bits and pops a stale pad. After ``rst_core_n``, ``ks_ready`` stays high for beats that are then flushed.
+     - high
+     - A reset of one domain keeps the FIFO's pointers and contents; the FIFO is emptied only by the joint-reset handshake; minimum lengths cover the synchronizers.
+     - bench reset runs: each reset alone in mid-traffic and mid-transfer, both together from a random start, an access in the first cycle after each
+   * - R7
+     - The A1 guard kept its result in one spare flop, but a second response can start before the first check ends, so the stale response used the next one's result.
+     - high
+     - A0 carries a stale bit in each check queue entry, driven by a kept tie cell beside the tag-state macros.
+     - not built yet: A1 bench with a stale response followed at once by a valid one, A1 equivalence and sign-off
+   * - R8
+     - A duplicate of a response arrives while the first one's check runs; the tag is still pending, so the duplicate is forwarded and frees the tag twice.
+     - high
+     - A tag moves from PENDING to RESPONSE when its header is accepted; a header for a tag that is not PENDING is consumed and counted.
+     - bench run with duplicate, unknown and late responses
+   * - R9
+     - The keystream stops, tags run out, and a request waits at the head, so a status read or enable-off packet behind it waits for good.
+     - medium
+     - A request that waits 4096 cycles for a tag or credits is answered with TIMEOUT (read) or dropped and counted (write).
+     - bench run with the keystream stopped and configuration packets behind the blocked request
+   * - R10
+     - Tracker state, configuration, free list and spare flops stay clocked in idle: 16 to 21% of flops, and idle power 20 to 30% of full load.
+     - high
+     - Per-tag state and configuration behind leaf gates on their write enables; spare flops behind a gate tied off in A0.
+     - own scripts for the gated-flop share and the idle-to-load power ratio (not yet run)
+   * - R11
+     - The step with the reduction in series is about 850 ps at SS in RVT, which only SLVT meets, while the multipliers are most of the cells.
+     - medium
+     - Reduction moved out of the step; SLVT kept to the response chain and clock tree.
+     - placed timing at SS; own script for the SLVT share (not yet run)
+   * - R12
+     - From an east-edge root with root gates there, the furthest sinks are 230 to 330 um away, and the insertion is 355 to 430 ps on default layers.
+     - medium
+     - Ungated trunk on M6 and M7 at double width to root gates at the die centre; leaf gates in the last level.
+     - own script for ``clk_core`` insertion and skew on the routed layout (not yet run)
+   * - R13
+     - The macro band is 67.2 um, not 65, and the west-end slot for the keystream FIFO would be 70 to 75% full.
+     - medium
+     - Band set to 67.2 um; FIFO storage and keystream input registers at the west ends of the south and north bands.
+     - floorplan check script; placement density map
+   * - R14
+     - The cluster fills tags 0 to 255 while the link is idle and then sends the next set for tag 0, which is FREE; positions 0 and 1 are overwritten and one transfer mixes two pad sets.
+     - high
+     - A pad for a tag that is FREE, RESERVED, PENDING or RESPONSE waits at the FIFO head; tags are handed out in fill order.
+     - bench run with a second set sent for a full, free tag
+   * - R15
+     - In A1, a valid response five cycles behind a stale one for the same tag finds the tag in RESPONSE and is dropped; the tag later returns to PENDING with nothing to come, and the FIFO head blocks for good.
+     - high
+     - A stale response returns its tag to PENDING at cycle 4, before the next header is decoded, and its completion leaves the tag alone. The hook is in A0.
+     - not built yet: A1 bench with the two responses five cycles apart
+   * - R16
+     - ``rst_ks_n`` falls one cycle before ``rst_core_n`` rises; only the write side sees both resets and clears its pointer, so the core reads 11 old entries as new pads.
+     - high
+     - The FIFO clear is a four-phase handshake started by the ``clk_ks`` side alone; transfers on both sides wait for it to finish.
+     - bench reset run with briefly overlapping resets in both orders
+   * - R17
+     - A core reset in the middle of a tag's pad set leaves positions 2 to 4 from the old set and 0 and 1 from the next, and the tag is wrong for good.
+     - high
+     - Each tag fills as an ordered set: position 0 restarts it, and 2 and 4 are stored only after the positions before them, otherwise discarded.
+     - bench run with a reset between the beats of a set and with out-of-order positions
+   * - R18
+     - A core reset alone with the partner mid-response: the partner holds too many credits, and its remaining flits are parsed as headers.
+     - high
+     - ``rst_core_n`` is the link reset, shared with the partner's link layer, which drops credits and framing and restarts from empty.
+     - bench reset run with the partner reset with the block in mid-traffic
+   * - R19
+     - A write sends its header and two data flits, the partner withholds credits past the wait limit, and the write is dropped; the next header is taken as data.
+     - high
+     - Credits for the whole packet are held before its header is sent, the wait limit applies only before that, and the partner grants at least 6 credits.
+     - bench run with credits withheld below 6 and then granted
