@@ -25,4 +25,4 @@ help:
 
 -include tools/*.mk
 -include model/model.mk
--include checks/checks.mk
+-include checks/*.mk
