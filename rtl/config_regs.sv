@@ -1,0 +1,280 @@
+// Configuration registers
+
+module config_regs (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+
+  input  logic         cfg_valid,
+  input  logic         cfg_write,
+  input  logic [7:0]   cfg_addr,
+  input  logic [127:0] cfg_wdata,
+  output logic [3:0]   cfg_rsp_status,
+  output logic [127:0] cfg_rsp_rdata,
+
+  input  logic         req_path_busy,
+  input  logic         rsp_active,
+  input  logic         tags_busy,
+  input  logic [5:0]   tx_credits,
+  input  logic [8:0]   free_count,
+  input  logic [8:0]   busy_count,
+
+  input  logic         cnt_writes_sent,
+  input  logic         cnt_reads_sent,
+  input  logic         cnt_rsp_ok,
+  input  logic         cnt_rsp_poisoned,
+  input  logic         cnt_rsp_dropped,
+  input  logic         cnt_writes_dropped,
+  input  logic         cnt_reads_refused,
+  input  logic         cnt_pads_discarded,
+
+  input  logic [4:0]   key_power_we,
+  input  logic [127:0] key_power,
+  input  logic         key_sched_done,
+  output logic         key_sched_start,
+
+  output logic         req_enable,
+  output logic         rsp_enable,
+  output logic         key_ready,
+  output logic [127:0] hash_h,
+  output logic [127:0] hash_h2,
+  output logic [127:0] hash_h3,
+  output logic [127:0] hash_h4,
+  output logic [127:0] hash_h5,
+  output logic [127:0] hash_lh
+);
+
+  // Register addresses
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
+  localparam logic [7:0] ADDRESS_HASH_KEY = 8'h01;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h02;
+  localparam logic [4:0] ADDRESS_COUNTERS = 5'b00010;
+
+  // Status codes
+  localparam logic [3:0] STATUS_OK = 4'd0;
+  localparam logic [3:0] STATUS_BUSY = 4'd1;
+  localparam logic [3:0] STATUS_BAD_REGISTER = 4'd4;
+  localparam logic [3:0] STATUS_NO_KEY = 4'd5;
+
+  // Access stage
+  logic         access_valid;
+  logic         access_write;
+  logic [7:0]   access_addr;
+  logic [127:0] access_data;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (cfg_valid) begin
+      access_write <= cfg_write;
+      access_addr <= cfg_addr;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (cfg_valid && cfg_write) begin
+      access_data <= cfg_wdata;
+    end
+  end
+
+  // Decode address
+  logic is_control;
+  logic is_hash_key;
+  logic is_status;
+  logic is_counter;
+
+  assign is_control = access_addr == ADDRESS_CONTROL;
+  assign is_hash_key = access_addr == ADDRESS_HASH_KEY;
+  assign is_status = access_addr == ADDRESS_STATUS;
+  assign is_counter = access_addr[7:3] == ADDRESS_COUNTERS;
+
+  // Apply write rules
+  logic enable_requested;
+  logic key_busy;
+  logic control_accept;
+  logic hash_key_accept;
+
+  assign enable_requested = |access_data[1:0];
+  assign key_busy = req_enable || rsp_enable || tags_busy || req_path_busy || rsp_active;
+  assign control_accept = access_valid && access_write && is_control && (key_ready || !enable_requested);
+  assign hash_key_accept = access_valid && access_write && is_hash_key && !key_busy;
+
+  // Answer status
+  logic [3:0] answer_status;
+
+  always_comb begin
+    answer_status = STATUS_BAD_REGISTER;
+    if (access_write) begin
+      if (is_control) begin
+        answer_status = (key_ready || !enable_requested) ? STATUS_OK : STATUS_NO_KEY;
+      end
+      if (is_hash_key) begin
+        answer_status = key_busy ? STATUS_BUSY : STATUS_OK;
+      end
+    end else begin
+      if (is_control || is_status || is_counter) begin
+        answer_status = STATUS_OK;
+      end
+    end
+  end
+
+  // Counters
+  logic [7:0]  count_event;
+  logic [31:0] counter [8];
+
+  assign count_event[0] = cnt_writes_sent;
+  assign count_event[1] = cnt_reads_sent;
+  assign count_event[2] = cnt_rsp_ok;
+  assign count_event[3] = cnt_rsp_poisoned;
+  assign count_event[4] = cnt_rsp_dropped;
+  assign count_event[5] = cnt_writes_dropped;
+  assign count_event[6] = cnt_reads_refused;
+  assign count_event[7] = cnt_pads_discarded;
+
+  for (genvar index = 0; index < 8; index++) begin : gen_counter
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        counter[index] <= '0;
+      end else if (count_event[index]) begin
+        counter[index] <= counter[index] + 32'd1;
+      end
+    end
+  end
+
+  // Answer data
+  logic [31:0] status_word;
+  logic [31:0] answer_data;
+
+  assign status_word = {tx_credits, busy_count, free_count, 5'b0, rsp_enable, req_enable, key_ready};
+
+  always_comb begin
+    answer_data = '0;
+    if (!access_write) begin
+      if (is_control) begin
+        answer_data = {30'b0, rsp_enable, req_enable};
+      end
+      if (is_status) begin
+        answer_data = status_word;
+      end
+      if (is_counter) begin
+        answer_data = counter[access_addr[2:0]];
+      end
+    end
+  end
+
+  // Answer register
+  logic [31:0] answer_word;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      cfg_rsp_status <= STATUS_OK;
+      answer_word <= '0;
+    end else if (access_valid) begin
+      cfg_rsp_status <= answer_status;
+      answer_word <= answer_data;
+    end
+  end
+
+  assign cfg_rsp_rdata = {96'b0, answer_word};
+
+  // Enables
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      req_enable <= 1'b0;
+      rsp_enable <= 1'b0;
+    end else if (control_accept) begin
+      req_enable <= access_data[0];
+      rsp_enable <= access_data[1];
+    end
+  end
+
+  // Store subkey in field order
+  logic [127:0] subkey_field;
+
+  for (genvar bit_index = 0; bit_index < 128; bit_index++) begin : gen_reverse
+    assign subkey_field[bit_index] = access_data[127 - bit_index];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      hash_h <= '0;
+    end else if (hash_key_accept) begin
+      hash_h <= subkey_field;
+    end
+  end
+
+  // Store computed powers
+  logic [127:0] power [5];
+
+  for (genvar index = 0; index < 5; index++) begin : gen_power
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        power[index] <= '0;
+      end else if (key_power_we[index]) begin
+        power[index] <= key_power;
+      end
+    end
+  end
+
+  assign hash_h2 = power[0];
+  assign hash_h3 = power[1];
+  assign hash_h4 = power[2];
+  assign hash_h5 = power[3];
+  assign hash_lh = power[4];
+
+  // Key schedule control
+  // A subkey accepted while a schedule runs is held back and started when that schedule
+  // ends, because the schedule in progress still reads the old subkey.
+  logic schedule_running;
+  logic schedule_again;
+  logic start_now;
+  logic restart_now;
+
+  assign start_now = hash_key_accept && !schedule_running;
+  assign restart_now = key_sched_done && schedule_running && (schedule_again || hash_key_accept);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      key_sched_start <= 1'b0;
+    end else begin
+      key_sched_start <= start_now || restart_now;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      schedule_running <= 1'b0;
+    end else if (start_now) begin
+      schedule_running <= 1'b1;
+    end else if (key_sched_done) begin
+      schedule_running <= restart_now;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      schedule_again <= 1'b0;
+    end else if (key_sched_done) begin
+      schedule_again <= 1'b0;
+    end else if (hash_key_accept && schedule_running) begin
+      schedule_again <= 1'b1;
+    end
+  end
+
+  // Key ready
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      key_ready <= 1'b0;
+    end else if (hash_key_accept) begin
+      key_ready <= 1'b0;
+    end else if (key_sched_done && schedule_running && !schedule_again) begin
+      key_ready <= 1'b1;
+    end
+  end
+
+endmodule
