@@ -9,11 +9,39 @@ module rsp_credit (
   input  logic [4:0] hash_id,
   input  logic       output_done,
   input  logic [4:0] output_id,
-  input  logic [2:0] packet_remaining,
-  input  logic [2:0] responses_held,
-  input  logic       credit_out,
-  output logic       credit_return
+  input  logic [2:0] next_remaining,
+  input  logic [2:0] next_held,
+  output logic       credit_return,
+  output logic       busy
 );
+
+  // Register the events
+  logic       hash_event;
+  logic [4:0] hash_event_id;
+  logic       output_event;
+  logic [4:0] output_event_id;
+  logic       release_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash_event <= 1'b0;
+      output_event <= 1'b0;
+      release_event <= 1'b0;
+    end else begin
+      hash_event <= hash_done;
+      output_event <= output_done;
+      release_event <= flit_released;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hash_done) begin
+      hash_event_id <= hash_id;
+    end
+    if (output_done) begin
+      output_event_id <= output_id;
+    end
+  end
 
   // Mark data flits half done
   // A data flit is finished once both the GHASH and the fabric output are done with it, in
@@ -25,38 +53,41 @@ module rsp_credit (
   logic        hash_finishes;
   logic        output_finishes;
 
-  assign same_flit = hash_done && output_done && hash_id == output_id;
-  assign hash_finishes = hash_done && (output_marked[hash_id] || same_flit);
-  assign output_finishes = output_done && hash_marked[output_id];
+  assign same_flit = hash_event && output_event && hash_event_id == output_event_id;
+  assign hash_finishes = hash_event && (output_marked[hash_event_id] || same_flit);
+  assign output_finishes = output_event && hash_marked[output_event_id];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hash_marked <= '0;
       output_marked <= '0;
     end else begin
-      if (hash_done) begin
-        if (output_marked[hash_id]) begin
-          output_marked[hash_id] <= 1'b0;
-        end else if (!same_flit) begin
-          hash_marked[hash_id] <= 1'b1;
+      for (int flit = 0; flit < 32; flit++) begin
+        if (hash_event && hash_event_id == 5'(flit)) begin
+          hash_marked[flit] <= !output_marked[flit] && !same_flit;
+          output_marked[flit] <= 1'b0;
+        end else if (output_event && output_event_id == 5'(flit)) begin
+          hash_marked[flit] <= 1'b0;
+          output_marked[flit] <= !hash_marked[flit];
         end
       end
-      if (output_done && !same_flit) begin
-        if (hash_marked[output_id]) begin
-          hash_marked[output_id] <= 1'b0;
-        end else begin
-          output_marked[output_id] <= 1'b1;
-        end
-      end
+    end
+  end
+
+  // Count finished flits
+  logic [1:0] finished;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= '0;
+    end else begin
+      finished <= {1'b0, release_event} + {1'b0, hash_finishes} + {1'b0, output_finishes};
     end
   end
 
   // Count credits owed
   // Reset leaves all 16 owed, so they go back one a cycle.
   logic [4:0] owed;
-  logic [1:0] finished;
-
-  assign finished = {1'b0, flit_released} + {1'b0, hash_finishes} + {1'b0, output_finishes};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,39 +98,56 @@ module rsp_credit (
   end
 
   // Count credits held by the partner
-  // The flit in the input register still counts as outstanding, like the packet position.
-  logic [4:0] outstanding;
+  // The credit on the pin and the flit in the input register both count as held.
+  logic [4:0] given;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= '0;
+      given <= '0;
     end else begin
-      outstanding <= outstanding + {4'b0, credit_out} - {4'b0, flit_received};
+      given <= given + {4'b0, credit_return} - {4'b0, flit_received};
     end
   end
 
   // Bound the headers the partner can send
-  // Each header needs a check queue entry. With one more credit the partner could send the
-  // rest of its packet and then a header every five flits, and those headers together with
-  // the responses already held must fit the four entries.
-  logic [4:0] reach;
-  logic [4:0] first_header;
-  logic [2:0] headers;
-
-  assign reach = outstanding + {4'b0, credit_out} + 5'd1;
-  assign first_header = {2'b0, packet_remaining};
+  // Each response from its header to its last beat needs a check queue entry. With one more
+  // credit the partner could send the rest of its packet and then a header every five flits,
+  // so the credits past the current packet may hold 5 for each free entry. The bound is taken
+  // from the next state, so that it is a register here.
+  logic [4:0] limit;
+  logic [4:0] room;
 
   always_comb begin
-    headers = '0;
-    for (int packet = 0; packet < 4; packet++) begin
-      if (reach > first_header + 5'(5 * packet)) begin
-        headers = headers + 3'd1;
+    case (next_held)
+      3'd0: begin
+        limit = 5'd20;
       end
+      3'd1: begin
+        limit = 5'd15;
+      end
+      3'd2: begin
+        limit = 5'd10;
+      end
+      3'd3: begin
+        limit = 5'd5;
+      end
+      default: begin
+        limit = 5'd0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 5'd20;
+    end else begin
+      room <= limit + {2'b0, next_remaining};
     end
   end
 
-  assign credit_return = owed != 5'd0 && {1'b0, responses_held} + {1'b0, headers} <= 4'd4;
+  assign credit_return = owed != 5'd0 && given < room;
+  assign busy = hash_event || output_event || release_event || finished != 2'd0 || owed != 5'd0;
 
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) {1'b0, owed} + {1'b0, outstanding} <= 6'd16);
+  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) {1'b0, owed} + {1'b0, given} <= 6'd16);
 
 endmodule

@@ -100,16 +100,24 @@ module rsp_decryptor (
   assign data_arrived = receive_valid && packet_position != 3'd0;
   assign data_kept = data_arrived && packet_keep;
 
+  logic [2:0] next_position;
+
+  always_comb begin
+    if (!receive_valid) begin
+      next_position = packet_position;
+    end else if (packet_position == 3'd4) begin
+      next_position = '0;
+    end else begin
+      next_position = packet_position + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk_unit) begin
     if (!rst_core_n) begin
       packet_position <= '0;
       packet_keep <= 1'b0;
-    end else if (receive_valid) begin
-      if (packet_position == 3'd4) begin
-        packet_position <= '0;
-      end else begin
-        packet_position <= packet_position + 3'd1;
-      end
+    end else begin
+      packet_position <= next_position;
       if (header_arrived) begin
         packet_keep <= rsp_hdr_accept;
       end
@@ -361,6 +369,7 @@ module rsp_decryptor (
   // A first beat goes ahead of queued beats, and a last beat leaves only with its verdict.
   // One-beat responses take an empty output register, so their handshake never waits on the
   // fabric ready input.
+  logic output_valid;
   logic select_first;
   logic select_queue;
   logic select_onebeat;
@@ -368,8 +377,8 @@ module rsp_decryptor (
 
   assign select_first = xor_first;
   assign select_queue = !xor_first && head_ready;
-  assign select_onebeat = !xor_first && !head_ready && onebeat_valid && !fab_rsp_valid;
-  assign output_load = !fab_rsp_valid || fab_rsp_ready;
+  assign select_onebeat = !xor_first && !head_ready && onebeat_valid && !output_valid;
+  assign output_load = !output_valid || fab_rsp_ready;
 
   assign queue_push = xor_valid && !(select_first && output_load);
   assign queue_pop = select_queue && output_load;
@@ -416,16 +425,21 @@ module rsp_decryptor (
   logic        output_read;
   logic        output_last;
   logic [4:0]  output_id;
+  logic        output_poison;
   logic [7:0]  output_tag;
   logic        output_stale;
 
   assign any_selected = select_first || select_queue || select_onebeat;
 
+  // Keep a copy of the valid for the logic
+  // The port register then drives the pin alone, which the output budget needs.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       fab_rsp_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else if (output_load) begin
       fab_rsp_valid <= any_selected;
+      output_valid <= any_selected;
     end
   end
 
@@ -436,6 +450,7 @@ module rsp_decryptor (
       output_read <= next_read;
       output_last <= next_last;
       output_id <= next_id;
+      output_poison <= next_header[23];
       output_tag <= check_tag_id;
       output_stale <= check_stale;
     end
@@ -456,15 +471,15 @@ module rsp_decryptor (
     if (!rst_core_n) begin
       taken <= 1'b0;
     end else begin
-      taken <= fab_rsp_valid && fab_rsp_ready;
+      taken <= output_valid && fab_rsp_ready;
     end
   end
 
   always_ff @(posedge clk_unit) begin
-    if (fab_rsp_valid) begin
+    if (output_valid) begin
       taken_read <= output_read;
       taken_last <= output_last;
-      taken_poison <= output_header[23];
+      taken_poison <= output_poison;
       taken_id <= output_id;
       taken_tag <= output_tag;
       taken_stale <= output_stale;
@@ -494,27 +509,41 @@ module rsp_decryptor (
 
   assign cnt_rsp_dropped = dropped;
 
-  // Return receive credits
-  logic       credit_return;
-  logic [2:0] packet_remaining;
+  // Count responses from header to last beat
+  // Every header counts until it is dropped or its last beat has left, so the count covers
+  // the check queue entries and the lookups on their way there, a little early and late.
   logic [2:0] responses_held;
+  logic [2:0] next_held;
+  logic [2:0] next_remaining;
 
-  assign packet_remaining = packet_position == 3'd0 ? 3'd0 : 3'd5 - packet_position;
-  assign responses_held = check_count + {2'b0, lookup_stage2} + {2'b0, lookup_stage3} + {2'b0, lookup_stage4};
+  assign next_held = responses_held + {2'b0, header_arrived} - {2'b0, dropped} - {2'b0, response_left};
+  assign next_remaining = next_position == 3'd0 ? 3'd0 : 3'd5 - next_position;
+
+  always_ff @(posedge clk_unit) begin
+    if (!rst_core_n) begin
+      responses_held <= '0;
+    end else begin
+      responses_held <= next_held;
+    end
+  end
+
+  // Return receive credits
+  logic credit_return;
+  logic credit_busy;
 
   rsp_credit u_credit (
-    .clk              (clk_unit),
-    .rst_n            (rst_core_n),
-    .flit_received    (receive_valid),
-    .flit_released    (header_arrived || (data_arrived && !packet_keep)),
-    .hash_done        (hash_done),
-    .hash_id          (read_id),
-    .output_done      (taken && taken_read),
-    .output_id        (taken_id),
-    .packet_remaining (packet_remaining),
-    .responses_held   (responses_held),
-    .credit_out       (link_rx_credit),
-    .credit_return    (credit_return)
+    .clk            (clk_unit),
+    .rst_n          (rst_core_n),
+    .flit_received  (receive_valid),
+    .flit_released  (header_arrived || (data_arrived && !packet_keep)),
+    .hash_done      (hash_done),
+    .hash_id        (read_id),
+    .output_done    (taken && taken_read),
+    .output_id      (taken_id),
+    .next_remaining (next_remaining),
+    .next_held      (next_held),
+    .credit_return  (credit_return),
+    .busy           (credit_busy)
   );
 
   always_ff @(posedge clk_core) begin
@@ -528,7 +557,7 @@ module rsp_decryptor (
   // Report activity
   logic active;
 
-  assign active = receive_valid || packet_position != 3'd0 || lookup_stage2 || lookup_stage3 || lookup_stage4 || wait_valid || xor_valid || ghash_busy || check_count != 3'd0 || !queue_empty || (fab_rsp_valid && output_read);
+  assign active = receive_valid || packet_position != 3'd0 || lookup_stage2 || lookup_stage3 || lookup_stage4 || wait_valid || xor_valid || ghash_busy || responses_held != 3'd0 || !queue_empty || (output_valid && output_read);
 
   always_ff @(posedge clk_unit) begin
     if (!rst_core_n) begin
@@ -540,11 +569,12 @@ module rsp_decryptor (
 
   // Open the root gate
   // Every register behind the gate changes only in a cycle in which one of these is high.
-  assign unit_enable = !rst_core_n || active || rsp_active || key_sched_start || key_busy || key_sched_done || onebeat_valid || fab_rsp_valid || taken || dropped || credit_return || link_rx_credit;
+  assign unit_enable = !rst_core_n || active || rsp_active || key_sched_start || key_busy || key_sched_done || onebeat_valid || output_valid || taken || dropped || credit_busy || link_rx_credit;
 
   // Check the fixed chain
   pads_in_cycle_3: assert property (@(posedge clk_core) disable iff (!rst_core_n) rsp_pads_valid == lookup_stage3);
   flit_one_in_cycle_4: assert property (@(posedge clk_core) disable iff (!rst_core_n) lookup_stage3 && wait_valid && wait_beat == 2'd0 |=> lookup_stage4 && xor_first);
+  check_entries_held: assert property (@(posedge clk_core) disable iff (!rst_core_n) {1'b0, check_count} + {3'b0, lookup_stage2} + {3'b0, lookup_stage3} + {3'b0, lookup_stage4} <= {1'b0, responses_held});
   first_beat_in_cycle_5: assert property (@(posedge clk_core) disable iff (!rst_core_n) lookup_stage4 && xor_first && output_load |=> fab_rsp_valid && output_read && output_header[21:20] == 2'd0);
 
 endmodule
