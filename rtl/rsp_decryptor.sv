@@ -130,6 +130,8 @@ module rsp_decryptor (
   assign rsp_hdr_accept = rsp_hdr_valid && rsp_hdr_pending;
 
   // Hold the response context
+  // Every header loads it, so the late pending answer stays off the enable. A dropped header
+  // comes only after the four data flits, by which time the context has been used.
   logic [15:0] context_sequence;
   logic [95:0] context_received_tag;
   logic [7:0]  context_tag;
@@ -137,7 +139,7 @@ module rsp_decryptor (
   logic        context_disabled;
 
   always_ff @(posedge clk_unit) begin
-    if (rsp_hdr_accept) begin
+    if (header_arrived) begin
       context_sequence <= receive_flit[27:12];
       context_link_error <= receive_flit[31:28] != 4'd0;
       context_received_tag <= receive_flit[127:32];
