@@ -3,14 +3,12 @@
 module rsp_credit (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       flit_received,
   input  logic       flit_released,
   input  logic       hash_done,
   input  logic [4:0] hash_id,
   input  logic       output_done,
   input  logic [4:0] output_id,
-  input  logic [2:0] next_remaining,
-  input  logic [2:0] next_held,
+  input  logic [1:0] responses_freed,
   output logic       credit_return,
   output logic       busy
 );
@@ -97,57 +95,24 @@ module rsp_credit (
     end
   end
 
-  // Count credits held by the partner
-  // The credit on the pin and the flit in the input register both count as held.
-  logic [4:0] given;
+  // Keep the allowance of the check queue
+  // Each response from its header to its last beat needs a check queue entry, and a header
+  // can follow only after the five flits of the packet before it. Every flit and credit in
+  // flight is therefore charged to one of four entries of five flits: a credit goes back only
+  // while the allowance is positive, and each response that leaves or is dropped returns 5.
+  logic [4:0] allowance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      given <= '0;
+      allowance <= 5'd20;
     end else begin
-      given <= given + {4'b0, credit_return} - {4'b0, flit_received};
+      allowance <= allowance - {4'b0, credit_return} + 5'd5 * {3'b0, responses_freed};
     end
   end
 
-  // Bound the headers the partner can send
-  // Each response from its header to its last beat needs a check queue entry. With one more
-  // credit the partner could send the rest of its packet and then a header every five flits,
-  // so the credits past the current packet may hold 5 for each free entry. The bound is taken
-  // from the next state, so that it is a register here.
-  logic [4:0] limit;
-  logic [4:0] room;
-
-  always_comb begin
-    case (next_held)
-      3'd0: begin
-        limit = 5'd20;
-      end
-      3'd1: begin
-        limit = 5'd15;
-      end
-      3'd2: begin
-        limit = 5'd10;
-      end
-      3'd3: begin
-        limit = 5'd5;
-      end
-      default: begin
-        limit = 5'd0;
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room <= 5'd20;
-    end else begin
-      room <= limit + {2'b0, next_remaining};
-    end
-  end
-
-  assign credit_return = owed != 5'd0 && given < room;
+  assign credit_return = owed != 5'd0 && allowance != 5'd0;
   assign busy = hash_event || output_event || release_event || finished != 2'd0 || owed != 5'd0;
 
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) {1'b0, owed} + {1'b0, given} <= 6'd16);
+  allowance_bounded: assert property (@(posedge clk) disable iff (!rst_n) allowance <= 5'd24);
 
 endmodule

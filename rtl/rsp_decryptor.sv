@@ -190,7 +190,6 @@ module rsp_decryptor (
 
   rsp_stale_guard u_stale_guard (
     .clk               (clk_unit),
-    .load              (lookup_stage3),
     .stored_sequence   (rsp_record[15:0]),
     .received_sequence (context_sequence),
     .stale             (stale)
@@ -512,20 +511,13 @@ module rsp_decryptor (
   assign cnt_rsp_dropped = dropped;
 
   // Count responses from header to last beat
-  // Every header counts until it is dropped or its last beat has left, so the count covers
-  // the check queue entries and the lookups on their way there, a little early and late.
   logic [2:0] responses_held;
-  logic [2:0] next_held;
-  logic [2:0] next_remaining;
-
-  assign next_held = responses_held + {2'b0, header_arrived} - {2'b0, dropped} - {2'b0, response_left};
-  assign next_remaining = next_position == 3'd0 ? 3'd0 : 3'd5 - next_position;
 
   always_ff @(posedge clk_unit) begin
     if (!rst_core_n) begin
       responses_held <= '0;
     end else begin
-      responses_held <= next_held;
+      responses_held <= responses_held + {2'b0, header_arrived} - {2'b0, dropped} - {2'b0, response_left};
     end
   end
 
@@ -534,18 +526,16 @@ module rsp_decryptor (
   logic credit_busy;
 
   rsp_credit u_credit (
-    .clk            (clk_unit),
-    .rst_n          (rst_core_n),
-    .flit_received  (receive_valid),
-    .flit_released  (header_arrived || (data_arrived && !packet_keep)),
-    .hash_done      (hash_done),
-    .hash_id        (read_id),
-    .output_done    (taken && taken_read),
-    .output_id      (taken_id),
-    .next_remaining (next_remaining),
-    .next_held      (next_held),
-    .credit_return  (credit_return),
-    .busy           (credit_busy)
+    .clk             (clk_unit),
+    .rst_n           (rst_core_n),
+    .flit_released   (header_arrived || (data_arrived && !packet_keep)),
+    .hash_done       (hash_done),
+    .hash_id         (read_id),
+    .output_done     (taken && taken_read),
+    .output_id       (taken_id),
+    .responses_freed ({1'b0, dropped} + {1'b0, response_left}),
+    .credit_return   (credit_return),
+    .busy            (credit_busy)
   );
 
   always_ff @(posedge clk_core) begin
@@ -576,6 +566,7 @@ module rsp_decryptor (
   // Check the fixed chain
   pads_in_cycle_3: assert property (@(posedge clk_core) disable iff (!rst_core_n) rsp_pads_valid == lookup_stage3);
   flit_one_in_cycle_4: assert property (@(posedge clk_core) disable iff (!rst_core_n) lookup_stage3 && wait_valid && wait_beat == 2'd0 |=> lookup_stage4 && xor_first);
+  responses_bounded: assert property (@(posedge clk_core) disable iff (!rst_core_n) responses_held <= 3'd4);
   check_entries_held: assert property (@(posedge clk_core) disable iff (!rst_core_n) {1'b0, check_count} + {3'b0, lookup_stage2} + {3'b0, lookup_stage3} + {3'b0, lookup_stage4} <= {1'b0, responses_held});
   first_beat_in_cycle_5: assert property (@(posedge clk_core) disable iff (!rst_core_n) lookup_stage4 && xor_first && output_load |=> fab_rsp_valid && output_read && output_header[21:20] == 2'd0);
 

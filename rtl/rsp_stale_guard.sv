@@ -2,7 +2,6 @@
 
 module rsp_stale_guard (
   input  logic        clk,
-  input  logic        load,
   input  logic [15:0] stored_sequence,
   input  logic [15:0] received_sequence,
   output logic        stale
@@ -16,11 +15,11 @@ module rsp_stale_guard (
   (* keep *) logic [15:0] received_hold;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Take both in every cycle
+  // Only the values taken in cycle 3 are compared, in cycle 4, so no enable is needed.
   always_ff @(posedge clk) begin
-    if (load) begin
-      stored_hold <= stored_sequence;
-      received_hold <= received_sequence;
-    end
+    stored_hold <= stored_sequence;
+    received_hold <= received_sequence;
   end
 
   // Tie the flag low in A0
