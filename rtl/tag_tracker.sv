@@ -1,0 +1,302 @@
+// Tag tracker
+
+module tag_tracker (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  output logic        alloc_valid,
+  output logic [7:0]  alloc_tag,
+  input  logic        alloc_take,
+  input  logic        alloc_is_read,
+
+  input  logic        reserve_read,
+  input  logic        reserve_write,
+  input  logic [7:0]  reserve_tag,
+  input  logic [63:0] reserve_record,
+
+  input  logic        rsp_hdr_valid,
+  input  logic [7:0]  rsp_hdr_tag,
+  input  logic        rsp_hdr_accept,
+  output logic        rsp_hdr_pending,
+  output logic [63:0] rsp_record,
+  input  logic        rsp_stale_valid,
+  input  logic [7:0]  rsp_stale_tag,
+  input  logic        rsp_done_valid,
+  input  logic [7:0]  rsp_done_tag,
+  input  logic        rsp_done_stale,
+
+  input  logic        head_valid,
+  input  logic [7:0]  head_tag,
+  input  logic [2:0]  head_pos,
+  output logic        fill_store,
+  output logic        fill_discard,
+  output logic        fill_wait,
+  input  logic        fill_grant,
+
+  output logic [8:0]  free_count,
+  output logic [8:0]  busy_count,
+  output logic        tags_busy,
+  output logic        cnt_pads_discarded
+);
+
+  // Tag states
+  localparam logic [2:0] STATE_EMPTY = 3'd0;
+  localparam logic [2:0] STATE_HOLDS_TWO = 3'd1;
+  localparam logic [2:0] STATE_HOLDS_FOUR = 3'd2;
+  localparam logic [2:0] STATE_FREE = 3'd3;
+  localparam logic [2:0] STATE_RESERVED = 3'd4;
+  localparam logic [2:0] STATE_PENDING = 3'd5;
+  localparam logic [2:0] STATE_RESPONSE = 3'd6;
+
+  localparam int RECORD_BITS = 36;
+
+  logic [2:0] tag_state [256];
+
+  // Queue allocation writes
+  // A response read takes the tag state memory first. The allocation write waits in a
+  // two-entry queue, and its tag becomes PENDING when the write is issued.
+  logic                   queue_valid [2];
+  logic [7:0]             queue_tag [2];
+  logic [RECORD_BITS-1:0] queue_record [2];
+  logic                   write_now;
+  logic [7:0]             write_tag;
+  logic [RECORD_BITS-1:0] write_record;
+  logic                   queue_pop;
+  logic                   queue_push;
+  logic                   shifted_valid [2];
+  logic                   load_slot [2];
+
+  assign write_now = !rsp_hdr_accept && (queue_valid[0] || reserve_read);
+  assign write_tag = queue_valid[0] ? queue_tag[0] : reserve_tag;
+  assign write_record = queue_valid[0] ? queue_record[0] : reserve_record[RECORD_BITS-1:0];
+  assign queue_pop = write_now && queue_valid[0];
+  assign queue_push = reserve_read && !(write_now && !queue_valid[0]);
+
+  assign shifted_valid[0] = queue_pop ? queue_valid[1] : queue_valid[0];
+  assign shifted_valid[1] = queue_pop ? 1'b0 : queue_valid[1];
+  assign load_slot[0] = queue_push && !shifted_valid[0];
+  assign load_slot[1] = queue_push && shifted_valid[0];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      queue_valid[0] <= 1'b0;
+      queue_valid[1] <= 1'b0;
+    end else begin
+      queue_valid[0] <= shifted_valid[0] || load_slot[0];
+      queue_valid[1] <= shifted_valid[1] || load_slot[1];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (load_slot[0]) begin
+      queue_tag[0] <= reserve_tag;
+      queue_record[0] <= reserve_record[RECORD_BITS-1:0];
+    end else if (queue_pop) begin
+      queue_tag[0] <= queue_tag[1];
+      queue_record[0] <= queue_record[1];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (load_slot[1]) begin
+      queue_tag[1] <= reserve_tag;
+      queue_record[1] <= reserve_record[RECORD_BITS-1:0];
+    end
+  end
+
+  // Decode event tags
+  logic [255:0] fill_hit;
+  logic [255:0] alloc_hit;
+  logic [255:0] pending_hit;
+  logic [255:0] response_hit;
+  logic [255:0] empty_hit;
+  logic [1:0]   fill_code;
+
+  for (genvar index = 0; index < 256; index++) begin : gen_decode
+    assign fill_hit[index] = fill_grant && head_tag == index[7:0];
+    assign alloc_hit[index] = alloc_take && alloc_tag == index[7:0];
+    assign pending_hit[index] = (write_now && write_tag == index[7:0]) || (rsp_stale_valid && rsp_stale_tag == index[7:0]);
+    assign response_hit[index] = rsp_hdr_accept && rsp_hdr_tag == index[7:0];
+    assign empty_hit[index] = (reserve_write && reserve_tag == index[7:0]) || (rsp_done_valid && !rsp_done_stale && rsp_done_tag == index[7:0]);
+  end
+
+  // Fill moves a tag to HOLDS_TWO, HOLDS_FOUR or FREE
+  assign fill_code[1] = head_pos[1] || head_pos[2];
+  assign fill_code[0] = !head_pos[1];
+
+  // Update tag states
+  // The events that reach one tag in a cycle need different states, so at most one hits
+  // and the next state is an OR of the hits.
+  logic [255:0] tag_pending;
+
+  for (genvar index = 0; index < 256; index++) begin : gen_state
+    logic       change;
+    logic [2:0] next_state;
+
+    assign change = fill_hit[index] || alloc_hit[index] || pending_hit[index] || response_hit[index] || empty_hit[index];
+    assign next_state[2] = alloc_hit[index] || pending_hit[index] || response_hit[index];
+    assign next_state[1] = (fill_hit[index] && fill_code[1]) || response_hit[index];
+    assign next_state[0] = (fill_hit[index] && fill_code[0]) || pending_hit[index];
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        tag_state[index] <= STATE_EMPTY;
+      end else if (change) begin
+        tag_state[index] <= next_state;
+      end
+    end
+
+    assign tag_pending[index] = tag_state[index] == STATE_PENDING;
+  end
+
+  // Answer pending lookup
+  assign rsp_hdr_pending = rsp_hdr_valid && tag_pending[rsp_hdr_tag];
+
+  // Apply fill rule
+  logic [2:0] head_state;
+  logic       head_empty;
+  logic       head_in_order;
+
+  assign head_state = tag_state[head_tag];
+  assign head_empty = !head_state[2] && head_state != STATE_FREE;
+
+  always_comb begin
+    case (head_pos)
+      3'd0:    head_in_order = 1'b1;
+      3'd2:    head_in_order = head_state == STATE_HOLDS_TWO;
+      3'd4:    head_in_order = head_state == STATE_HOLDS_FOUR;
+      default: head_in_order = 1'b0;
+    endcase
+  end
+
+  assign fill_store = head_valid && head_empty && head_in_order;
+  assign fill_discard = head_valid && head_empty && !head_in_order;
+  assign fill_wait = head_valid && !head_empty;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      cnt_pads_discarded <= 1'b0;
+    end else begin
+      cnt_pads_discarded <= fill_discard;
+    end
+  end
+
+  // Free list
+  tag_free_list u_free_list (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .push_valid (fill_grant && head_pos[2]),
+    .push_tag   (head_tag),
+    .pop        (alloc_take),
+    .head_valid (alloc_valid),
+    .head_tag   (alloc_tag),
+    .count      (free_count)
+  );
+
+  // Count busy tags
+  logic response_freed;
+
+  assign response_freed = rsp_done_valid && !rsp_done_stale;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      busy_count <= '0;
+    end else if (write_now && !response_freed) begin
+      busy_count <= busy_count + 9'd1;
+    end else if (response_freed && !write_now) begin
+      busy_count <= busy_count - 9'd1;
+    end
+  end
+
+  assign tags_busy = busy_count != '0 || queue_valid[0] || reserve_read;
+
+  // Register tag state access
+  logic                   access_even;
+  logic                   access_odd;
+  logic                   access_write;
+  logic [6:0]             access_address;
+  logic [RECORD_BITS-1:0] access_record;
+  logic [7:0]             access_tag;
+
+  assign access_tag = rsp_hdr_accept ? rsp_hdr_tag : write_tag;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      access_even <= 1'b0;
+      access_odd <= 1'b0;
+      access_write <= 1'b0;
+    end else begin
+      access_even <= (rsp_hdr_accept || write_now) && !access_tag[0];
+      access_odd <= (rsp_hdr_accept || write_now) && access_tag[0];
+      access_write <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rsp_hdr_accept || write_now) begin
+      access_address <= access_tag[7:1];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (write_now) begin
+      access_record <= write_record;
+    end
+  end
+
+  // Track the response read
+  logic read_parity;
+  logic record_parity;
+
+  always_ff @(posedge clk_core) begin
+    if (rsp_hdr_accept) begin
+      read_parity <= rsp_hdr_tag[0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    record_parity <= read_parity;
+  end
+
+  // Tag state macros
+  logic [63:0] access_word;
+  logic [63:0] record_even;
+  logic [63:0] record_odd;
+
+  assign access_word = {{(64 - RECORD_BITS){1'b0}}, access_record};
+
+  sram_128x64 u_tag_state_even (
+    .clk     (clk_core),
+    .ce_in   (access_even),
+    .we_in   (access_write),
+    .addr_in (access_address),
+    .wd_in   (access_word),
+    .rd_out  (record_even)
+  );
+
+  sram_128x64 u_tag_state_odd (
+    .clk     (clk_core),
+    .ce_in   (access_odd),
+    .we_in   (access_write),
+    .addr_in (access_address),
+    .wd_in   (access_word),
+    .rd_out  (record_odd)
+  );
+
+  assign rsp_record = record_parity ? record_odd : record_even;
+
+  // Unused inputs
+  // The record's upper bits are zero by format, and the allocation kind is not needed
+  // because the reserve pulse that follows says it.
+  logic unused_inputs;
+
+  assign unused_inputs = alloc_is_read ^ (^reserve_record[63:RECORD_BITS]);
+
+  // Checks
+  take_needs_free : assert property (@(posedge clk_core) disable iff (!rst_core_n) alloc_take |-> tag_state[alloc_tag] == STATE_FREE);
+  reserve_needs_reserved : assert property (@(posedge clk_core) disable iff (!rst_core_n) (reserve_read || reserve_write) |-> tag_state[reserve_tag] == STATE_RESERVED);
+  accept_needs_pending : assert property (@(posedge clk_core) disable iff (!rst_core_n) rsp_hdr_accept |-> rsp_hdr_pending);
+  stale_needs_response : assert property (@(posedge clk_core) disable iff (!rst_core_n) rsp_stale_valid |-> tag_state[rsp_stale_tag] == STATE_RESPONSE);
+  queue_overflow : assert property (@(posedge clk_core) disable iff (!rst_core_n) queue_valid[1] |-> !(reserve_read && !queue_pop));
+
+endmodule
