@@ -1,0 +1,49 @@
+# Georgette-IDE layout settings
+
+FLOW_TCL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME = georgette_ide
+export DESIGN_NICKNAME = georgette_ide
+export PLATFORM = asap7
+
+# Libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeram7_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeram7_128x64.lib
+export LAYER_PARASITICS_FILE = $(FLOW_TCL_DIR)/rc.tcl
+
+# The platform overwrites this list, so it is forced here. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+export CORE_UTILIZATION = 50
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 1
+export IO_CONSTRAINTS = $(FLOW_TCL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_TCL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_TCL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL_DIR)/spares.tcl
+export POST_RESIZE_TCL = $(FLOW_TCL_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_TCL_DIR)/place_checks.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree and routing
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,45 @@
+# Scan flop swap
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+# Swap each flop for its scan twin
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])Q(N?)x([0-9])_(ASAP7_75t_[A-Z]+)$} $master -> edge inverted drive suffix]} {
+    continue
+  }
+  set scan_master [$db findMaster SDF${edge}x[expr {min($drive, 4)}]_$suffix]
+  if {$scan_master eq "NULL"} {
+    error "no scan flop for $master"
+  }
+  set name [$inst getName]
+  set data [[$inst findITerm D] getNet]
+  set clock [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm [expr {$inverted eq "N" ? "QN" : "Q"}]] getNet]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master $name]
+  [$flop findITerm D] connect $data
+  [$flop findITerm CLK] connect $clock
+  [$flop findITerm SE] connect $scan_enable
+  # Restore a true output with an inverter, since scan flops have QN only
+  if {$inverted eq "N"} {
+    if {$output ne "NULL"} {
+      [$flop findITerm QN] connect $output
+    }
+  } elseif {$output ne "NULL"} {
+    set inverted_net [odb::dbNet_create $block ${name}_qn]
+    [$flop findITerm QN] connect $inverted_net
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_$suffix] ${name}_q]
+    [$inverter findITerm A] connect $inverted_net
+    [$inverter findITerm Y] connect $output
+  }
+  incr swapped
+}
+puts "Swapped $swapped flops for scan flops"
