@@ -8,9 +8,17 @@
     "rtl/gf128_mul.sv",
     "rtl/config_regs.sv",
     "rtl/ks_ingress.sv",
+    "rtl/tag_free_list.sv",
     "rtl/tag_tracker.sv",
     "rtl/pad_store.sv",
     "rtl/req_encryptor.sv",
+    "rtl/rsp_receive_buffer.sv",
+    "rtl/rsp_credit.sv",
+    "rtl/rsp_key_schedule.sv",
+    "rtl/rsp_ghash.sv",
+    "rtl/rsp_check_queue.sv",
+    "rtl/rsp_beat_queue.sv",
+    "rtl/rsp_stale_guard.sv",
     "rtl/rsp_decryptor.sv",
     "rtl/georgette_ide.sv"
   ],
