@@ -12,6 +12,8 @@ EQCHECK_LIB_LIST = $(subst $(EQCHECK_SPACE),$(EQCHECK_COMMA) ,$(foreach lib,$(SY
 .PHONY: eqcheck
 eqcheck:
 	@test -s $(EQCHECK_NETLIST) || { echo "eqcheck: no netlist at $(EQCHECK_NETLIST)"; exit 1; }
+	@newer="$$(find $(RTL_FILES) -newer $(EQCHECK_NETLIST))"; \
+	    if [ -n "$$newer" ]; then echo "eqcheck: RTL changed after the netlist was built:" $$newer; exit 1; fi
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files, without scan_out"
