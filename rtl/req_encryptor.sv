@@ -73,7 +73,7 @@ module req_encryptor #(
   localparam logic [3:0] STATUS_BAD_OPCODE = 4'd6;
 
   // Sizes
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
   localparam int TX_DEPTH = 4;
   localparam int WAIT_LIMIT = 4096;
   localparam int IDLE_CYCLES = 7;
@@ -135,41 +135,57 @@ module req_encryptor #(
   assign input_take = input_valid && input_ready_seen;
 
   // Request queue
+  // The queue shifts toward entry 0 on every pop, so the head is read straight from flops
+  // and the opcode is decoded before it enters.
   logic [55:0]  queue_header [QUEUE_DEPTH];
   logic [127:0] queue_data [QUEUE_DEPTH];
-  logic [1:0]   queue_write_pointer;
-  logic [1:0]   queue_read_pointer;
-  logic [2:0]   queue_count;
-  logic [2:0]   queue_count_next;
+  logic [3:0]   queue_kind [QUEUE_DEPTH];
+  logic [1:0]   queue_count;
+  logic [1:0]   queue_count_next;
+  logic [1:0]   queue_fill_index;
+  logic [3:0]   input_kind;
   logic         queue_pop;
   logic         head_valid;
   logic [55:0]  head_header;
   logic [127:0] head_data;
+  logic         head_is_read;
+  logic         head_is_write;
+  logic         head_is_config;
+  logic         head_is_other;
+
+  assign input_kind[0] = input_header[3:0] == OPCODE_READ;
+  assign input_kind[1] = input_header[3:0] == OPCODE_WRITE;
+  assign input_kind[2] = (input_header[3:0] == OPCODE_CONFIG_WRITE) || (input_header[3:0] == OPCODE_CONFIG_READ);
+  assign input_kind[3] = input_kind[2:0] == 3'b000;
 
   assign head_valid = queue_count != '0;
-  assign head_header = queue_header[queue_read_pointer];
-  assign head_data = queue_data[queue_read_pointer];
-  assign queue_count_next = queue_count + 3'(input_take) - 3'(queue_pop);
+  assign head_header = queue_header[0];
+  assign head_data = queue_data[0];
+  assign head_is_read = queue_kind[0][0];
+  assign head_is_write = queue_kind[0][1];
+  assign head_is_config = queue_kind[0][2];
+  assign head_is_other = queue_kind[0][3];
+  assign queue_count_next = queue_count + 2'(input_take) - 2'(queue_pop);
+  assign queue_fill_index = queue_count - 2'(queue_pop);
 
   always_ff @(posedge unit_clk) begin
-    if (input_take) begin
-      queue_header[queue_write_pointer] <= input_header;
-      queue_data[queue_write_pointer] <= input_data;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (input_take && (queue_fill_index == 2'(entry))) begin
+        queue_header[entry] <= input_header;
+        queue_data[entry] <= input_data;
+        queue_kind[entry] <= input_kind;
+      end else if (queue_pop && (entry < QUEUE_DEPTH - 1)) begin
+        queue_header[entry] <= queue_header[(entry + 1) % QUEUE_DEPTH];
+        queue_data[entry] <= queue_data[(entry + 1) % QUEUE_DEPTH];
+        queue_kind[entry] <= queue_kind[(entry + 1) % QUEUE_DEPTH];
+      end
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
-      queue_write_pointer <= '0;
-      queue_read_pointer <= '0;
       queue_count <= '0;
     end else begin
-      if (input_take) begin
-        queue_write_pointer <= queue_write_pointer + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_read_pointer <= queue_read_pointer + 2'd1;
-      end
       queue_count <= queue_count_next;
     end
   end
@@ -181,7 +197,7 @@ module req_encryptor #(
     if (!rst_core_n) begin
       fab_req_ready <= 1'b0;
     end else begin
-      fab_req_ready <= (4'(queue_count_next) + 4'(fab_req_ready) + 4'd1) <= 4'(QUEUE_DEPTH);
+      fab_req_ready <= (3'(queue_count_next) + 3'(fab_req_ready) + 3'd1) <= 3'(QUEUE_DEPTH);
     end
   end
 
@@ -334,12 +350,24 @@ module req_encryptor #(
 
   // Transmit order queue
   logic [65:0] tx_entry [TX_DEPTH];
-  logic [1:0]  tx_write_pointer;
-  logic [1:0]  tx_read_pointer;
   logic [2:0]  tx_count;
+  logic [2:0]  tx_fill_index;
   logic        tx_push;
   logic        tx_pop;
   logic [65:0] tx_push_entry;
+
+  // Request enable
+  // The enable is registered here to cut the path from the configuration registers. A
+  // CONTROL write holds the head until the registered copy has changed.
+  logic enable_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      enable_seen <= 1'b0;
+    end else begin
+      enable_seen <= req_enable;
+    end
+  end
 
   // Head decision
   logic        onebeat_free;
@@ -378,34 +406,32 @@ module req_encryptor #(
       end else if (drop_active) begin
         drop_beat = 1'b1;
       end else begin
-        case (head_opcode)
-          OPCODE_READ: begin
-            if (!req_enable) begin
-              refuse_read = onebeat_free;
-            end else if (can_send_read) begin
-              accept_read = 1'b1;
-            end else if (timed_out) begin
-              refuse_read = onebeat_free;
-            end else begin
-              head_waits = 1'b1;
-            end
+        if (head_is_read) begin
+          if (!enable_seen) begin
+            refuse_read = onebeat_free;
+          end else if (can_send_read) begin
+            accept_read = 1'b1;
+          end else if (timed_out) begin
+            refuse_read = onebeat_free;
+          end else begin
+            head_waits = 1'b1;
           end
-          OPCODE_WRITE: begin
-            if (!req_enable || (timed_out && !can_send_write)) begin
-              drop_write = 1'b1;
-            end else if (can_send_write) begin
-              accept_write = 1'b1;
-            end else begin
-              head_waits = 1'b1;
-            end
+        end
+        if (head_is_write) begin
+          if (!enable_seen || (timed_out && !can_send_write)) begin
+            drop_write = 1'b1;
+          end else if (can_send_write) begin
+            accept_write = 1'b1;
+          end else begin
+            head_waits = 1'b1;
           end
-          OPCODE_CONFIG_WRITE, OPCODE_CONFIG_READ: begin
-            issue_config = onebeat_free;
-          end
-          default: begin
-            reject_opcode = onebeat_free;
-          end
-        endcase
+        end
+        if (head_is_config) begin
+          issue_config = onebeat_free;
+        end
+        if (head_is_other) begin
+          reject_opcode = onebeat_free;
+        end
       end
     end
   end
@@ -521,7 +547,7 @@ module req_encryptor #(
     onebeat_status = cfg_rsp_status;
     onebeat_context = config_context;
     if (refuse_read) begin
-      onebeat_status = req_enable ? STATUS_TIMEOUT : STATUS_DISABLED;
+      onebeat_status = enable_seen ? STATUS_TIMEOUT : STATUS_DISABLED;
       onebeat_context = head_context;
     end
     if (reject_opcode) begin
@@ -742,24 +768,23 @@ module req_encryptor #(
   assign tx_push = accept_read || accept_write;
   assign tx_push_entry = {accept_write, fill_slot, head_address, sequence_number, held_tag, accept_write ? KIND_WRITE : KIND_READ};
 
+  // Shift toward entry 0 on every pop, as the request queue does
+  assign tx_fill_index = tx_count - 3'(tx_pop);
+
   always_ff @(posedge unit_clk) begin
-    if (tx_push) begin
-      tx_entry[tx_write_pointer] <= tx_push_entry;
+    for (int entry = 0; entry < TX_DEPTH; entry++) begin
+      if (tx_push && (tx_fill_index == 3'(entry))) begin
+        tx_entry[entry] <= tx_push_entry;
+      end else if (tx_pop && (entry < TX_DEPTH - 1)) begin
+        tx_entry[entry] <= tx_entry[(entry + 1) % TX_DEPTH];
+      end
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
-      tx_write_pointer <= '0;
-      tx_read_pointer <= '0;
       tx_count <= '0;
     end else begin
-      if (tx_push) begin
-        tx_write_pointer <= tx_write_pointer + 2'd1;
-      end
-      if (tx_pop) begin
-        tx_read_pointer <= tx_read_pointer + 2'd1;
-      end
       tx_count <= tx_count + 3'(tx_push) - 3'(tx_pop);
     end
   end
@@ -776,7 +801,7 @@ module req_encryptor #(
   logic [127:0]           send_data;
   logic [STEP_BITS:0]     loads_done;
 
-  assign tx_head = tx_entry[tx_read_pointer];
+  assign tx_head = tx_entry[0];
   assign tx_head_write = tx_head[65];
   assign tx_head_slot = tx_head[64];
 
