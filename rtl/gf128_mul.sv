@@ -19,7 +19,7 @@ module gf128_mul #(
   localparam int LEVELS = $clog2(DIGIT_BITS);
   localparam int PRODUCT_BITS = DIGIT_BITS + 127;
 
-  // Digit times power, balanced tree
+  // Multiply digit by power
   logic [PRODUCT_BITS - 1:0] node [DIGIT_BITS];
   logic [PRODUCT_BITS - 1:0] product;
 
@@ -35,9 +35,9 @@ module gf128_mul #(
     product = node[0];
   end
 
-  // Partial sums by digit position
-  // A position that the current sum has not stepped yet is marked dead instead of cleared,
-  // so the clear stays off the product path and only the stepped position is clocked.
+  // Accumulate by digit position
+  // A position that the current sum has not stepped yet is marked dead instead of cleared.
+  // This keeps the clear off the product path and clocks only the stepped position.
   logic [PRODUCT_BITS - 1:0] partial_sum [POSITIONS];
   logic [POSITIONS - 1:0]    partial_live;
 
@@ -65,7 +65,7 @@ module gf128_mul #(
     end
   end
 
-  // Reduction request
+  // Start the reduction
   logic reduce_pending;
 
   always_ff @(posedge clk) begin
@@ -102,7 +102,7 @@ module gf128_mul #(
   assign carry_part = first_fold[133:128];
   assign second_fold = first_fold[127:0] ^ {115'b0, carry_part, 7'b0} ^ {120'b0, carry_part, 2'b0} ^ {121'b0, carry_part, 1'b0} ^ {122'b0, carry_part};
 
-  // Result register
+  // Load the result
   always_ff @(posedge clk) begin
     if (reduce_pending) begin
       result <= second_fold;

@@ -83,7 +83,7 @@ module req_encryptor #(
   localparam int TOTAL_STEPS = 4 * POSITIONS;
   localparam int STEP_BITS = $clog2(TOTAL_STEPS);
 
-  // Root clock gate
+  // Gate the unit clock
   logic unit_clk;
   logic gate_enable;
   logic unit_active;
@@ -108,7 +108,7 @@ module req_encryptor #(
     end
   end
 
-  // Fabric input registers
+  // Register fabric inputs
   logic         input_valid;
   logic         input_ready_seen;
   logic [55:0]  input_header;
@@ -134,9 +134,9 @@ module req_encryptor #(
 
   assign input_take = input_valid && input_ready_seen;
 
-  // Request queue
-  // The queue shifts toward entry 0 on every pop, so the head is read straight from flops
-  // and the opcode is decoded before it enters.
+  // Queue request beats
+  // The queue shifts toward entry 0 on every pop and takes the opcode already decoded.
+  // This keeps the head decision free of a read multiplexer.
   logic [55:0]  queue_header [QUEUE_DEPTH];
   logic [127:0] queue_data [QUEUE_DEPTH];
   logic [3:0]   queue_kind [QUEUE_DEPTH];
@@ -190,9 +190,9 @@ module req_encryptor #(
     end
   end
 
-  // Fabric ready
+  // Drive fabric ready
   // Ready is raised only when the queue has room for every beat that can still arrive,
-  // counting the one that may be accepted while ready is already high.
+  // including one accepted in the cycle in which ready is already high.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       fab_req_ready <= 1'b0;
@@ -201,7 +201,7 @@ module req_encryptor #(
     end
   end
 
-  // Head fields
+  // Split head fields
   logic [3:0]  head_opcode;
   logic [7:0]  head_source;
   logic [7:0]  head_transaction;
@@ -214,7 +214,7 @@ module req_encryptor #(
   assign head_address = head_header[55:20];
   assign head_context = head_header[19:0];
 
-  // Transmit credits
+  // Count transmit credits
   logic       credit_returned;
   logic [5:0] credits_held;
   logic [5:0] credits_free;
@@ -246,7 +246,7 @@ module req_encryptor #(
 
   assign tx_credits = credits_held;
 
-  // Tag prefetch
+  // Prefetch a tag and its pads
   logic         held_valid;
   logic [7:0]   held_tag;
   logic         pads_ready;
@@ -325,7 +325,7 @@ module req_encryptor #(
     end
   end
 
-  // Write and drop progress
+  // Write and drop state
   logic       write_active;
   logic       drop_active;
   logic [1:0] beat_index;
@@ -348,7 +348,7 @@ module req_encryptor #(
   logic         active_slot;
   logic         slot_free [2];
 
-  // Transmit order queue
+  // Transmit queue state
   logic [65:0] tx_entry [TX_DEPTH];
   logic [2:0]  tx_count;
   logic [2:0]  tx_fill_index;
@@ -356,9 +356,9 @@ module req_encryptor #(
   logic        tx_pop;
   logic [65:0] tx_push_entry;
 
-  // Request enable
-  // The enable is registered here to cut the path from the configuration registers. A
-  // CONTROL write holds the head until the registered copy has changed.
+  // Register request enable
+  // The local copy cuts the path from the configuration registers. A CONTROL write holds
+  // the head until this copy has changed.
   logic enable_seen;
 
   always_ff @(posedge clk_core) begin
@@ -369,7 +369,7 @@ module req_encryptor #(
     end
   end
 
-  // Head decision
+  // Decide at the head
   logic        onebeat_free;
   logic [1:0]  config_wait;
   logic [12:0] wait_count;
@@ -449,7 +449,7 @@ module req_encryptor #(
     end
   end
 
-  // Wait limit
+  // Count wait cycles
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       wait_count <= '0;
@@ -460,7 +460,7 @@ module req_encryptor #(
     end
   end
 
-  // Write progress
+  // Track write beats
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       write_active <= 1'b0;
@@ -483,7 +483,7 @@ module req_encryptor #(
     end
   end
 
-  // Sequence number
+  // Number link packets
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       sequence_number <= '0;
@@ -492,7 +492,7 @@ module req_encryptor #(
     end
   end
 
-  // Tag state hand-off
+  // Hand off tag state
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       reserve_read <= 1'b0;
@@ -510,7 +510,7 @@ module req_encryptor #(
     end
   end
 
-  // Configuration hand-off
+  // Hand off configuration
   logic [19:0] config_context;
 
   always_ff @(posedge unit_clk) begin
@@ -536,7 +536,7 @@ module req_encryptor #(
     end
   end
 
-  // One-beat responses
+  // Answer in one beat
   logic        onebeat_load;
   logic [3:0]  onebeat_status;
   logic [19:0] onebeat_context;
@@ -574,7 +574,7 @@ module req_encryptor #(
   end
 
   // Fill cipher slots
-  // The beat index wraps to 0 after every write or drop, so it also selects the first block.
+  // The beat index wraps to 0 after every write or drop and also selects the first block.
   logic [127:0] beat_pad;
 
   assign beat_pad = pad_buffer[{1'b0, beat_index}];
@@ -625,7 +625,7 @@ module req_encryptor #(
     end
   end
 
-  // Hash sequencer
+  // Sequence hash steps
   logic                   hash_slot;
   logic [STEP_BITS - 1:0] hash_step;
   logic                   hash_load;
@@ -677,9 +677,8 @@ module req_encryptor #(
     end
   end
 
-  // Step operands
-  // Operands are registered next to the multiplier, so the step path starts at a flop
-  // and carries no block or power select.
+  // Register step operands
+  // Block and power selects stay out of the digit step, which starts at these flops.
   logic                       step_valid;
   logic                       step_first;
   logic                       step_last;
@@ -708,7 +707,7 @@ module req_encryptor #(
     end
   end
 
-  // Request multiplier
+  // Multiply
   logic         result_valid;
   logic [127:0] result;
   logic         result_slot;
@@ -734,7 +733,7 @@ module req_encryptor #(
     end
   end
 
-  // Tag from the sum
+  // Form the tag
   logic [127:0] sum_field;
   logic [95:0]  sum_upper;
 
@@ -764,11 +763,11 @@ module req_encryptor #(
     end
   end
 
-  // Transmit order queue
+  // Queue packets in order
   assign tx_push = accept_read || accept_write;
   assign tx_push_entry = {accept_write, fill_slot, head_address, sequence_number, held_tag, accept_write ? KIND_WRITE : KIND_READ};
 
-  // Shift toward entry 0 on every pop, as the request queue does
+  // Shift toward entry 0
   assign tx_fill_index = tx_count - 3'(tx_pop);
 
   always_ff @(posedge unit_clk) begin
@@ -789,9 +788,9 @@ module req_encryptor #(
     end
   end
 
-  // Transmit flits
-  // A write header waits until the last operand load is at most one cycle away, so the
-  // tag is in its slot by the time the fourth data flit has left.
+  // Send flits
+  // A write header waits until the last operand load is at most one cycle away. The tag
+  // is then in its slot by the time the fourth data flit has left.
   logic [65:0]            tx_head;
   logic                   tx_head_write;
   logic                   tx_head_slot;
@@ -870,7 +869,7 @@ module req_encryptor #(
     end
   end
 
-  // Event counts
+  // Pulse event counts
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       cnt_writes_sent <= 1'b0;
@@ -885,9 +884,9 @@ module req_encryptor #(
     end
   end
 
-  // Request path busy
-  // Busy is held a few cycles past the last packet, so a subkey write behind a read is
-  // refused until the tag tracker shows the read's tag as PENDING.
+  // Report path busy
+  // Busy is held a few cycles past the last packet to cover the tag tracker's delay in
+  // marking a read PENDING. A subkey write right behind a read is refused.
   logic       path_raw_busy;
   logic [2:0] busy_hold;
 
@@ -907,11 +906,11 @@ module req_encryptor #(
     end
   end
 
-  // Unit activity
+  // Collect unit activity
   assign unit_active = input_valid || head_valid || write_active || drop_active || (config_wait != '0) || onebeat_valid || alloc_take || (alloc_valid && !held_valid) || (held_valid && !pads_ready) || lookup_wait || (tx_count != '0) || slot_busy[0] || slot_busy[1] || step_valid || (busy_hold != '0);
 
-  // Unused bits
-  // The tag keeps the 96 most significant bits of the sum, and header bits 63:56 are reserved.
+  // Mark unused bits
+  // The tag keeps the 96 most significant bits of the sum. Header bits 63:56 are reserved.
   logic unused_bits;
 
   assign unused_bits = ^{fab_req_header[63:56], sum_field[127:96], pad_buffer[4][31:0]};
