@@ -350,6 +350,8 @@ The partner may send a flit only with a receive credit in hand.
 The block holds a receive buffer of 16 flits.
 After ``rst_core_n`` it returns 16 credits, one a cycle, and then one credit for each flit that it has finished with.
 A flit is finished with once its GHASH step has read it and its plaintext beat has left the decryptor (a header flit once it has been decoded).
+The block also holds credits back so that no more than four responses are between their header and the end of their tag check, which is the depth of its check queue.
+At the full response rate this never slows the link, since a check ends about 11 cycles after its header.
 
 .. list-table:: Response header flit
    :header-rows: 1
@@ -377,7 +379,8 @@ A response is the header flit and four ciphertext flits ``C1`` to ``C4``, in tha
 A header flit whose kind is not 3 is consumed with its four following flits and counted as a dropped response.
 
 The link reset is ``rst_core_n``.
-The partner's link layer is reset together with the block: it drops its receive and transmit credits and its packet framing while ``rst_core_n`` is low, sends no flit until it has a credit from the block again, and grants its initial transmit credits only after ``rst_core_n`` is high.
+The partner's link layer is reset together with the block: it drops its receive and transmit credits and its packet framing while ``rst_core_n`` is low, and sends no flit until it has a credit from the block again.
+It grants its initial transmit credits only after it has seen ``link_rx_credit`` high for the first time after the reset, because the block's internal reset ends a cycle after ``rst_core_n`` rises and a credit given earlier would be lost.
 A core reset therefore restarts the link from empty on both sides.
 
 Keystream port
@@ -548,10 +551,11 @@ A write to a read-only address, a read of HASH_KEY or an access to any other add
 Writing CONTROL with either bit set while key ready is 0 gets NO_KEY and changes nothing.
 Writing CONTROL with both bits 0 is always accepted.
 
-Writing HASH_KEY is accepted only when both enables are 0, no tag is PENDING or RESPONSE, and the request path is empty (no write in the ciphertext buffer, the request multiplier or the transmit path).
+Writing HASH_KEY is accepted only when both enables are 0, no tag is PENDING or RESPONSE, the request path is empty (no write in the ciphertext buffer, the request multiplier or the transmit path) and no response flit is in the receive path.
 Otherwise it gets BUSY and changes nothing.
 An accepted write clears key ready, and the block then computes ``H^2`` to ``H^5`` and ``L*H``.
 Key ready is set again 40 cycles after the response at the latest.
+A HASH_KEY write accepted while the powers are still being computed replaces the subkey and restarts the computation once the current one ends, and key ready is set only when the powers of the last subkey are done.
 The response beat of the HASH_KEY write is sent when the write has been accepted, before key ready is set.
 
 Configuration packets are handled in arrival order with the other requests, so a configuration packet waits behind a read or write that waits for a tag or credits.
@@ -612,15 +616,21 @@ Both resets are synchronous to their own clocks and active low.
      - as both above, and the keystream FIFO is emptied
 
 The keystream FIFO is emptied by a handshake that only the ``clk_ks`` side starts.
-When the ``clk_ks`` side, while in reset, sees the core reset through its synchronizer, it clears its write pointer, stops writing and requests the clear.
-The core side sees the request through its synchronizer, clears its read pointer, stops reading and acknowledges.
-The ``clk_ks`` side waits until it has seen the acknowledge rise and fall before it writes again, and the core side reads again only after the request has fallen.
+When the ``clk_ks`` side, while in reset, sees the core reset through its synchronizer, it stops writing and requests the clear.
+The core side sees the request through its synchronizer, clears its read pointer and its head, stops reading and acknowledges.
+Only when the ``clk_ks`` side sees the acknowledge does it clear its write pointer, and it holds the request for three more cycles so that the cleared pointer reaches the core side first.
+The ``clk_ks`` side waits until it has seen the acknowledge fall before it writes again, and the core side reads again only after the request has fallen.
+The pointers, their synchronized copies and the FIFO storage are changed by no reset, only by the handshake and by transfers.
 Each side in reset also holds back its own port, so ``ks_ready`` stays low until the handshake has finished.
 Resets that overlap for less than the minimum either empty the FIFO or leave both pointers as they were; they never clear one pointer alone.
 
-In the first cycle after ``rst_core_n`` rises, ``fab_req_ready`` may be high and a configuration packet is accepted.
+``rst_core_n`` is registered once at the port, so the block's internal core reset follows the pin by one cycle.
+The outputs of the core domain are in their reset state from the second edge after ``rst_core_n`` falls, and ``fab_req_ready`` and ``link_rx_credit`` can rise from the second cycle after ``rst_core_n`` rises.
+A transfer offered in the first cycle after the reset ends waits for ready and is then accepted as usual.
 The first read or write can only be sent once tags have pads and the partner has granted credits.
-In the first cycle after ``rst_ks_n`` rises (and the handshake, if any, is done), ``ks_ready`` may be high.
+``rst_ks_n`` acts on the first edge: ``ks_ready`` is low from the first edge at which ``rst_ks_n`` is low, and can rise from the first cycle after ``rst_ks_n`` rises, unless the clear handshake is still running.
+
+Both resets must be asserted together at power-up for at least the joint minimum, because the FIFO pointers are cleared only by the handshake.
 
 Scan
 ----
