@@ -110,3 +110,63 @@ A row whose cover is not yet run says so.
      - high
      - Credits for the whole packet are held before its header is sent, the wait limit applies only before that, and the partner grants at least 6 credits.
      - bench run with credits withheld below 6 and then granted
+   * - R20
+     - The partner grants 6 transmit credits in the first cycles after ``rst_core_n`` rises; the two that arrive while the internal reset still holds are lost, so every write waits out the wait limit and is dropped.
+     - high
+     - The partner grants its first credits only after it has seen ``link_rx_credit`` high, which the block raises only after its internal reset ends.
+     - bench reset runs with a partner that follows this rule, and a credit offered in the first cycle after the reset
+   * - R21
+     - A core reset alone clears the core's synchronized copy of the write pointer but not the read pointer; the reader runs a whole lap and refills a tag with pads already used.
+     - high
+     - Pointers, their synchronized copies and the FIFO storage are changed by no reset, only by the clear handshake and transfers. The RTL already had this; the interface now states it.
+     - bench reset runs with the FIFO empty at a nonzero pointer, each reset alone
+   * - R22
+     - The A1 hooks (held sequences, the OR input of the pad store gate enable) have no load in A0, so synthesis could sweep them and A1 would need new flops.
+     - high
+     - Synthesis keeps every register, and the hook registers carry a keep attribute; the tie cells are instances of a kit cell, which synthesis cannot see through. The layout must mark them don't-touch so that repair neither removes nor copies them.
+     - synthesized netlist holds ``u_rsp.u_stale_guard.*_hold`` (checked on the first synthesis); layout don't-touch not yet checked
+   * - R23
+     - The link can deliver a response every 5 cycles, the multiplier checks one every 8, so a burst can hold five responses between header and check against four check queue entries.
+     - medium
+     - The block holds receive credits back so that at most four responses are between header and check end; header decode is never stalled, so a close second header for a tag is never dropped.
+     - bench random run with a partner that returns credits at once; assertion on the check queue bound in the RTL
+   * - R24
+     - A second HASH_KEY write during the key schedule mixes two subkeys in the powers, and key ready is still set.
+     - medium
+     - A HASH_KEY write during the schedule replaces the subkey and restarts the schedule when the current one ends; key ready waits for the last one.
+     - bench run ``test=config`` with back-to-back HASH_KEY writes
+   * - R25
+     - The fabric output registers are behind clock gates and get the full insertion delay, leaving no margin in the 500 ps output budget.
+     - medium
+     - No change: the port budgets count from the mean clock arrival at the registers, so the insertion delay cancels and only the registers' skew to the mean counts, which sign-off bounds at 30 ps.
+     - placed and routed timing of the port paths at SS; sign-off clocks check
+   * - R26
+     - The clear handshake cleared the write pointer at the edge that raised the request, so the core could see the pointer jump before the request and read an old entry.
+     - low
+     - The write pointer is cleared only after the acknowledge is seen, and the request is held three more cycles. The RTL already had this; the interface now states it.
+     - bench reset runs with briefly overlapping resets
+   * - R27
+     - A root clock gate that is closed during reset leaves the registers behind it unreset, so the macros capture random enables when it first opens.
+     - low
+     - Every root gate's enable includes the internal reset. The RTL already had this.
+     - four-state simulation with no control output unknown after reset (not yet run)
+   * - R28
+     - With the A1 prefetch, an idle link leaves the FIFO full and the pad store gate open for the whole idle time, which the A0 idle figure does not cover.
+     - low
+     - The idle-power ratio is measured on A1 separately against the same limit.
+     - not built yet: A1 idle-power run
+   * - R29
+     - The interface allowed ready in the first cycle after a reset, though the internal core reset follows the pin by one cycle, and a core reset alone from a random power-up state hands random FIFO words out as pads.
+     - low
+     - The interface gives the exact cycles, and both resets must be asserted together at power-up.
+     - bench reset runs with an access in the first cycle after each reset
+   * - R30
+     - The microarchitecture counted a response in the receive path in the HASH_KEY rule and the interface did not, so a key write during a dropped response got OK in one and BUSY in the other.
+     - low
+     - The interface now includes the receive path in the rule.
+     - bench run ``test=config``
+   * - R31
+     - A maximum delay of one core period on the Gray pointer bits lets their spread reach the interval between pointer changes, so the other side could sample a code that is neither value.
+     - low
+     - The pointer bits are bounded at half a core period.
+     - sign-off constrained and exceptions checks of the crossing bounds
