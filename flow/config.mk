@@ -24,6 +24,7 @@ export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1
 export IO_CONSTRAINTS = $(FLOW_TCL_DIR)/pins.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/keep_registers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_TCL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2

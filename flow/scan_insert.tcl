@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
   set data [[$inst findITerm D] getNet]
   set clock [[$inst findITerm CLK] getNet]
   set output [[$inst findITerm [expr {$inverted eq "N" ? "QN" : "Q"}]] getNet]
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $scan_master $name]
   [$flop findITerm D] connect $data
@@ -43,3 +44,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Swapped $swapped flops for scan flops"
+
+# Restore the exceptions on the new flops
+# Removing a flop takes it out of every SDC exception, so the SDC is read again onto the scan flops.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
