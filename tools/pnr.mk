@@ -16,24 +16,32 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(PNR_SDC) \
 	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final pnr-clean place-picture
+.PHONY: floorplan place place-report cts route final pnr-clean place-picture pnr-inputs
 
-# A new netlist or SDC starts the layout afresh
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
-	mkdir -p $(PNR_RESULTS)
-	rm -f $(PNR_RESULTS)/[1-6]_*
-	cp $< $@
+# Take a new netlist or SDC in and start the layout afresh
+# The netlist is no prerequisite, so that a layout run never starts synthesis in a shared checkout.
+pnr-inputs:
+	@test -f $(PNR_NETLIST) || { echo "pnr: no netlist at $(PNR_NETLIST), run make synth"; exit 1; }
+	@test -f $(PNR_SDC) || { echo "pnr: no SDC at $(PNR_SDC)"; exit 1; }
+	@mkdir -p $(PNR_RESULTS)
+	@if ! cmp -s $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v || ! cmp -s $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; then \
+	    echo "pnr: new netlist or SDC, layout starts afresh"; \
+	    rm -f $(PNR_RESULTS)/[1-6]_*; \
+	    cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v; \
+	    cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; \
+	fi
 
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.v
-	rm -f $(PNR_RESULTS)/[2-6]_* $(PNR_RESULTS)/1_synth*
-	cp $< $@
-
-floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
+floorplan: pnr-inputs
 	$(PNR_MAKE) floorplan
 
-place: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
-	$(PNR_MAKE) place 3_place.odb.def
+place: pnr-inputs
+	$(PNR_MAKE) place
+	$(PNR_MAKE) 3_place.odb.def
 	mv $(PNR_RESULTS)/3_place.odb.def $(PNR_RESULTS)/3_place.def
+
+# Time the placement at the slow corner alone
+place-report:
+	$(PNR_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 
 cts: place
 	$(PNR_MAKE) cts
