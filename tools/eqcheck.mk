@@ -5,9 +5,16 @@ EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
 EQCHECK_WALL_S ?= 5400
 
+# Synthesis libraries, and SLVT for cells that repair takes in layout
+EQCHECK_LIBS = $(SYNTH_LIBS) \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+    $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 EQCHECK_COMMA := ,
 EQCHECK_SPACE := $(subst ,, )
-EQCHECK_LIB_LIST = $(subst $(EQCHECK_SPACE),$(EQCHECK_COMMA) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
+EQCHECK_LIB_LIST = $(subst $(EQCHECK_SPACE),$(EQCHECK_COMMA) ,$(foreach lib,$(strip $(EQCHECK_LIBS)),'$(lib)'))
 
 .PHONY: eqcheck
 eqcheck:
@@ -21,8 +28,8 @@ eqcheck:
 	    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; echo "eqcheck: no reference"; exit 1; }
 	@echo "eqcheck: candidate $(EQCHECK_NETLIST), scan_out made an inner wire"
-	@sed -e '/^module $(DESIGN)\b/,/;/ s/\bscan_out, *//' \
-	    -e 's/^\( *\)output \(\[31:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
+	@perl -0pe 's{(module\s+$(DESIGN)\s*\()([^;]*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*scan_out\s*\z/ } split(/,/, $$2)) . $$3}se; \
+	    s{^(\s*)output\s+(\[[^\]]*\]\s*)?scan_out\s*;}{$${1}wire $${2}scan_out;}m' \
 	    $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	@! grep -q 'output.*scan_out' $(EQCHECK_DIR)/in/net.v || { echo "eqcheck: scan_out is still a port"; exit 1; }
 	@if [ -d $(EQCHECK_HINTS) ]; then cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/hints; fi
