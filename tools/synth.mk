@@ -18,7 +18,7 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT), \
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
+$(SYNTH_NETLIST): tools/synth.tcl tools/synth.mk $(SYNTH_SDC) $(RTL_FILES) design.json
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
