@@ -123,18 +123,22 @@ module config_regs (
     end
   end
 
-  // Counters
+  // Register count pulses
+  // The pulses come from other units late in the cycle, and a 32-bit carry chain behind
+  // them would miss the clock, so each count lands one cycle after its event.
   logic [7:0]  count_event;
   logic [31:0] counter [8];
 
-  assign count_event[0] = cnt_writes_sent;
-  assign count_event[1] = cnt_reads_sent;
-  assign count_event[2] = cnt_rsp_ok;
-  assign count_event[3] = cnt_rsp_poisoned;
-  assign count_event[4] = cnt_rsp_dropped;
-  assign count_event[5] = cnt_writes_dropped;
-  assign count_event[6] = cnt_reads_refused;
-  assign count_event[7] = cnt_pads_discarded;
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      count_event <= '0;
+    end else begin
+      count_event <= {cnt_pads_discarded, cnt_reads_refused, cnt_writes_dropped, cnt_rsp_dropped,
+                      cnt_rsp_poisoned, cnt_rsp_ok, cnt_reads_sent, cnt_writes_sent};
+    end
+  end
+
+  // Counters
 
   for (genvar index = 0; index < 8; index++) begin : gen_counter
     always_ff @(posedge clk_core) begin

@@ -67,6 +67,8 @@ module pad_store (
   );
 
   // Arbitrate each parity
+  // A decoded header holds its parity whether or not it is accepted, because the accept
+  // arrives late. Only the chip enables wait for it.
   logic [1:0] response_block;
   logic [1:0] response_lookup;
   logic [1:0] request_lookup;
@@ -120,7 +122,7 @@ module pad_store (
     end
 
     always_ff @(posedge store_clk) begin
-      if (response_lookup[parity]) begin
+      if (response_block[parity]) begin
         bank_address[parity] <= rsp_hdr_tag[7:1];
       end else if (request_lookup[parity]) begin
         bank_address[parity] <= req_lookup_tag[7:1];
@@ -169,7 +171,7 @@ module pad_store (
   end
 
   always_ff @(posedge store_clk) begin
-    if (rsp_hdr_accept) begin
+    if (rsp_hdr_valid) begin
       response_parity <= rsp_hdr_tag[0];
     end
     if (response_access) begin

@@ -14,6 +14,7 @@ module tag_free_list (
   logic [7:0] entry [256];
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;
+  logic [7:0] second_pointer;
 
   // Write entries
   for (genvar index = 0; index < 256; index++) begin : gen_entry
@@ -35,25 +36,51 @@ module tag_free_list (
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      read_pointer <= '0;
+      read_pointer <= 8'd0;
+      second_pointer <= 8'd1;
     end else if (pop) begin
-      read_pointer <= read_pointer + 8'd1;
+      read_pointer <= second_pointer;
+      second_pointer <= second_pointer + 8'd1;
+    end
+  end
+
+  // Hold the head in a register
+  // The head is read from its own register so that the tag tracker can decode it early
+  // in the cycle. A push into the slot that becomes the head is passed straight through.
+  logic [7:0] head_after_pop;
+  logic [7:0] head_kept;
+
+  assign head_after_pop = (push_valid && write_pointer == second_pointer) ? push_tag : entry[second_pointer];
+  assign head_kept = (push_valid && write_pointer == read_pointer) ? push_tag : head_tag;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      head_tag <= '0;
+    end else if (pop) begin
+      head_tag <= head_after_pop;
+    end else if (push_valid) begin
+      head_tag <= head_kept;
     end
   end
 
   // Count entries
+  logic [8:0] count_up;
+  logic [8:0] count_down;
+
+  assign count_up = count + 9'd1;
+  assign count_down = count - 9'd1;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       count <= '0;
     end else if (push_valid && !pop) begin
-      count <= count + 9'd1;
+      count <= count_up;
     end else if (pop && !push_valid) begin
-      count <= count - 9'd1;
+      count <= count_down;
     end
   end
 
   assign head_valid = count != '0;
-  assign head_tag = entry[read_pointer];
 
   // Checks
   pop_when_empty : assert property (@(posedge clk_core) disable iff (!rst_core_n) pop |-> head_valid);

@@ -40,13 +40,15 @@ module tag_tracker (
 );
 
   // Tag states
-  localparam logic [2:0] STATE_EMPTY = 3'd0;
-  localparam logic [2:0] STATE_HOLDS_TWO = 3'd1;
-  localparam logic [2:0] STATE_HOLDS_FOUR = 3'd2;
-  localparam logic [2:0] STATE_FREE = 3'd3;
-  localparam logic [2:0] STATE_RESERVED = 3'd4;
-  localparam logic [2:0] STATE_PENDING = 3'd5;
-  localparam logic [2:0] STATE_RESPONSE = 3'd6;
+  // Bit 2 is set in every state in which a keystream beat for the tag must wait, so the
+  // fill rule reads it straight from the selected flop.
+  localparam logic [2:0] STATE_EMPTY = 3'b000;
+  localparam logic [2:0] STATE_HOLDS_TWO = 3'b001;
+  localparam logic [2:0] STATE_HOLDS_FOUR = 3'b010;
+  localparam logic [2:0] STATE_FREE = 3'b100;
+  localparam logic [2:0] STATE_RESERVED = 3'b101;
+  localparam logic [2:0] STATE_PENDING = 3'b110;
+  localparam logic [2:0] STATE_RESPONSE = 3'b111;
 
   localparam int RECORD_BITS = 36;
 
@@ -54,7 +56,9 @@ module tag_tracker (
 
   // Queue allocation writes
   // A response read takes the tag state memory first. The allocation write waits in a
-  // two-entry queue, and its tag becomes PENDING when the write is issued.
+  // two-entry queue, and its tag becomes PENDING when the write is issued. The write
+  // yields to every decoded header, accepted or not, because the accept comes too late
+  // in the cycle to steer the queue.
   logic                   queue_valid [2];
   logic [7:0]             queue_tag [2];
   logic [RECORD_BITS-1:0] queue_record [2];
@@ -66,7 +70,7 @@ module tag_tracker (
   logic                   shifted_valid [2];
   logic                   load_slot [2];
 
-  assign write_now = !rsp_hdr_accept && (queue_valid[0] || reserve_read);
+  assign write_now = !rsp_hdr_valid && (queue_valid[0] || reserve_read);
   assign write_tag = queue_valid[0] ? queue_tag[0] : reserve_tag;
   assign write_record = queue_valid[0] ? queue_record[0] : reserve_record[RECORD_BITS-1:0];
   assign queue_pop = write_now && queue_valid[0];
@@ -104,25 +108,64 @@ module tag_tracker (
     end
   end
 
+  // Register granted fills
+  // A granted fill changes its tag one cycle later, so that the grant, which arrives late,
+  // drives only these registers. The fill rule takes the registered state for the next beat.
+  logic       fill_update;
+  logic [7:0] fill_update_tag;
+  logic [2:0] fill_code;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      fill_update <= 1'b0;
+    end else begin
+      fill_update <= fill_grant;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (fill_grant) begin
+      fill_update_tag <= head_tag;
+      fill_code[2] <= head_pos[2];
+      fill_code[1] <= head_pos[1];
+      fill_code[0] <= !head_pos[2] && !head_pos[1];
+    end
+  end
+
+  // Register accepted headers
+  // The accept arrives late as well, so the tag moves to RESPONSE one cycle later and the
+  // pending answer for the next header takes the registered accept into account.
+  logic       response_update;
+  logic [7:0] response_update_tag;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      response_update <= 1'b0;
+    end else begin
+      response_update <= rsp_hdr_accept;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rsp_hdr_accept) begin
+      response_update_tag <= rsp_hdr_tag;
+    end
+  end
+
   // Decode event tags
   logic [255:0] fill_hit;
   logic [255:0] alloc_hit;
   logic [255:0] pending_hit;
   logic [255:0] response_hit;
   logic [255:0] empty_hit;
-  logic [1:0]   fill_code;
 
   for (genvar index = 0; index < 256; index++) begin : gen_decode
-    assign fill_hit[index] = fill_grant && head_tag == index[7:0];
+    assign fill_hit[index] = fill_update && fill_update_tag == index[7:0];
     assign alloc_hit[index] = alloc_take && alloc_tag == index[7:0];
     assign pending_hit[index] = (write_now && write_tag == index[7:0]) || (rsp_stale_valid && rsp_stale_tag == index[7:0]);
-    assign response_hit[index] = rsp_hdr_accept && rsp_hdr_tag == index[7:0];
+    assign response_hit[index] = response_update && response_update_tag == index[7:0];
     assign empty_hit[index] = (reserve_write && reserve_tag == index[7:0]) || (rsp_done_valid && !rsp_done_stale && rsp_done_tag == index[7:0]);
   end
-
-  // Fill moves a tag to HOLDS_TWO, HOLDS_FOUR or FREE
-  assign fill_code[1] = head_pos[1] || head_pos[2];
-  assign fill_code[0] = !head_pos[1];
 
   // Update tag states
   // The events that reach one tag in a cycle need different states, so at most one hits
@@ -134,9 +177,9 @@ module tag_tracker (
     logic [2:0] next_state;
 
     assign change = fill_hit[index] || alloc_hit[index] || pending_hit[index] || response_hit[index] || empty_hit[index];
-    assign next_state[2] = alloc_hit[index] || pending_hit[index] || response_hit[index];
-    assign next_state[1] = (fill_hit[index] && fill_code[1]) || response_hit[index];
-    assign next_state[0] = (fill_hit[index] && fill_code[0]) || pending_hit[index];
+    assign next_state[2] = (fill_hit[index] && fill_code[2]) || alloc_hit[index] || pending_hit[index] || response_hit[index];
+    assign next_state[1] = (fill_hit[index] && fill_code[1]) || pending_hit[index] || response_hit[index];
+    assign next_state[0] = (fill_hit[index] && fill_code[0]) || alloc_hit[index] || response_hit[index];
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
@@ -150,21 +193,21 @@ module tag_tracker (
   end
 
   // Answer pending lookup
-  assign rsp_hdr_pending = rsp_hdr_valid && tag_pending[rsp_hdr_tag];
+  assign rsp_hdr_pending = rsp_hdr_valid && tag_pending[rsp_hdr_tag] && !(response_update && response_update_tag == rsp_hdr_tag);
 
   // Apply fill rule
   logic [2:0] head_state;
   logic       head_empty;
   logic       head_in_order;
 
-  assign head_state = tag_state[head_tag];
-  assign head_empty = !head_state[2] && head_state != STATE_FREE;
+  assign head_state = (fill_update && fill_update_tag == head_tag) ? fill_code : tag_state[head_tag];
+  assign head_empty = !head_state[2];
 
   always_comb begin
     case (head_pos)
       3'd0:    head_in_order = 1'b1;
-      3'd2:    head_in_order = head_state == STATE_HOLDS_TWO;
-      3'd4:    head_in_order = head_state == STATE_HOLDS_FOUR;
+      3'd2:    head_in_order = head_state[1:0] == STATE_HOLDS_TWO[1:0];
+      3'd4:    head_in_order = head_state[1:0] == STATE_HOLDS_FOUR[1:0];
       default: head_in_order = 1'b0;
     endcase
   end
@@ -185,8 +228,8 @@ module tag_tracker (
   tag_free_list u_free_list (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
-    .push_valid (fill_grant && head_pos[2]),
-    .push_tag   (head_tag),
+    .push_valid (fill_update && fill_code[2]),
+    .push_tag   (fill_update_tag),
     .pop        (alloc_take),
     .head_valid (alloc_valid),
     .head_tag   (alloc_tag),
@@ -194,21 +237,37 @@ module tag_tracker (
   );
 
   // Count busy tags
-  logic response_freed;
+  // The count moves one cycle after its events, so its carry chain starts at registers.
+  // tags_busy also covers a count still on its way.
+  logic busy_added;
+  logic busy_removed;
+  logic [8:0] busy_up;
+  logic [8:0] busy_down;
 
-  assign response_freed = rsp_done_valid && !rsp_done_stale;
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      busy_added <= 1'b0;
+      busy_removed <= 1'b0;
+    end else begin
+      busy_added <= write_now;
+      busy_removed <= rsp_done_valid && !rsp_done_stale;
+    end
+  end
+
+  assign busy_up = busy_count + 9'd1;
+  assign busy_down = busy_count - 9'd1;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       busy_count <= '0;
-    end else if (write_now && !response_freed) begin
-      busy_count <= busy_count + 9'd1;
-    end else if (response_freed && !write_now) begin
-      busy_count <= busy_count - 9'd1;
+    end else if (busy_added && !busy_removed) begin
+      busy_count <= busy_up;
+    end else if (busy_removed && !busy_added) begin
+      busy_count <= busy_down;
     end
   end
 
-  assign tags_busy = busy_count != '0 || queue_valid[0] || reserve_read;
+  assign tags_busy = busy_count != '0 || busy_added || queue_valid[0] || reserve_read;
 
   // Register tag state access
   logic                   access_even;
@@ -218,7 +277,7 @@ module tag_tracker (
   logic [RECORD_BITS-1:0] access_record;
   logic [7:0]             access_tag;
 
-  assign access_tag = rsp_hdr_accept ? rsp_hdr_tag : write_tag;
+  assign access_tag = rsp_hdr_valid ? rsp_hdr_tag : write_tag;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -233,7 +292,7 @@ module tag_tracker (
   end
 
   always_ff @(posedge clk_core) begin
-    if (rsp_hdr_accept || write_now) begin
+    if (rsp_hdr_valid || write_now) begin
       access_address <= access_tag[7:1];
     end
   end
@@ -249,7 +308,7 @@ module tag_tracker (
   logic record_parity;
 
   always_ff @(posedge clk_core) begin
-    if (rsp_hdr_accept) begin
+    if (rsp_hdr_valid) begin
       read_parity <= rsp_hdr_tag[0];
     end
   end
