@@ -27,12 +27,15 @@ module pad_store (
 );
 
   // Root clock gate
-  // The enable takes the header valid rather than the accept, and the fill rule output
-  // rather than the FIFO head valid, so that a beat waiting for its tag does not hold the
-  // gate open.
+  // The enable takes the header valid rather than the accept, and it opens for a fill
+  // only in the cycle after the fill rule asks, from a register, because the rule comes
+  // from the tag state lookup too late for the gate. A fill is granted only while the
+  // gate is known to be open.
   logic       store_clk;
   logic       request_any;
   logic [4:0] idle_count;
+  logic       fill_seen;
+  logic       fill_open;
   logic       prefetch_tie;
   logic       prefetch_hold;
   logic       gate_enable;
@@ -49,15 +52,25 @@ module pad_store (
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      fill_seen <= 1'b0;
+    end else begin
+      fill_seen <= fill_store;
+    end
+  end
+
+  assign fill_open = fill_seen || (idle_count != '0);
+
   // Prefetch hold, tied off
-  // Stepping A1 moves this OR input from the tie to fifo_nonempty in metal, so both the
-  // tie cell and the OR gate must stay in the netlist.
+  // Stepping A1 moves this input from the tie to fifo_nonempty in metal, so both the
+  // tie cell and the gate behind it must stay in the netlist.
   tie_low u_prefetch_tie (
     .low (prefetch_tie)
   );
 
   assign prefetch_hold = prefetch_tie && fifo_nonempty;
-  assign gate_enable = request_any || (idle_count != '0) || !rst_core_n || prefetch_hold;
+  assign gate_enable = rsp_hdr_valid || req_lookup_valid || fill_open || !rst_core_n || prefetch_hold;
 
   clock_gate u_root_gate (
     .clk         (clk_core),
@@ -85,7 +98,7 @@ module pad_store (
   end
 
   assign req_lookup_grant = req_lookup_valid && !response_block[req_lookup_tag[0]];
-  assign fill_grant = fill_store && !response_block[fill_parity] && !request_lookup[fill_parity];
+  assign fill_grant = fill_store && fill_open && !response_block[fill_parity] && !request_lookup[fill_parity];
 
   // Select fill banks
   logic [4:0] fill_banks;
