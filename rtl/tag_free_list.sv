@@ -13,7 +13,6 @@ module tag_free_list (
 
   logic [7:0] entry [256];
   logic [7:0] write_pointer;
-  logic [7:0] read_pointer;
   logic [7:0] second_pointer;
 
   // Write entries
@@ -36,30 +35,27 @@ module tag_free_list (
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      read_pointer <= 8'd0;
       second_pointer <= 8'd1;
     end else if (pop) begin
-      read_pointer <= second_pointer;
       second_pointer <= second_pointer + 8'd1;
     end
   end
 
   // Hold the head in a register
   // The head is read from its own register so that the tag tracker can decode it early
-  // in the cycle. A push into the slot that becomes the head is passed straight through.
+  // in the cycle. A push into the slot that becomes the head is passed straight through,
+  // and the last entry stays in place when it is taken, so the head is never unknown.
   logic [7:0] head_after_pop;
-  logic [7:0] head_kept;
 
   assign head_after_pop = (push_valid && write_pointer == second_pointer) ? push_tag : entry[second_pointer];
-  assign head_kept = (push_valid && write_pointer == read_pointer) ? push_tag : head_tag;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       head_tag <= '0;
-    end else if (pop) begin
+    end else if (pop && (push_valid || count != 9'd1)) begin
       head_tag <= head_after_pop;
-    end else if (push_valid) begin
-      head_tag <= head_kept;
+    end else if (push_valid && count == '0) begin
+      head_tag <= push_tag;
     end
   end
 
