@@ -46,5 +46,5 @@ export POST_RESIZE_TCL = $(FLOW_TCL_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL_DIR)/place_checks.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree and routing
+# Reports
 export SKIP_REPORT_METRICS = 1
