@@ -55,7 +55,7 @@ module config_regs (
   localparam logic [3:0] STATUS_BAD_REGISTER = 4'd4;
   localparam logic [3:0] STATUS_NO_KEY = 4'd5;
 
-  // Access stage
+  // Register the access
   logic         access_valid;
   logic         access_write;
   logic [7:0]   access_addr;
@@ -138,7 +138,7 @@ module config_regs (
     end
   end
 
-  // Counters
+  // Count events
 
   for (genvar index = 0; index < 8; index++) begin : gen_counter
     always_ff @(posedge clk_core) begin
@@ -150,7 +150,7 @@ module config_regs (
     end
   end
 
-  // Answer data
+  // Select read data
   logic [31:0] status_word;
   logic [31:0] answer_data;
 
@@ -171,7 +171,7 @@ module config_regs (
     end
   end
 
-  // Answer register
+  // Register the answer
   logic [31:0] answer_word;
 
   always_ff @(posedge clk_core) begin
@@ -186,7 +186,7 @@ module config_regs (
 
   assign cfg_rsp_rdata = {96'b0, answer_word};
 
-  // Enables
+  // Write the enables
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       req_enable <= 1'b0;
@@ -231,7 +231,7 @@ module config_regs (
   assign hash_h5 = power[3];
   assign hash_lh = power[4];
 
-  // Key schedule control
+  // Start the key schedule
   // A subkey accepted while a schedule runs is held back and started when that schedule
   // ends, because the schedule in progress still reads the old subkey.
   logic schedule_running;
@@ -270,7 +270,7 @@ module config_regs (
     end
   end
 
-  // Key ready
+  // Set key ready
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       key_ready <= 1'b0;

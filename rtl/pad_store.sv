@@ -26,11 +26,9 @@ module pad_store (
   input  logic         fifo_nonempty
 );
 
-  // Root clock gate
-  // The enable takes the header valid rather than the accept, and it opens for a fill
-  // only in the cycle after the fill rule asks, from a register, because the rule comes
-  // from the tag state lookup too late for the gate. A fill is granted only while the
-  // gate is known to be open.
+  // Gate the store clock
+  // A fill opens the gate from a registered copy of the request and is granted only
+  // while the gate is known to be open, because the fill rule settles too late for it.
   logic       store_clk;
   logic       request_any;
   logic [4:0] idle_count;
@@ -62,7 +60,7 @@ module pad_store (
 
   assign fill_open = fill_seen || (idle_count != '0);
 
-  // Prefetch hold, tied off
+  // Tie off the prefetch hold
   // Stepping A1 moves this input from the tie to fifo_nonempty in metal, so both the
   // tie cell and the gate behind it must stay in the netlist.
   tie_low u_prefetch_tie (
@@ -198,7 +196,7 @@ module pad_store (
     end
   end
 
-  // Macros by position, parity and half
+  // Name macros by position, parity and half
   logic [639:0] read_even;
   logic [639:0] read_odd;
   sram_128x64 u_bank_p0_e_lo (

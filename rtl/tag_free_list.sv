@@ -78,7 +78,7 @@ module tag_free_list (
 
   assign head_valid = count != '0;
 
-  // Checks
+  // Check the callers
   pop_when_empty : assert property (@(posedge clk_core) disable iff (!rst_core_n) pop |-> head_valid);
   push_when_full : assert property (@(posedge clk_core) disable iff (!rst_core_n) push_valid |-> (count != 9'd256 || pop));
 

@@ -55,10 +55,8 @@ module tag_tracker (
   logic [2:0] tag_state [256];
 
   // Queue allocation writes
-  // A response read takes the tag state memory first. The allocation write waits in a
-  // two-entry queue, and its tag becomes PENDING when the write is issued. The write
-  // yields to every decoded header, accepted or not, because the accept comes too late
-  // in the cycle to steer the queue.
+  // An allocation write yields to every decoded header, accepted or not, because the
+  // accept comes too late to steer the queue. Its tag becomes PENDING when it is issued.
   logic                   queue_valid [2];
   logic [7:0]             queue_tag [2];
   logic [RECORD_BITS-1:0] queue_record [2];
@@ -224,7 +222,7 @@ module tag_tracker (
     end
   end
 
-  // Free list
+  // Keep the free list
   tag_free_list u_free_list (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
@@ -317,7 +315,7 @@ module tag_tracker (
     record_parity <= read_parity;
   end
 
-  // Tag state macros
+  // Read and write tag state
   logic [63:0] access_word;
   logic [63:0] record_even;
   logic [63:0] record_odd;
@@ -344,14 +342,14 @@ module tag_tracker (
 
   assign rsp_record = record_parity ? record_odd : record_even;
 
-  // Unused inputs
+  // Drop unused inputs
   // The record's upper bits are zero by format, and the allocation kind is not needed
   // because the reserve pulse that follows says it.
   logic unused_inputs;
 
   assign unused_inputs = alloc_is_read ^ (^reserve_record[63:RECORD_BITS]);
 
-  // Checks
+  // Check the callers
   take_needs_free : assert property (@(posedge clk_core) disable iff (!rst_core_n) alloc_take |-> tag_state[alloc_tag] == STATE_FREE);
   reserve_needs_reserved : assert property (@(posedge clk_core) disable iff (!rst_core_n) (reserve_read || reserve_write) |-> tag_state[reserve_tag] == STATE_RESERVED);
   accept_needs_pending : assert property (@(posedge clk_core) disable iff (!rst_core_n) rsp_hdr_accept |-> rsp_hdr_pending);
