@@ -194,25 +194,36 @@ module tag_tracker (
   assign rsp_hdr_pending = rsp_hdr_valid && tag_pending[rsp_hdr_tag] && !(response_update && response_update_tag == rsp_hdr_tag);
 
   // Apply fill rule
-  logic [2:0] head_state;
-  logic       head_empty;
-  logic       head_in_order;
+  // Each tag's verdict for the head position is formed before the tag is selected,
+  // because the selection is the long part of the path into the keystream FIFO pop.
+  logic         want_two;
+  logic         want_four;
+  logic [255:0] tag_storable;
+  logic [255:0] tag_busy;
+  logic         bypass_hit;
+  logic         bypass_storable;
+  logic         head_storable;
+  logic         head_busy;
 
-  assign head_state = (fill_update && fill_update_tag == head_tag) ? fill_code : tag_state[head_tag];
-  assign head_empty = !head_state[2];
+  assign want_two = head_pos == 3'd2;
+  assign want_four = head_pos == 3'd4;
 
-  always_comb begin
-    case (head_pos)
-      3'd0:    head_in_order = 1'b1;
-      3'd2:    head_in_order = head_state[1:0] == STATE_HOLDS_TWO[1:0];
-      3'd4:    head_in_order = head_state[1:0] == STATE_HOLDS_FOUR[1:0];
-      default: head_in_order = 1'b0;
-    endcase
+  for (genvar index = 0; index < 256; index++) begin : gen_verdict
+    logic in_order;
+
+    assign in_order = (head_pos == 3'd0) || (want_two && tag_state[index][1:0] == STATE_HOLDS_TWO[1:0]) || (want_four && tag_state[index][1:0] == STATE_HOLDS_FOUR[1:0]);
+    assign tag_storable[index] = !tag_state[index][2] && in_order;
+    assign tag_busy[index] = tag_state[index][2];
   end
 
-  assign fill_store = head_valid && head_empty && head_in_order;
-  assign fill_discard = head_valid && head_empty && !head_in_order;
-  assign fill_wait = head_valid && !head_empty;
+  assign bypass_hit = fill_update && fill_update_tag == head_tag;
+  assign bypass_storable = !fill_code[2] && ((head_pos == 3'd0) || (want_two && fill_code[1:0] == STATE_HOLDS_TWO[1:0]) || (want_four && fill_code[1:0] == STATE_HOLDS_FOUR[1:0]));
+  assign head_storable = bypass_hit ? bypass_storable : tag_storable[head_tag];
+  assign head_busy = bypass_hit ? fill_code[2] : tag_busy[head_tag];
+
+  assign fill_store = head_valid && head_storable;
+  assign fill_discard = head_valid && !head_busy && !head_storable;
+  assign fill_wait = head_valid && head_busy;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
