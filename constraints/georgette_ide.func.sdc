@@ -97,26 +97,35 @@ set_output_delay {*}$keystream -min 0 [get_ports $keystream_scan_out]
 # each is bounded within one clk_core period so that the Gray pointer bits reach their
 # synchronizers in step and a stored word is stable before its pointer arrives.
 
-set into_keystream [get_pins {
+set keystream_levels [get_pins {
     u_ks.*u_core_reset_sync.first_stage*/D
     u_ks.*u_clear_ack_sync.first_stage*/D
-    u_ks.*u_read_gray_sync.first_stage*/D
 }]
-set into_core [get_pins {
-    u_ks.*u_clear_request_sync.first_stage*/D
-    u_ks.*u_write_gray_sync.first_stage*/D
-}]
+set read_pointer_bits [get_pins u_ks.*u_read_gray_sync.first_stage*/D]
+set core_levels [get_pins u_ks.*u_clear_request_sync.first_stage*/D]
+set write_pointer_bits [get_pins u_ks.*u_write_gray_sync.first_stage*/D]
 set fifo_storage [get_cells u_ks.storage*]
 
-# Bound the core reset view, clear acknowledge and read pointer into clk_ks
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to $into_keystream
-# Drop hold on the same three, which end on synchronizers
-set_false_path -hold -from [get_clocks clk_core] -to $into_keystream
-
-# Bound the clear request and write pointer into clk_core
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_ks] -to $into_core
+# Bound the core reset view and clear acknowledge into clk_ks
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to $keystream_levels
 # Drop hold on the same two, which end on synchronizers
-set_false_path -hold -from [get_clocks clk_ks] -to $into_core
+set_false_path -hold -from [get_clocks clk_core] -to $keystream_levels
+
+# Bound the read pointer bits into clk_ks at half a core period, so that their spread
+# stays well under the 943 ps between two changes of the pointer
+set_max_delay 470 -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_bits
+# Drop hold on the pointer bits, which end on synchronizers
+set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_bits
+
+# Bound the clear request into clk_core
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_ks] -to $core_levels
+# Drop hold on the clear request, which ends on a synchronizer
+set_false_path -hold -from [get_clocks clk_ks] -to $core_levels
+
+# Bound the write pointer bits into clk_core at half a core period, as for the read pointer
+set_max_delay 470 -ignore_clock_latency -from [get_clocks clk_ks] -to $write_pointer_bits
+# Drop hold on the pointer bits, which end on synchronizers
+set_false_path -hold -from [get_clocks clk_ks] -to $write_pointer_bits
 
 # Bound the FIFO storage read by the core side, which the write pointer guards
 set_max_delay 943 -ignore_clock_latency -from $fifo_storage -to [get_clocks clk_core]
