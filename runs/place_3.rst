@@ -27,6 +27,16 @@ The latest paths are the digit steps of both multipliers, into ``u_req.u_multipl
 The FIFO read into ``clk_core`` is bounded at 943 ps and has 591 ps to spare.
 A rerun after the SDC bounded the FIFO pointer bits at half a core period gave +38.6 ps WNS, 0 TNS and +19.7 ps hold, with every placement check passing.
 
+The early sign-off run on the rerun's DEF passed all five of its checks:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    2 of 2 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          23 of 23 items passed
+
 Not checked yet
 ---------------
 
