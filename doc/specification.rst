@@ -66,7 +66,7 @@ Here the reduction is linear, so the steps of all four products accumulate unred
      - 8 (link: 6 flits)
      - yes
 
-Only D = 64 meets the write rate, so ``REQ_DIGIT_BITS`` is 64, and D = 32 is not used even though it would save about a third of the request multiplier.
+Only D = 64 meets the write rate, so ``REQ_DIGIT_BITS`` is 64, and D = 32 is not used even though it would save about 6,300 cells of the request multiplier (17,500 against 11,200 in synthesis of the multiplier alone).
 The response multiplier is fixed at 64 bits.
 
 A digit step is the digit selection and its fan-out to 128 AND gates per digit bit, an XOR tree of 64 inputs (six levels) and the accumulate XOR.
@@ -215,7 +215,7 @@ The skew limit is 80 ps.
 The SRAM clock pins hang on the register tree, not on a tree of their own, so that they are clocked with the flops that feed them.
 
 With the link idle and the clocks running, only the port valid, ready and credit registers, the input data registers whose valid is high, the idle timers and the credit counters are clocked.
-That is under 700 of about 11,000 flops, so at least 93% of the flops are gated, against the 90% target.
+That is under 700 of the 18,761 flops of the first synthesis, so at least 96% of the flops are gated, against the 90% target.
 The pad store's root gate closes after 16 idle cycles and opens one cycle ahead of any lookup or fill.
 
 ``clk_ks`` also enters on the east edge and clocks only the keystream input registers and the FIFO's write side at the west end.
@@ -231,7 +231,8 @@ Its core area is set by the first synthesis so that standard cells and macros fi
    core area = (standard-cell area + 22 x 16.72 um x 21.6 um) / 0.5
    width     = sqrt(1.6 x core area),  height = width / 1.6
 
-With 10,000 to 11,000 um2 of cells and 7,943 um2 of macros this is about 245 x 153 um.
+The plan assumed 10,000 to 11,000 um2 of cells, which gives about 245 x 153 um.
+The first synthesis gave 12,812 um2 of cells, so the core is 257.6 x 160.9 um after snapping to rows and sites (the floorplan document has the derivation).
 The outline is fixed at RTL freeze.
 
 .. list-table:: Bands, south to north
@@ -307,6 +308,14 @@ Budgets
    * - spare cells
      - 3% of cell area in clusters of gates and scan flops
      - every point within 40 um of a cluster
+
+Size
+----
+
+The plan estimated about 48,000 standard cells, and the first synthesis of the full design counted 78,275 (18,761 flops, 3,053 clock gates), with ``REQ_DIGIT_BITS`` = 64.
+The two multipliers are 35,000 cells, as planned, and the rest is larger than planned because every queue, buffer and per-tag table is built from flops (the free list alone is 2,048 flops).
+The planned size is therefore 78,000 cells, and the runs record the count of each synthesis.
+No smaller digit meets the write rate, so the count cannot be brought nearer 48,000 by the digit width.
 
 Stepping A1
 -----------
