@@ -26,7 +26,7 @@ CHECK_ENV = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_LA
 check_run = mkdir -p $(CHECK_DIR); { $(2); echo $$? > $(CHECK_DIR)/$(1).status; } 2>&1 | tee $(CHECK_DIR)/$(1).log; \
 	exit $$(cat $(CHECK_DIR)/$(1).status)
 
-.PHONY: check-own check-vt check-gating check-layout-netlist
+.PHONY: check-own check-vt check-gating check-spares check-layout-netlist
 
 check-layout-netlist: $(CHECK_LAYOUT_NETLIST)
 
@@ -45,8 +45,11 @@ check-vt: $(CHECK_LAYOUT_NETLIST)
 check-gating: $(CHECK_LAYOUT_NETLIST)
 	@$(call check_run,gating,PLATFORM_DIR=$(CHECK_PLATFORM) $(PYTHON_EXE) checks/clock_gating.py $(CHECK_LAYOUT_NETLIST) $(DESIGN))
 
+check-spares: $(CHECK_LAYOUT)
+	@$(call check_run,spares,$(CHECK_ENV) openroad -python -exit checks/spares.py)
+
 # Every own check, each run to its end
-CHECK_OWN := check-vt check-gating
+CHECK_OWN := check-vt check-gating check-spares
 
 check-own:
 	@failed=""; for target in $(CHECK_OWN); do \
