@@ -292,6 +292,7 @@ module georgette_ide #(
     .rst_ks_n      (rst_ks_n),
     .clk_core      (clk_core),
     .rst_core_n    (core_reset_n),
+    .scan_en       (scan_en),
     .ks_valid      (ks_valid),
     .ks_ready      (ks_ready),
     .ks_data       (ks_data),

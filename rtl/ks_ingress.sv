@@ -5,6 +5,7 @@ module ks_ingress (
   input  logic         rst_ks_n,
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_en,
 
   input  logic         ks_valid,
   output logic         ks_ready,
@@ -97,9 +98,24 @@ module ks_ingress (
   end
 
   // Write the storage
-  always_ff @(posedge clk_ks) begin
-    if (fifo_write) begin
-      storage[write_pointer[POINTER_BITS-2:0]] <= input_word;
+  // Each entry has its own clock gate in the RTL. Synthesis keeps the enable
+  // multiplexer of a register whose output has a timing exception, and every
+  // storage register starts one toward clk_core.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_storage
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = fifo_write && write_pointer[POINTER_BITS-2:0] == entry;
+
+    clock_gate u_entry_gate (
+      .clk         (clk_ks),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      storage[entry] <= input_word;
     end
   end
 
