@@ -15,18 +15,18 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
+CHECK_TARGETS := check-vt check-gating check-spares check-scan
 
 # The routed layout once it exists, else the placement
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.def) $(CHECK_PLACED_DEF))
 CHECK_LAYOUT_NETLIST := $(CHECK_DIR)/$(notdir $(basename $(CHECK_LAYOUT))).v
 CHECK_ENV = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_LAYOUT_NETLIST=$(CHECK_LAYOUT_NETLIST)
 
-# Run a check with its log, keeping its exit status
-# $(1) name, $(2) command
-check_run = mkdir -p $(CHECK_DIR); { $(2); echo $$? > $(CHECK_DIR)/$(1).status; } 2>&1 | tee $(CHECK_DIR)/$(1).log; \
-	exit $$(cat $(CHECK_DIR)/$(1).status)
+# Keep a check's exit status through the pipe into its log
+$(CHECK_TARGETS) check-own: SHELL := /bin/bash
+$(CHECK_TARGETS) check-own: .SHELLFLAGS := -o pipefail -c
 
-.PHONY: check-own check-vt check-gating check-spares check-layout-netlist
+.PHONY: check-own check-layout-netlist $(CHECK_TARGETS)
 
 check-layout-netlist: $(CHECK_LAYOUT_NETLIST)
 
@@ -40,19 +40,49 @@ $(CHECK_LAYOUT):
 	@echo "checks: no layout at $@, run make place or make final"; exit 1
 
 check-vt: $(CHECK_LAYOUT_NETLIST)
-	@$(call check_run,vt,PLATFORM_DIR=$(CHECK_PLATFORM) $(PYTHON_EXE) checks/vt_share.py $(CHECK_LAYOUT_NETLIST) $(DESIGN))
+	@$(CHECK_ENV) $(PYTHON_EXE) checks/vt_share.py $(CHECK_LAYOUT_NETLIST) $(DESIGN) 2>&1 | tee $(CHECK_DIR)/vt.log
 
 check-gating: $(CHECK_LAYOUT_NETLIST)
-	@$(call check_run,gating,PLATFORM_DIR=$(CHECK_PLATFORM) $(PYTHON_EXE) checks/clock_gating.py $(CHECK_LAYOUT_NETLIST) $(DESIGN))
+	@$(CHECK_ENV) $(PYTHON_EXE) checks/clock_gating.py $(CHECK_LAYOUT_NETLIST) $(DESIGN) 2>&1 | tee $(CHECK_DIR)/gating.log
 
 check-spares: $(CHECK_LAYOUT)
-	@$(call check_run,spares,$(CHECK_ENV) openroad -python -exit checks/spares.py)
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_ENV) openroad -python -exit checks/spares.py 2>&1 | tee $(CHECK_DIR)/spares.log
+
+# Cell models for every threshold voltage
+# The kit's models are for RVT alone, so copies with the LVT and SLVT names are made here.
+CHECK_CELL_SOURCE := $(CHECK_PLATFORM)/verilog/stdcell
+CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
+
+$(CHECK_CELLS):
+	@mkdir -p $(dir $@)
+	@test -d $(CHECK_CELL_SOURCE) || { echo "checks: no cell models in $(CHECK_CELL_SOURCE)"; exit 1; }
+	@for vt in R L SL; do \
+	    for file in $(CHECK_CELL_SOURCE)/asap7*.v $(CHECK_CELL_SOURCE)/empty.v; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; \
+	    done; \
+	done > $@.tmp && mv $@.tmp $@
+	@echo "checks: cell models in $@"
+
+CHECK_NETLIST_MODELS = $(CHECK_CELLS) tb/models/fakeram7_128x64.sv
+CHECK_SIM = $(if $(value sim_run),,$(error no simulator command, tools/sim.mk is not included))
+
+# Scan shift through every chain
+CHECK_SCAN_DIR := $(CHECK_DIR)/scan
+
+check-scan: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
+	@$(CHECK_SIM)mkdir -p $(CHECK_SCAN_DIR)
+	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) +incdir+$(CHECK_SCAN_DIR) checks/scan_shift_tb.sv \
+	    > $(CHECK_SCAN_DIR)/files.f
+	@{ $(CHECK_ENV) $(PYTHON_EXE) checks/scan_chains.py $(CHECK_LAYOUT_NETLIST) $(DESIGN) $(CHECK_SCAN_DIR)/chains.svh && \
+	    echo "Simulating the shift, log in $(CHECK_SCAN_DIR)/sim.log" && \
+	    { $(call sim_run,$(CHECK_SCAN_DIR)/files.f,scan_shift_tb,$(CHECK_SCAN_DIR)/sim.log); status=$$?; \
+	      grep -E '^(chain|FIGURE|SCAN|ERROR)' $(CHECK_SCAN_DIR)/sim.log; \
+	      grep -q '^SCAN PASS' $(CHECK_SCAN_DIR)/sim.log && test $$status -eq 0; }; } 2>&1 | tee $(CHECK_DIR)/scan.log
 
 # Every own check, each run to its end
-CHECK_OWN := check-vt check-gating check-spares
-
 check-own:
-	@failed=""; for target in $(CHECK_OWN); do \
+	@failed=""; for target in $(CHECK_TARGETS); do \
 	    echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	cat $(CHECK_DIR)/*.log 2>/dev/null | grep '^FIGURE ' > $(CHECK_DIR)/figures.txt; \
