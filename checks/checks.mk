@@ -15,7 +15,7 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
-CHECK_TARGETS := check-vt check-gating check-spares check-scan
+CHECK_TARGETS := check-vt check-gating check-spares check-scan check-reset-x
 
 # The routed layout once it exists, else the placement
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.def) $(CHECK_PLACED_DEF))
@@ -79,6 +79,21 @@ check-scan: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
 	    { $(call sim_run,$(CHECK_SCAN_DIR)/files.f,scan_shift_tb,$(CHECK_SCAN_DIR)/sim.log); status=$$?; \
 	      grep -E '^(chain|FIGURE|SCAN|ERROR)' $(CHECK_SCAN_DIR)/sim.log; \
 	      grep -q '^SCAN PASS' $(CHECK_SCAN_DIR)/sim.log && test $$status -eq 0; }; } 2>&1 | tee $(CHECK_DIR)/scan.log
+
+# Control outputs known after reset, in the RTL and in the netlist
+CHECK_RESET_DIR := $(CHECK_DIR)/reset_x
+check_reset_run = echo "Simulating the $(1) from X, log in $(CHECK_RESET_DIR)/$(1).log" && \
+	{ $(call sim_run,$(CHECK_RESET_DIR)/$(1).f,reset_x_tb,$(CHECK_RESET_DIR)/$(1).log,+label=$(1)); status=$$?; \
+	  grep -E '^(  |FIGURE|RESET|ERROR)' $(CHECK_RESET_DIR)/$(1).log; \
+	  grep -q '^RESET X PASS' $(CHECK_RESET_DIR)/$(1).log && test $$status -eq 0; }
+
+check-reset-x: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
+	@$(CHECK_SIM)mkdir -p $(CHECK_RESET_DIR)
+	@test -n "$(RTL_FILES)" || { echo "check-reset-x: design.json lists no RTL"; exit 1; }
+	@printf '%s\n' tb/models/*.sv $(RTL_FILES) checks/reset_x_tb.sv > $(CHECK_RESET_DIR)/rtl.f
+	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) checks/reset_x_tb.sv > $(CHECK_RESET_DIR)/netlist.f
+	@{ rtl=0; netlist=0; $(call check_reset_run,rtl) || rtl=1; $(call check_reset_run,netlist) || netlist=1; \
+	    test $$rtl -eq 0 -a $$netlist -eq 0; } 2>&1 | tee $(CHECK_DIR)/reset_x.log
 
 # Every own check, each run to its end
 check-own:
