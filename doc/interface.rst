@@ -382,6 +382,7 @@ The link reset is ``rst_core_n``.
 The partner's link layer is reset together with the block: it drops its receive and transmit credits and its packet framing while ``rst_core_n`` is low, and sends no flit until it has a credit from the block again.
 It grants its initial transmit credits only after it has seen ``link_rx_credit`` high for the first time after the reset, because the block's internal reset ends a cycle after ``rst_core_n`` rises and a credit given earlier would be lost.
 A core reset therefore restarts the link from empty on both sides.
+The partner also forgets every read that it has not answered, since a response from before the reset could otherwise match a new read's tag and sequence number.
 
 Keystream port
 --------------
@@ -392,6 +393,8 @@ Positions 0 to 3 are the data pads of blocks 1 to 4, and position 4 is the tag-m
 A beat with ``ks_pos`` = 4 carries only the tag-mask pad, and bits 255:128 are ignored.
 A beat with ``ks_pos`` of 1, 3, 5, 6 or 7 is accepted and discarded.
 The keystream cluster sends each tag's pads as an ordered set of three beats (positions 0, 2, 4).
+The cluster's sender is reset by ``rst_ks_n`` with the block, and after the reset it starts the set that it was sending again at position 0.
+A beat taken in the last cycle before ``rst_ks_n`` falls may be lost in the input register, and only that restart keeps a tag from completing with pads of two sets.
 
 Encryption and the tag
 ----------------------
