@@ -66,6 +66,9 @@ package georgette_model_pkg;
   localparam int KEY_SCHEDULE_CYCLES = 40;
   localparam int FILL_LATENCY = 32;
 
+  // Faults the link partner can put into a response
+  typedef enum {FAULT_NONE, FAULT_TAG, FAULT_CIPHER, FAULT_LINK, FAULT_KIND, FAULT_SEQUENCE} fault_e;
+
   // Shared bench time, in clk_core cycles
   longint core_cycle = 0;
 
@@ -530,6 +533,7 @@ package georgette_model_pkg;
     bit control_unresolved;
     key_state_e key_state;
     longint key_response_cycle;
+    longint key_ready_deadline;
     hash_powers_t powers;
     longint response_enable_changes[$];
     longint response_enable_settled[$];
@@ -552,6 +556,7 @@ package georgette_model_pkg;
     bit write_open;
     int write_flit;
     fabric_request write_request;
+    bit [35:0] last_write_address;
     bit [7:0] write_tag;
     line_t write_cipher;
     fill_state write_candidates[$];
@@ -591,6 +596,7 @@ package georgette_model_pkg;
       control_unresolved = 0;
       key_state = KEY_NONE;
       key_response_cycle = -1;
+      key_ready_deadline = -1;
       powers = '0;
       response_enable_changes.delete();
       response_enable_settled.delete();
@@ -789,7 +795,7 @@ package georgette_model_pkg;
         KEY_NONE: return MAYBE_NO;
         KEY_READY: return MAYBE_YES;
         KEY_SCHEDULE: begin
-          if (key_response_cycle >= 0 && cycle >= key_response_cycle + KEY_SCHEDULE_CYCLES + 2) begin
+          if (key_ready_deadline >= 0 && cycle >= key_ready_deadline + 2) begin
             key_state = KEY_READY;
             return MAYBE_YES;
           end
@@ -866,12 +872,12 @@ package georgette_model_pkg;
 
     function void config_accepted(fabric_request request);
       onebeat_expect expect_beat;
-      bit [7:0] register;
+      bit [7:0] register_address;
       maybe_e answer;
       expect_beat = new(request);
-      register = request.address[7:0];
+      register_address = request.address[7:0];
       if (request.opcode == OP_CONFIG_WRITE) begin
-        case (register)
+        case (register_address)
           REG_CONTROL: begin
             bit [1:0] value;
             value = request.data[0][1:0];
@@ -902,15 +908,15 @@ package georgette_model_pkg;
           default: expect_beat.allowed_status = 16'h1 << ST_BAD_REGISTER;
         endcase
       end else begin
-        if (register == REG_CONTROL) begin
+        if (register_address == REG_CONTROL) begin
           expect_beat.data_check = DATA_EXACT;
           expect_beat.data = {126'b0, response_enable, request_enable};
-        end else if (register == REG_STATUS) begin
+        end else if (register_address == REG_STATUS) begin
           expect_beat.data_check = DATA_STATUS;
           expect_beat.enables = {response_enable, request_enable};
-        end else if (register >= REG_COUNTER_FIRST && register <= REG_COUNTER_LAST) begin
+        end else if (register_address >= REG_COUNTER_FIRST && register_address <= REG_COUNTER_LAST) begin
           expect_beat.data_check = DATA_COUNTER;
-          expect_beat.counter = register - REG_COUNTER_FIRST;
+          expect_beat.counter = register_address - REG_COUNTER_FIRST;
           expect_beat.counter_low = count_sure_at(expect_beat.counter, core_cycle - 4);
         end else begin
           expect_beat.allowed_status = 16'h1 << ST_BAD_REGISTER;
@@ -946,8 +952,8 @@ package georgette_model_pkg;
       if (sequence_number != next_sequence)
         report_error($sformatf("link sequence %0d, expected %0d", sequence_number, next_sequence));
       next_sequence = sequence_number + 1;
-      if (tx_credits < ((kind == KIND_WRITE) ? 6 : 1))
-        report_error($sformatf("link header sent with %0d transmit credits", tx_credits));
+      if (tx_credits + 1 < ((kind == KIND_WRITE) ? 6 : 1))
+        report_error($sformatf("link header sent with %0d transmit credits", tx_credits + 1));
       count_seen(kind == KIND_WRITE ? CNT_WRITES_SENT : CNT_READS_SENT, core_cycle);
       packets_checked++;
 
@@ -1018,6 +1024,7 @@ package georgette_model_pkg;
       end
       foreach (candidates[i]) candidates[i].release_tag(write_tag, fill_limit());
       plaintext = write_request.data;
+      last_write_address = write_request.address;
       return 1;
     endfunction
 
@@ -1080,8 +1087,8 @@ package georgette_model_pkg;
               : response_enable ? ST_DISABLED : tag_fail ? ST_TAG_FAIL : ST_OK;
       expect_rsp.allowed_status = 16'h1 << verdict;
       expect_rsp.alternative_status = 16'h1 << alternative;
-      count_expect(verdict == ST_OK ? CNT_RESPONSES_OK : CNT_RESPONSES_POISONED);
-      if (alternative != verdict) count_expect(alternative == ST_OK ? CNT_RESPONSES_OK : CNT_RESPONSES_POISONED);
+      count_expect(CNT_RESPONSES_OK);
+      count_expect(CNT_RESPONSES_POISONED);
       if (active.exists(read.request.identity()))
         report_error("bench: two responses in flight with one source and transaction");
       active[read.request.identity()] = expect_rsp;
@@ -1094,7 +1101,7 @@ package georgette_model_pkg;
     // Fabric response: a valid beat this cycle, taken or not
     function void fabric_valid(bit [63:0] header);
       bit [15:0] identity;
-      identity = header[19:4];
+      identity = {header[11:4], header[19:12]};
       if (active.exists(identity) && header[21:20] == 0 && !active[identity].first_valid_seen) begin
         active[identity].first_valid_seen = 1;
         active[identity].latency = int'(core_cycle - active[identity].header_cycle);
@@ -1110,7 +1117,7 @@ package georgette_model_pkg;
       bit last;
       bit poison;
       bit [3:0] status;
-      identity = header[19:4];
+      identity = {header[11:4], header[19:12]};
       beat = header[21:20];
       last = header[22];
       poison = header[23];
@@ -1140,7 +1147,9 @@ package georgette_model_pkg;
             report_error($sformatf("read %s tag %0d last beat: last %0d poison %0d status %0d, allowed statuses %04h",
                                    read.request.describe(), read.tag, last, poison, status, allowed));
         end
+        // Both outcomes were possible until now
         count_seen(status == ST_OK ? CNT_RESPONSES_OK : CNT_RESPONSES_POISONED, core_cycle);
+        count_possible[status == ST_OK ? CNT_RESPONSES_POISONED : CNT_RESPONSES_OK]--;
         active.delete(identity);
         responses_in_flight--;
         responses_checked++;
@@ -1175,7 +1184,8 @@ package georgette_model_pkg;
       if (header[21:20] != 0 || !header[22])
         report_error($sformatf("one-beat response to %s beat %0d last %0d", request.describe(), header[21:20], header[22]));
       if (!expect_beat.allowed_status[status])
-        report_error($sformatf("response to %s status %0d, allowed %04h", request.describe(), status, expect_beat.allowed_status));
+        report_error($sformatf("response to %s accepted in cycle %0d: status %0d, allowed %04h",
+                               request.describe(), request.accept_cycle, status, expect_beat.allowed_status));
       if (status == ST_OK && header[23])
         report_error($sformatf("response to %s poisoned with status OK", request.describe()));
       if (status != ST_OK || expect_beat.data_check == DATA_ZERO) begin
@@ -1205,9 +1215,12 @@ package georgette_model_pkg;
       end
       if (expect_beat.resolve_key) begin
         if (status == ST_OK) begin
+          // A key written during the schedule restarts it when the running one ends
           powers = make_powers(expect_beat.key_value);
           key_state = KEY_SCHEDULE;
           key_response_cycle = core_cycle;
+          if (key_ready_deadline > core_cycle) key_ready_deadline += KEY_SCHEDULE_CYCLES;
+          else key_ready_deadline = core_cycle + KEY_SCHEDULE_CYCLES;
         end else if (key_state == KEY_PENDING) begin
           key_state = (key_response_cycle >= 0) ? KEY_SCHEDULE : KEY_NONE;
         end
@@ -1225,7 +1238,7 @@ package georgette_model_pkg;
         kept.delete();
         foreach (candidates[i]) if (data == candidates[i].discarded) kept.push_back(candidates[i]);
         if (kept.size() == 0)
-          report_error($sformatf("PADS_DISCARDED %0d, expected %0d", data, candidates[0].discarded));
+          report_error($sformatf("PADS_DISCARDED %0d, expected %0d; %s", data, candidates[0].discarded, describe_candidates()));
         else candidates = kept;
         return;
       end

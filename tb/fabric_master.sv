@@ -1,0 +1,149 @@
+// Fabric master for the bench
+
+module fabric_master (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [63:0]  req_header,
+  output logic [127:0] req_data,
+  input  logic         rsp_valid,
+  output logic         rsp_ready,
+  input  logic [63:0]  rsp_header,
+  input  logic [127:0] rsp_data
+);
+  import georgette_model_pkg::*;
+
+  fabric_request requests[$];
+  random_source random;
+  int beat;
+  int gap_left;
+
+  // Settings
+  int request_gap_percent;
+  int request_gap_high;
+  int beat_gap_percent;
+  int ready_percent;
+  bit ready_hold;
+
+  // Figures
+  longint requests_accepted;
+  longint last_read_done;
+  longint read_done_first;
+  longint read_done_count;
+  bit measure_reads;
+  longint held_cycles;
+  longint window_cycles;
+
+  // Response stability
+  bit stalled;
+  bit [63:0] stalled_header;
+  bit [127:0] stalled_data;
+
+  initial begin
+    random = new(64'h51);
+    requests.delete();
+    beat = 0;
+    gap_left = 0;
+    request_gap_percent = 0;
+    request_gap_high = 0;
+    beat_gap_percent = 0;
+    ready_percent = 100;
+    ready_hold = 0;
+    requests_accepted = 0;
+    last_read_done = 0;
+    read_done_first = 0;
+    read_done_count = 0;
+    measure_reads = 0;
+    held_cycles = 0;
+    window_cycles = 0;
+    stalled = 0;
+    stalled_header = '0;
+    stalled_data = '0;
+    req_valid = 0;
+    req_header = '0;
+    req_data = '0;
+    rsp_ready = 0;
+  end
+
+  function void seed(bit [63:0] value);
+    random = new(value ^ 64'h51);
+  endfunction
+
+  function void submit(fabric_request request);
+    requests.push_back(request);
+  endfunction
+
+  function void flush();
+    requests.delete();
+    beat = 0;
+    gap_left = 0;
+  endfunction
+
+  function int queued();
+    return requests.size();
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 0;
+      stalled = 0;
+    end else begin
+      if (measure_reads) begin
+        window_cycles++;
+        if (req_valid && !req_ready) held_cycles++;
+      end
+
+      // Take an accepted beat
+      if (req_valid && req_ready && requests.size() > 0) begin
+        if (beat == requests[0].beats() - 1) begin
+          fabric_request done;
+          done = requests.pop_front();
+          model.request_accepted(done);
+          requests_accepted++;
+          beat = 0;
+          gap_left = random.chance(request_gap_percent) ? random.range(1, request_gap_high) : 0;
+        end else begin
+          beat++;
+          if (random.chance(beat_gap_percent)) gap_left = random.range(1, 3);
+        end
+      end
+
+      // Offer the next beat, held until taken
+      if (req_valid && !req_ready) begin
+        req_valid <= 1;
+      end else if (requests.size() > 0 && gap_left == 0) begin
+        req_valid <= 1;
+        req_header <= requests[0].beat_header(beat);
+        req_data <= requests[0].data[beat];
+      end else begin
+        req_valid <= 0;
+        req_header <= {random.next64()};
+        req_data <= random.block();
+        if (gap_left > 0) gap_left--;
+      end
+
+      // Response beats
+      if (stalled) begin
+        if (!rsp_valid || rsp_header != stalled_header || rsp_data != stalled_data)
+          report_error($sformatf("fabric response beat changed while held: %016h to %016h", stalled_header, rsp_header));
+      end
+      if (rsp_valid) model.fabric_valid(rsp_header);
+      if (rsp_valid && rsp_ready) begin
+        model.fabric_beat(rsp_header, rsp_data);
+        if (rsp_header[3:0] == OP_READ && rsp_header[22] && rsp_header[21:20] == 3) begin
+          if (measure_reads) begin
+            if (read_done_count == 0) read_done_first = core_cycle;
+            read_done_count++;
+            last_read_done = core_cycle;
+          end
+        end
+      end
+      stalled = rsp_valid && !rsp_ready;
+      stalled_header = rsp_header;
+      stalled_data = rsp_data;
+    end
+    rsp_ready <= !ready_hold && random.chance(ready_percent);
+  end
+
+endmodule

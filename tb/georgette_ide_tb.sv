@@ -1,0 +1,1083 @@
+// Georgette-IDE testbench
+
+module georgette_ide_tb;
+  import georgette_model_pkg::*;
+
+  // Clocks and resets
+  logic clk_core;
+  logic clk_ks;
+  logic rst_core_n;
+  logic rst_ks_n;
+
+  // Fabric
+  logic         fab_req_valid;
+  logic         fab_req_ready;
+  logic [63:0]  fab_req_header;
+  logic [127:0] fab_req_data;
+  logic         fab_rsp_valid;
+  logic         fab_rsp_ready;
+  logic [63:0]  fab_rsp_header;
+  logic [127:0] fab_rsp_data;
+
+  // Link
+  logic         link_tx_valid;
+  logic [127:0] link_tx_flit;
+  logic         link_tx_credit;
+  logic         link_rx_valid;
+  logic [127:0] link_rx_flit;
+  logic         link_rx_credit;
+
+  // Keystream
+  logic         ks_valid;
+  logic         ks_ready;
+  logic [255:0] ks_data;
+  logic [7:0]   ks_tag;
+  logic [2:0]   ks_pos;
+
+  logic [31:0]  scan_out;
+
+  georgette_ide dut (
+    .clk_core       (clk_core),
+    .clk_ks         (clk_ks),
+    .rst_core_n     (rst_core_n),
+    .rst_ks_n       (rst_ks_n),
+    .scan_en        (1'b0),
+    .scan_in        (32'b0),
+    .scan_out       (scan_out),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_ready  (fab_req_ready),
+    .fab_req_header (fab_req_header),
+    .fab_req_data   (fab_req_data),
+    .fab_rsp_valid  (fab_rsp_valid),
+    .fab_rsp_ready  (fab_rsp_ready),
+    .fab_rsp_header (fab_rsp_header),
+    .fab_rsp_data   (fab_rsp_data),
+    .link_tx_valid  (link_tx_valid),
+    .link_tx_flit   (link_tx_flit),
+    .link_tx_credit (link_tx_credit),
+    .link_rx_valid  (link_rx_valid),
+    .link_rx_flit   (link_rx_flit),
+    .link_rx_credit (link_rx_credit),
+    .ks_valid       (ks_valid),
+    .ks_ready       (ks_ready),
+    .ks_data        (ks_data),
+    .ks_tag         (ks_tag),
+    .ks_pos         (ks_pos)
+  );
+
+  fabric_master fabric (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .req_valid  (fab_req_valid),
+    .req_ready  (fab_req_ready),
+    .req_header (fab_req_header),
+    .req_data   (fab_req_data),
+    .rsp_valid  (fab_rsp_valid),
+    .rsp_ready  (fab_rsp_ready),
+    .rsp_header (fab_rsp_header),
+    .rsp_data   (fab_rsp_data)
+  );
+
+  link_partner partner (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .tx_valid  (link_tx_valid),
+    .tx_flit   (link_tx_flit),
+    .tx_credit (link_tx_credit),
+    .rx_valid  (link_rx_valid),
+    .rx_flit   (link_rx_flit),
+    .rx_credit (link_rx_credit)
+  );
+
+  keystream_source keystream (
+    .clk      (clk_ks),
+    .rst_n    (rst_ks_n),
+    .valid    (ks_valid),
+    .ready    (ks_ready),
+    .data     (ks_data),
+    .tag      (ks_tag),
+    .position (ks_pos)
+  );
+
+  port_checks checks (
+    .clk_core       (clk_core),
+    .clk_ks         (clk_ks),
+    .rst_core_n     (rst_core_n),
+    .rst_ks_n       (rst_ks_n),
+    .fab_req_ready  (fab_req_ready),
+    .fab_rsp_valid  (fab_rsp_valid),
+    .fab_rsp_header (fab_rsp_header),
+    .fab_rsp_data   (fab_rsp_data),
+    .link_tx_valid  (link_tx_valid),
+    .link_tx_flit   (link_tx_flit),
+    .link_rx_credit (link_rx_credit),
+    .ks_ready       (ks_ready)
+  );
+
+  string test_name;
+  int seed;
+  real period_ns;
+  int core_high_ps;
+  int core_low_ps;
+  int ks_offset_ps;
+  longint watchdog_cycles;
+  random_source random;
+  bit [15:0] identity_count;
+  bit [35:0] recent_addresses [$];
+  bit traffic_on;
+  int traffic_read_percent;
+  int traffic_write_percent;
+  int traffic_config_percent;
+  int traffic_depth;
+  bit traffic_alternate;
+  bit traffic_last_write;
+
+  initial begin
+    clk_core = 0;
+    clk_ks = 0;
+    rst_core_n = 0;
+    identity_count = 0;
+    recent_addresses.delete();
+    traffic_on = 0;
+    traffic_read_percent = 50;
+    traffic_write_percent = 45;
+    traffic_config_percent = 5;
+    traffic_depth = 2;
+    traffic_alternate = 0;
+    traffic_last_write = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    random = new(64'(seed) * 64'h1000_0001 + 64'h5eed);
+    model = new($test$plusargs("stepping=a1"));
+    fabric.seed(random.next64());
+    partner.seed(random.next64());
+    keystream.seed(random.next64());
+    core_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    core_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - core_high_ps;
+    ks_offset_ps = random.range(1, 1100);
+  end
+
+  // Core clock from +period_ns, keystream clock at 1.111 ns with a random phase
+  initial begin
+    #1ps;
+    forever begin
+      #(core_low_ps * 1ps) clk_core = 1;
+      #(core_high_ps * 1ps) clk_core = 0;
+    end
+  end
+
+  initial begin
+    #1ps;
+    #(ks_offset_ps * 1ps);
+    forever begin
+      #556ps clk_ks = 1;
+      #555ps clk_ks = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    model.tick();
+  end
+
+  // Watchdog
+  initial begin
+    watchdog_cycles = 200000;
+    while (core_cycle < watchdog_cycles) #1us;
+    report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic ks_cycles(int count);
+    repeat (count) @(posedge clk_ks);
+  endtask
+
+  function automatic bit [35:0] pick_address();
+    bit [35:0] address;
+    if (recent_addresses.size() > 0 && random.chance(30))
+      return recent_addresses[random.range(0, recent_addresses.size() - 1)];
+    address = {random.next32(), 4'(random.next32())};
+    recent_addresses.push_back(address);
+    if (recent_addresses.size() > 32) void'(recent_addresses.pop_front());
+    return address;
+  endfunction
+
+  function automatic fabric_request make_request(bit [3:0] opcode, bit [35:0] address);
+    fabric_request request;
+    request = new(opcode, address);
+    identity_count++;
+    {request.source, request.transaction} = identity_count * 16'h9e37;
+    request.reserved = 8'(random.next32());
+    foreach (request.filler_header[i]) request.filler_header[i] = random.next64();
+    request.data = random.line();
+    return request;
+  endfunction
+
+  function automatic fabric_request read_request();
+    return make_request(OP_READ, pick_address());
+  endfunction
+
+  function automatic fabric_request write_request();
+    return make_request(OP_WRITE, pick_address());
+  endfunction
+
+  function automatic fabric_request config_write(bit [7:0] register, block_t value);
+    fabric_request request;
+    request = make_request(OP_CONFIG_WRITE, {28'b0, register});
+    request.data[0] = value;
+    return request;
+  endfunction
+
+  function automatic fabric_request config_read(bit [7:0] register, bit exact);
+    fabric_request request;
+    request = make_request(OP_CONFIG_READ, {28'b0, register});
+    request.exact_status = exact;
+    return request;
+  endfunction
+
+  task automatic send(fabric_request request);
+    fabric.submit(request);
+  endtask
+
+  // Wait for the fabric queue and every one-beat answer
+  task automatic wait_answers(int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((fabric.queued() > 0 || model.onebeat.size() > 0) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) report_error($sformatf("no answer after %0d cycles (%0d one-beat responses due)", limit, model.onebeat.size()));
+  endtask
+
+  // Wait until nothing is due anywhere, then let the counters settle
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    int still;
+    waited = 0;
+    still = 0;
+    while (still < 48 && waited < limit) begin
+      cycles(1);
+      waited++;
+      if (fabric.queued() == 0 && partner.quiet() && model.idle() && model.reads_outstanding() == 0
+          && keystream.queued() == 0 && !traffic_on) still++;
+      else still = 0;
+    end
+    if (waited >= limit)
+      report_error($sformatf("not quiet after %0d cycles: fabric %0d, reads %0d, expected packets %0d, one-beat %0d, responses %0d",
+                             limit, fabric.queued(), model.reads_outstanding(), model.tx_expect.size(),
+                             model.onebeat.size(), model.active.size()));
+    model.settle_counts();
+  endtask
+
+  // Read every counter and STATUS, exact when quiet
+  task automatic check_registers(bit exact);
+    send(config_read(REG_STATUS, exact));
+    send(config_read(REG_CONTROL, exact));
+    for (int r = REG_COUNTER_FIRST; r <= REG_COUNTER_LAST; r++) send(config_read(8'(r), exact));
+    wait_answers();
+  endtask
+
+  task automatic power_up();
+    $display("bench: both resets from power-up");
+    rst_core_n = 0;
+    keystream.reset_hold = 1;
+    ks_cycles(24);
+    @(posedge clk_core);
+    rst_core_n <= 1;
+    keystream.reset_hold = 0;
+    model.core_release_cycle = core_cycle + 2;
+    cycles(4);
+  endtask
+
+  // Core reset of length cycles; the model forks where the fill order is open
+  task automatic core_reset(int length, bit offer_first = 1, int fifo_clear = 0);
+    @(posedge clk_core);
+    rst_core_n <= 0;
+    fabric.flush();
+    traffic_on = 0;
+    @(posedge clk_core);
+    model.core_reset();
+    if (fifo_clear > 0) model.fork_fifo_clear(fifo_clear > 1);
+    repeat (length - 1) @(posedge clk_core);
+    rst_core_n <= 1;
+    model.core_release_cycle = core_cycle + 2;
+    if (offer_first) send(config_read(REG_STATUS, 0));
+  endtask
+
+  // fifo_clear: 1 when the FIFO is certainly emptied, 2 when it may be kept
+  task automatic ks_reset(int length, int fifo_clear = 0);
+    @(posedge clk_ks);
+    keystream.reset_request = length;
+    @(posedge clk_ks);
+    if (fifo_clear > 0) model.fork_fifo_clear(fifo_clear > 1);
+    ks_cycles(length + 1);
+  endtask
+
+  task automatic load_key(block_t key);
+    send(config_write(REG_CONTROL, 0));
+    send(config_write(REG_HASH_KEY, key));
+    wait_answers();
+    cycles(KEY_SCHEDULE_CYCLES + 8);
+  endtask
+
+  task automatic enable(bit [1:0] enables);
+    send(config_write(REG_CONTROL, {126'b0, enables}));
+    wait_answers();
+  endtask
+
+  task automatic configure();
+    load_key(random.block());
+    enable(2'b11);
+  endtask
+
+  // Background traffic while traffic_on
+  always @(posedge clk_core) begin
+    if (traffic_on && rst_core_n && fabric.queued() < traffic_depth) begin
+      int pick;
+      pick = random.range(0, traffic_read_percent + traffic_write_percent + traffic_config_percent - 1);
+      if (traffic_alternate) begin
+        traffic_last_write = !traffic_last_write;
+        send(traffic_last_write ? write_request() : read_request());
+      end else if (pick < traffic_read_percent) send(read_request());
+      else if (pick < traffic_read_percent + traffic_write_percent) send(write_request());
+      else if (random.chance(80)) send(config_read(8'(random.chance(50) ? REG_STATUS : REG_COUNTER_FIRST + random.range(0, 7)), 0));
+      else send(make_request(4'(random.chance(50) ? 0 : random.range(6, 15)), pick_address()));
+    end
+  end
+
+  // Wait for a read header on the link and take it from the partner
+  task automatic claim_read(fabric_request request, output read_record read);
+    int waited;
+    read = null;
+    waited = 0;
+    while (read == null && waited < 2000) begin
+      cycles(1);
+      waited++;
+      for (int t = 0; t < TAGS; t++) begin
+        if (model.pending[t] != null && model.pending[t].request == request) begin
+          read = partner.claim(8'(t));
+          if (read == null) read = model.pending[t];
+        end
+      end
+    end
+    if (read == null) report_error($sformatf("read %s never left on the link", request.describe()));
+  endtask
+
+  task automatic wait_free_tags(int count);
+    int waited;
+    waited = 0;
+    while (model.free_count_low() < count && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 4000) report_error($sformatf("only %0d free tags, waited for %0d", model.free_count_low(), count));
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    longint window_start;
+    real write_interval;
+    real read_interval;
+    partner.credit_initial = 48;
+    partner.credit_limit = 56;
+    partner.credit_delay = 3;
+    partner.delay_low = 16;
+    partner.delay_high = 48;
+    partner.contiguous = 1;
+    fabric.ready_percent = 100;
+    keystream.fill_target = 64;
+    keystream.auto_fill = 1;
+    power_up();
+    configure();
+    wait_free_tags(32);
+
+    // Offer a write and a read in turn, as fast as the block takes them
+    traffic_read_percent = 50;
+    traffic_write_percent = 50;
+    traffic_config_percent = 0;
+    traffic_depth = 4;
+    traffic_alternate = 1;
+    traffic_on = 1;
+    $display("bench: workload warm-up");
+    cycles(600);
+    partner.measure_writes = 1;
+    fabric.measure_reads = 1;
+    window_start = core_cycle;
+    $display("bench: workload measured from cycle %0d", window_start);
+    cycles(3000);
+    partner.measure_writes = 0;
+    fabric.measure_reads = 0;
+    traffic_on = 0;
+    $display("bench: workload drain");
+    wait_quiet();
+    check_registers(1);
+
+    write_interval = partner.write_headers > 1 ? real'(partner.write_last - partner.write_first) / real'(partner.write_headers - 1) : 0.0;
+    read_interval = fabric.read_done_count > 1 ? real'(fabric.last_read_done - fabric.read_done_first) / real'(fabric.read_done_count - 1) : 0.0;
+    $display("bench: %0d writes and %0d read responses in the window, %0d latency samples",
+             partner.write_headers, fabric.read_done_count, model.latency_samples);
+    $display("bench: request channel held %0d of %0d cycles, transmit credits short %0d, no free tag %0d",
+             fabric.held_cycles, fabric.window_cycles, partner.credit_short_cycles, partner.no_tag_cycles);
+    $display("FIGURE write_interval_cycles %0.2f", write_interval);
+    $display("FIGURE read_interval_cycles %0.2f", read_interval);
+    $display("FIGURE response_latency_cycles %0d", model.latency_max);
+    if (model.latency_max > 5 || model.latency_samples == 0)
+      report_error($sformatf("response latency %0d cycles over %0d responses, limit 5", model.latency_max, model.latency_samples));
+    if (partner.write_headers < 100 || fabric.read_done_count < 100)
+      report_error("workload window too thin to measure");
+  endtask
+
+  task automatic test_random();
+    partner.credit_initial = 24 + random.range(0, 32);
+    partner.credit_limit = 56;
+    partner.credit_delay = random.range(1, 12);
+    partner.delay_low = 2;
+    partner.delay_high = 90;
+    partner.contiguous = seed % 2;
+    partner.gap_percent = 5;
+    partner.fault_percent = 10;
+    fabric.ready_percent = 65;
+    fabric.request_gap_percent = 30;
+    fabric.request_gap_high = 6;
+    fabric.beat_gap_percent = 3;
+    keystream.fill_target = 20 + random.range(0, 20);
+    keystream.gap_percent = 20;
+    keystream.auto_fill = 1;
+    power_up();
+    configure();
+    traffic_read_percent = 50;
+    traffic_write_percent = 40;
+    traffic_config_percent = 10;
+    traffic_depth = 3;
+    traffic_on = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("bench: random traffic, phase %0d", phase);
+      cycles(900);
+      $display("bench: link credits held at zero");
+      partner.credit_hold = 1;
+      cycles(350);
+      partner.credit_hold = 0;
+      $display("bench: fabric response held");
+      fabric.ready_hold = 1;
+      cycles(120);
+      fabric.ready_hold = 0;
+    end
+    traffic_on = 0;
+    wait_quiet();
+    check_registers(1);
+    $display("bench: %0d responses with %0d faults, %0d checked reads, %0d link packets",
+             partner.responses_sent, partner.faults_sent, model.responses_checked, model.packets_checked);
+  endtask
+
+  function automatic void flip_tag(response_packet packet);
+    int bit_index;
+    bit_index = random.range(0, 95);
+    packet.tag_value[bit_index] = ~packet.tag_value[bit_index];
+  endfunction
+
+  function automatic void flip_cipher(response_packet packet);
+    int block_index;
+    int bit_index;
+    block_index = random.range(0, 3);
+    bit_index = random.range(0, 127);
+    packet.cipher[block_index][bit_index] = ~packet.cipher[block_index][bit_index];
+  endfunction
+
+  // One read answered with chosen faults
+  task automatic faulty_read(bit tag_fault, bit cipher_fault, bit [3:0] link_status, bit [3:0] kind);
+    fabric_request request;
+    read_record read;
+    response_packet packet;
+    request = read_request();
+    send(request);
+    claim_read(request, read);
+    if (read == null) return;
+    packet = partner.make_response(read, FAULT_NONE);
+    if (tag_fault) flip_tag(packet);
+    if (cipher_fault) flip_cipher(packet);
+    packet.link_status = link_status;
+    packet.kind = kind;
+    partner.queue_packet(packet);
+    if (kind != KIND_RESPONSE) begin
+      cycles(20);
+      partner.respond(read, FAULT_NONE);
+    end
+  endtask
+
+  task automatic test_errors();
+    keystream.auto_fill = 1;
+    partner.response_hold = 1;
+    power_up();
+    configure();
+    wait_free_tags(16);
+    $display("bench: tag-check failures, link errors and poison");
+    faulty_read(0, 0, 0, KIND_RESPONSE);
+    faulty_read(1, 0, 0, KIND_RESPONSE);
+    faulty_read(0, 1, 0, KIND_RESPONSE);
+    faulty_read(1, 1, 0, KIND_RESPONSE);
+    faulty_read(0, 0, 4'h1, KIND_RESPONSE);
+    faulty_read(0, 0, 4'hf, KIND_RESPONSE);
+    faulty_read(1, 0, 4'h5, KIND_RESPONSE);
+    faulty_read(0, 0, 0, 4'h0);
+    faulty_read(0, 0, 0, 4'h7);
+    wait_quiet();
+    check_registers(1);
+
+    $display("bench: responses disabled");
+    enable(2'b01);
+    faulty_read(0, 0, 0, KIND_RESPONSE);
+    faulty_read(1, 0, 0, KIND_RESPONSE);
+    faulty_read(0, 1, 0, KIND_RESPONSE);
+    faulty_read(0, 0, 4'h2, KIND_RESPONSE);
+    wait_quiet();
+    enable(2'b11);
+
+    $display("bench: faults on back-to-back responses");
+    partner.response_hold = 0;
+    partner.fault_percent = 60;
+    partner.delay_low = 30;
+    partner.delay_high = 40;
+    for (int i = 0; i < 24; i++) begin
+      send(read_request());
+      if (i % 3 == 0) send(write_request());
+    end
+    wait_quiet();
+    partner.fault_percent = 0;
+
+    $display("bench: bad opcodes");
+    for (int op = 0; op < 16; op++) begin
+      if (op != OP_READ && op != OP_WRITE && op != OP_CONFIG_WRITE && op != OP_CONFIG_READ)
+        send(make_request(4'(op), pick_address()));
+    end
+    send(read_request());
+    send(write_request());
+    wait_quiet();
+    check_registers(1);
+  endtask
+
+  task automatic test_config();
+    fabric_request request;
+    read_record read;
+    block_t value;
+    keystream.auto_fill = 1;
+    power_up();
+    wait_free_tags(8);
+    wait_quiet();
+
+    $display("bench: registers before the key");
+    check_registers(1);
+    send(config_write(REG_CONTROL, 1));
+    send(config_write(REG_CONTROL, 2));
+    send(config_write(REG_CONTROL, 3));
+    send(config_write(REG_CONTROL, 0));
+    send(config_read(REG_CONTROL, 1));
+
+    $display("bench: requests while disabled");
+    send(read_request());
+    send(write_request());
+    send(read_request());
+    send(write_request());
+    wait_quiet();
+    check_registers(1);
+
+    $display("bench: bad registers");
+    send(config_read(REG_HASH_KEY, 0));
+    for (int r = 2; r < 256; r++) begin
+      if (r == REG_STATUS || (r >= REG_COUNTER_FIRST && r <= REG_COUNTER_LAST)) send(config_write(8'(r), random.block()));
+      else if (r < 8 || r == 8'h0f || r == 8'h18 || r == 8'h20 || r == 8'h80 || r == 8'hff) begin
+        send(config_write(8'(r), random.block()));
+        send(config_read(8'(r), 0));
+      end
+    end
+    wait_answers();
+
+    $display("bench: key, then enables during the schedule");
+    send(config_write(REG_HASH_KEY, random.block()));
+    send(config_write(REG_CONTROL, 3));
+    wait_answers();
+    send(config_read(REG_STATUS, 0));
+    wait_answers();
+    cycles(KEY_SCHEDULE_CYCLES + 8);
+    send(config_read(REG_STATUS, 0));
+    enable(2'b11);
+    value = random.block();
+    value[1:0] = 2'b11;
+    send(config_write(REG_CONTROL, value));
+    send(config_read(REG_CONTROL, 0));
+    send(config_write(REG_HASH_KEY, random.block()));
+    wait_answers();
+
+    $display("bench: subkey write straight after a write");
+    send(write_request());
+    send(config_write(REG_CONTROL, 0));
+    send(config_write(REG_HASH_KEY, random.block()));
+    wait_quiet();
+    load_key(random.block());
+    enable(2'b11);
+    for (int i = 0; i < 6; i++) send(write_request());
+    send(read_request());
+    wait_quiet();
+
+    $display("bench: subkey write during outstanding reads");
+    partner.response_hold = 1;
+    request = read_request();
+    send(request);
+    send(read_request());
+    send(read_request());
+    claim_read(request, read);
+    send(config_write(REG_CONTROL, 0));
+    send(config_write(REG_HASH_KEY, random.block()));
+    send(config_read(REG_STATUS, 0));
+    wait_answers();
+    if (read != null) partner.respond(read, FAULT_NONE);
+    partner.response_hold = 0;
+    wait_quiet();
+    check_registers(1);
+
+    $display("bench: two subkeys back to back");
+    send(config_write(REG_HASH_KEY, random.block()));
+    send(config_write(REG_HASH_KEY, random.block()));
+    wait_answers();
+    cycles(2 * KEY_SCHEDULE_CYCLES + 8);
+    enable(2'b11);
+    for (int i = 0; i < 8; i++) begin
+      send(write_request());
+      send(read_request());
+    end
+    wait_quiet();
+    check_registers(1);
+  endtask
+
+  task automatic test_duplicates();
+    fabric_request request;
+    read_record first;
+    read_record second;
+    response_packet saved;
+    response_packet copy;
+    int unknown_tag;
+    keystream.auto_fill = 1;
+    partner.response_hold = 1;
+    power_up();
+    configure();
+    wait_free_tags(16);
+
+    $display("bench: duplicate while the first response is held");
+    request = read_request();
+    send(request);
+    claim_read(request, first);
+    if (first == null) return;
+    keystream.reserved_tags[first.tag] = 1;
+    fabric.ready_hold = 1;
+    saved = partner.make_response(first, FAULT_NONE);
+    partner.queue_packet(saved);
+    partner.queue_packet(saved);
+    cycles(40);
+    fabric.ready_hold = 0;
+    wait_answers();
+    cycles(30);
+
+    $display("bench: late duplicate after the tag is free");
+    partner.queue_packet(saved);
+    cycles(30);
+
+    $display("bench: response for an unknown tag");
+    unknown_tag = -1;
+    for (int t = 0; t < TAGS && unknown_tag < 0; t++)
+      if (!keystream.reserved_tags[t] && model.tag_refillable(t) && model.pending[t] == null) unknown_tag = t;
+    if (unknown_tag >= 0) begin
+      keystream.reserved_tags[unknown_tag] = 1;
+      copy = partner.make_response(first, FAULT_NONE);
+      copy.tag = 8'(unknown_tag);
+      partner.queue_packet(copy);
+      cycles(30);
+    end
+
+    $display("bench: duplicates of out-of-order responses");
+    request = read_request();
+    send(request);
+    claim_read(request, first);
+    request = read_request();
+    send(request);
+    claim_read(request, second);
+    if (first != null && second != null) begin
+      response_packet packet_first;
+      response_packet packet_second;
+      packet_first = partner.make_response(first, FAULT_NONE);
+      packet_second = partner.make_response(second, FAULT_NONE);
+      partner.queue_packet(packet_second);
+      partner.queue_packet(packet_second);
+      partner.queue_packet(packet_first);
+      partner.queue_packet(packet_second);
+      partner.queue_packet(packet_first);
+    end
+    wait_answers();
+    cycles(60);
+
+    $display("bench: wrong kind, then the response");
+    faulty_read(0, 0, 0, 4'h4);
+
+    $display("bench: response with another sequence number");
+    request = read_request();
+    send(request);
+    claim_read(request, first);
+    if (first != null) begin
+      partner.respond(first, FAULT_SEQUENCE);
+      if (model.stepping_a1) begin
+        cycles(40);
+        partner.respond(first, FAULT_NONE);
+      end
+    end
+    partner.response_hold = 0;
+    for (int i = 0; i < 12; i++) begin
+      send(read_request());
+      send(write_request());
+    end
+    wait_quiet();
+    check_registers(1);
+  endtask
+
+  task automatic test_wait_limit();
+    fabric_request blocked;
+    fabric_request behind;
+    longint answer_cycle;
+    keystream.auto_fill = 0;
+    partner.response_hold = 1;
+    partner.credit_initial = 16;
+    power_up();
+    configure();
+
+    $display("bench: keystream stopped, tags run out");
+    for (int t = 0; t < 4; t++) keystream.push_set(8'(40 + t));
+    wait_free_tags(4);
+    cycles(FILL_LATENCY + 8);
+    for (int i = 0; i < 4; i++) send(read_request());
+    wait_answers();
+    while (model.tx_expect.size() > 0) cycles(1);
+    blocked = read_request();
+    blocked.expect_timeout = 1;
+    send(blocked);
+    behind = config_read(REG_STATUS, 0);
+    send(behind);
+    while (behind.accept_cycle < 0 || model.onebeat.size() > 1) cycles(1);
+    answer_cycle = core_cycle;
+    $display("bench: blocked read answered after %0d cycles", answer_cycle - blocked.accept_cycle);
+    if (answer_cycle - blocked.accept_cycle < WAIT_LIMIT || answer_cycle - blocked.accept_cycle > WAIT_LIMIT + 64)
+      report_error($sformatf("TIMEOUT after %0d cycles, limit %0d", answer_cycle - blocked.accept_cycle, WAIT_LIMIT));
+
+    $display("bench: write dropped at the wait limit");
+    blocked = write_request();
+    blocked.expect_timeout = 1;
+    send(blocked);
+    behind = config_read(REG_COUNTER_FIRST + CNT_WRITES_DROPPED, 0);
+    send(behind);
+    wait_answers(WAIT_LIMIT + 2000);
+    $display("bench: configuration read behind the write answered after %0d cycles", core_cycle - blocked.accept_cycle);
+    if (core_cycle - blocked.accept_cycle < WAIT_LIMIT)
+      report_error("configuration read passed a blocked write");
+
+    $display("bench: responses released, keystream back");
+    partner.response_hold = 0;
+    keystream.auto_fill = 1;
+    wait_quiet();
+    check_registers(1);
+
+    $display("bench: write waits for transmit credits");
+    partner.credit_hold = 1;
+    wait_free_tags(8);
+    while (model.tx_credits > 5) begin
+      send(read_request());
+      wait_answers();
+      while (model.tx_expect.size() > 0) cycles(1);
+    end
+    blocked = write_request();
+    send(blocked);
+    cycles(300);
+    if (model.tx_expect.size() != 1) report_error("write left without credits for its whole packet");
+    partner.credit_hold = 0;
+    wait_quiet();
+
+    $display("bench: write dropped waiting for credits");
+    partner.credit_hold = 1;
+    while (model.tx_credits > 5) begin
+      send(read_request());
+      wait_answers();
+      while (model.tx_expect.size() > 0) cycles(1);
+    end
+    cycles(8);
+    blocked = write_request();
+    blocked.expect_timeout = 1;
+    send(blocked);
+    send(config_read(REG_STATUS, 0));
+    wait_answers(WAIT_LIMIT + 2000);
+    partner.credit_hold = 0;
+    send(write_request());
+    send(read_request());
+    wait_quiet();
+    check_registers(1);
+  endtask
+
+  // Reset mid-traffic, then prove the state with exact reads and traffic
+  task automatic recover(string what);
+    wait_answers();
+    wait_quiet();
+    check_registers(1);
+    configure();
+    for (int i = 0; i < 6; i++) begin
+      send(write_request());
+      send(read_request());
+    end
+    wait_quiet();
+    check_registers(1);
+    $display("bench: after %s, %s", what, model.describe_candidates());
+  endtask
+
+  task automatic test_resets_alone();
+    keystream.auto_fill = 1;
+    keystream.fill_target = 24;
+    power_up();
+    configure();
+
+    $display("bench: core reset in mid-traffic");
+    traffic_on = 1;
+    cycles(400);
+    core_reset(8);
+    recover("core reset");
+
+    $display("bench: keystream reset in mid-traffic");
+    traffic_on = 1;
+    cycles(300);
+    ks_reset(8);
+    cycles(200);
+    traffic_on = 0;
+    recover("keystream reset");
+
+    $display("bench: core reset at each cycle of a keystream transfer");
+    keystream.auto_fill = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      longint accepted_before;
+      wait_quiet();
+      accepted_before = keystream.accepted;
+      keystream.push_set(8'(100 + delay));
+      while (keystream.accepted < accepted_before + 3) cycles(1);
+      cycles(delay);
+      core_reset(8, delay % 2);
+      wait_answers();
+      wait_quiet();
+      check_registers(1);
+      if (model.candidates.size() > 1) $display("bench: %s", model.describe_candidates());
+    end
+
+    $display("bench: keystream reset at each cycle of a keystream transfer");
+    for (int delay = 0; delay < 8; delay++) begin
+      longint accepted_before;
+      accepted_before = keystream.accepted;
+      keystream.push_set(8'(120 + delay));
+      while (keystream.accepted < accepted_before + 1) ks_cycles(1);
+      ks_cycles(delay);
+      ks_reset(8);
+      wait_quiet();
+      check_registers(1);
+      if (model.candidates.size() > 1) $display("bench: %s", model.describe_candidates());
+    end
+    keystream.auto_fill = 1;
+    recover("keystream resets");
+  endtask
+
+  task automatic test_resets_both();
+    keystream.auto_fill = 1;
+    keystream.fill_target = 24;
+    power_up();
+    configure();
+
+    $display("bench: both resets together in mid-traffic");
+    traffic_on = 1;
+    cycles(400);
+    fork
+      ks_reset(10, 1);
+      core_reset(12);
+    join
+    recover("both resets");
+
+    $display("bench: resets that meet briefly");
+    for (int overlap = -1; overlap < 3; overlap++) begin
+      traffic_on = 1;
+      cycles(200);
+      fork
+        core_reset(9);
+        begin
+          cycles(8 - overlap);
+          ks_reset(8, 2);
+        end
+      join
+      traffic_on = 0;
+      wait_answers();
+      wait_quiet();
+      check_registers(1);
+      configure();
+      traffic_on = 1;
+      cycles(100);
+      fork
+        ks_reset(8);
+        begin
+          ks_cycles(8 - overlap);
+          core_reset(8, 1, 2);
+        end
+      join
+      traffic_on = 0;
+      recover($sformatf("resets meeting by %0d", overlap));
+    end
+  endtask
+
+  task automatic test_idle();
+    fabric_request request;
+    read_record read;
+    keystream.auto_fill = 1;
+    partner.response_hold = 1;
+    power_up();
+    configure();
+    wait_free_tags(8);
+
+    $display("bench: long idle before a response");
+    request = read_request();
+    send(request);
+    claim_read(request, read);
+    cycles(600);
+    if (read != null) partner.respond(read, FAULT_NONE);
+    wait_quiet();
+
+    $display("bench: long idle before a request");
+    cycles(700);
+    send(write_request());
+    cycles(500);
+    send(read_request());
+    partner.response_hold = 0;
+    cycles(400);
+    send(config_read(REG_STATUS, 0));
+    wait_quiet();
+
+    $display("bench: long idle before a keystream beat");
+    keystream.auto_fill = 0;
+    ks_cycles(600);
+    keystream.push(8'(random.range(0, 255)), 0);
+    ks_cycles(500);
+    keystream.auto_fill = 1;
+    for (int i = 0; i < 6; i++) send(read_request());
+    wait_quiet();
+    check_registers(1);
+  endtask
+
+  task automatic test_refill();
+    keystream.auto_fill = 0;
+    power_up();
+
+    $display("bench: positions out of order");
+    keystream.push(8'd10, 2);
+    keystream.push(8'd10, 4);
+    keystream.push(8'd10, 0);
+    keystream.push(8'd10, 4);
+    keystream.push(8'd10, 2);
+    keystream.push(8'd10, 4);
+    keystream.push(8'd11, 0);
+    keystream.push(8'd11, 2);
+    keystream.push(8'd11, 0);
+    keystream.push(8'd11, 4);
+    keystream.push(8'd11, 2);
+    keystream.push(8'd11, 4);
+    for (int p = 1; p < 8; p++) if (p != 2 && p != 4) keystream.push(8'd12, 3'(p));
+    keystream.push(8'd12, 0);
+    keystream.push(8'd12, 1);
+    keystream.push(8'd12, 2);
+    keystream.push(8'd12, 3);
+    keystream.push(8'd12, 4);
+    wait_quiet();
+    check_registers(1);
+
+    $display("bench: sets completed out of tag order and interleaved");
+    keystream.push_set(8'd200);
+    keystream.push_set(8'd5);
+    keystream.push(8'd77, 0);
+    keystream.push(8'd78, 0);
+    keystream.push(8'd77, 2);
+    keystream.push(8'd78, 2);
+    keystream.push(8'd78, 4);
+    keystream.push(8'd77, 4);
+    wait_quiet();
+    check_registers(1);
+
+    $display("bench: a new set for a free tag waits until the tag is used");
+    keystream.push_set(8'd5);
+    keystream.push_set(8'd90);
+    wait_quiet();
+    check_registers(1);
+    configure();
+    for (int i = 0; i < 5; i++) send(write_request());
+    wait_quiet();
+    check_registers(1);
+    for (int i = 0; i < 3; i++) send(read_request());
+    wait_quiet();
+    check_registers(1);
+
+    $display("bench: sets cut by a keystream reset and by a core reset");
+    keystream.push(8'd150, 0);
+    keystream.push(8'd150, 2);
+    while (keystream.queued() > 0) ks_cycles(1);
+    ks_cycles(20);
+    ks_reset(8);
+    keystream.push(8'd150, 4);
+    keystream.push(8'd151, 0);
+    keystream.push(8'd151, 2);
+    while (keystream.queued() > 0) ks_cycles(1);
+    cycles(FILL_LATENCY + 16);
+    core_reset(8, 0);
+    keystream.push(8'd151, 4);
+    keystream.push_set(8'd152);
+    wait_quiet();
+    check_registers(1);
+    configure();
+    send(write_request());
+    send(read_request());
+    wait_quiet();
+    check_registers(1);
+  endtask
+
+  // Run the chosen test
+  initial begin
+    int failures;
+    $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+    failures = check_gcm_vectors();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "errors": test_errors();
+      "config": test_config();
+      "duplicates": test_duplicates();
+      "waitlimit": test_wait_limit();
+      "resets_alone": test_resets_alone();
+      "resets_both": test_resets_both();
+      "idle": test_idle();
+      "refill": test_refill();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(20);
+    $display("bench: %0d link packets, %0d read responses and %0d one-beat responses checked in %0d cycles",
+             model.packets_checked, model.responses_checked, model.onebeats_checked, core_cycle);
+    if (error_count == 0 && model.packets_checked + model.onebeats_checked > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (error_count == 0) report_error("nothing was checked");
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

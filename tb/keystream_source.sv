@@ -1,0 +1,159 @@
+// Keystream cluster for the bench
+
+module keystream_source (
+  input  logic         clk,
+  output logic         rst_n,
+  output logic         valid,
+  input  logic         ready,
+  output logic [255:0] data,
+  output logic [7:0]   tag,
+  output logic [2:0]   position
+);
+  import georgette_model_pkg::*;
+
+  typedef struct {
+    bit [7:0] tag;
+    bit [2:0] position;
+    bit [255:0] data;
+  } beat_t;
+
+  random_source random;
+  beat_t beats[$];
+
+  // Settings
+  bit auto_fill;
+  int fill_target;
+  int gap_percent;
+  bit stop;
+  bit reserved_tags [TAGS];
+
+  // Reset requests, acted on at this clock
+  int reset_request;
+  bit reset_hold;
+  int reset_left;
+
+  // State
+  int next_tag;
+  longint edge_count;
+  longint last_accept_edge;
+  bit ready_since_accept;
+  longint accepted;
+
+  initial begin
+    random = new(64'h33);
+    beats.delete();
+    auto_fill = 0;
+    fill_target = 32;
+    gap_percent = 0;
+    stop = 0;
+    for (int t = 0; t < TAGS; t++) reserved_tags[t] = 0;
+    reset_request = 0;
+    reset_hold = 0;
+    reset_left = 0;
+    next_tag = 0;
+    edge_count = 0;
+    last_accept_edge = -100;
+    ready_since_accept = 1;
+    accepted = 0;
+    rst_n = 0;
+    valid = 0;
+    data = '0;
+    tag = '0;
+    position = '0;
+  end
+
+  function void seed(bit [63:0] value);
+    random = new(value ^ 64'h33);
+  endfunction
+
+  function void push(bit [7:0] beat_tag, bit [2:0] beat_position);
+    beat_t beat;
+    beat.tag = beat_tag;
+    beat.position = beat_position;
+    beat.data = {random.block(), random.block()};
+    beats.push_back(beat);
+  endfunction
+
+  function void push_set(bit [7:0] beat_tag);
+    push(beat_tag, 0);
+    push(beat_tag, 2);
+    push(beat_tag, 4);
+  endfunction
+
+  function int queued();
+    return beats.size();
+  endfunction
+
+  // Beats at risk in the input register if rst_ks_n falls now
+  function int beats_at_risk();
+    if (edge_count - last_accept_edge <= 2 || !ready_since_accept) return 2;
+    return 0;
+  endfunction
+
+  // Sets in hand: on the free list, in the FIFO or not yet sent
+  function int sets_in_hand();
+    return model.free_count_high() + (model.queued_beats() + beats.size()) / 3;
+  endfunction
+
+  function void refill();
+    if (!auto_fill || beats.size() >= 3 || sets_in_hand() >= fill_target) return;
+    for (int step = 0; step < TAGS; step++) begin
+      int t;
+      t = (next_tag + step) % TAGS;
+      if (!reserved_tags[t] && model.tag_refillable(t)) begin
+        bit queued_here;
+        queued_here = 0;
+        foreach (beats[i]) if (beats[i].tag == t) queued_here = 1;
+        if (!queued_here) begin
+          push_set(8'(t));
+          next_tag = (t + 1) % TAGS;
+          return;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (ready) ready_since_accept = 1;
+
+    // Take an accepted beat
+    if (rst_n && valid && ready && beats.size() > 0) begin
+      beat_t beat;
+      beat = beats.pop_front();
+      model.keystream_accepted(beat.tag, beat.position, beat.data);
+      accepted++;
+      last_accept_edge = edge_count;
+      ready_since_accept = 0;
+    end
+
+    // Reset pin, with valid dropped on the same edge
+    if (reset_request > 0) begin
+      model.fork_keystream_reset(beats_at_risk());
+      reset_left = reset_request;
+      reset_request = 0;
+    end
+    if (reset_left > 0 || reset_hold) begin
+      rst_n <= 0;
+      valid <= 0;
+      if (reset_left > 0) reset_left--;
+    end else begin
+      rst_n <= 1;
+      refill();
+      if (valid && !ready && rst_n) begin
+        valid <= 1;
+      end else if (beats.size() > 0 && !stop && !random.chance(gap_percent)) begin
+        valid <= 1;
+        tag <= beats[0].tag;
+        position <= beats[0].position;
+        data <= beats[0].data;
+      end else begin
+        valid <= 0;
+        data <= {random.block(), random.block()};
+        tag <= 8'(random.next32());
+        position <= 3'(random.next32());
+      end
+    end
+  end
+
+endmodule

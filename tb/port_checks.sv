@@ -1,0 +1,93 @@
+// Port checks for the bench: reset states, unknowns, keystream ready
+
+module port_checks (
+  input  logic         clk_core,
+  input  logic         clk_ks,
+  input  logic         rst_core_n,
+  input  logic         rst_ks_n,
+  input  logic         fab_req_ready,
+  input  logic         fab_rsp_valid,
+  input  logic [63:0]  fab_rsp_header,
+  input  logic [127:0] fab_rsp_data,
+  input  logic         link_tx_valid,
+  input  logic [127:0] link_tx_flit,
+  input  logic         link_rx_credit,
+  input  logic         ks_ready
+);
+  import georgette_model_pkg::*;
+
+  int core_low_edges;
+  int core_high_edges;
+  bit core_reset_seen;
+  int ks_low_edges;
+  int ks_high_edges;
+  bit ks_reset_seen;
+  int ks_ready_wait;
+  longint core_checks;
+
+  initial begin
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_reset_seen = 0;
+    ks_low_edges = 0;
+    ks_high_edges = 0;
+    ks_reset_seen = 0;
+    ks_ready_wait = 0;
+    core_checks = 0;
+  end
+
+  // Core domain
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      core_reset_seen = 1;
+    end else begin
+      core_high_edges++;
+      if (core_high_edges == 1) core_low_edges = 0;
+    end
+
+    // Outputs hold their reset state from the second edge of the reset
+    if (core_low_edges >= 3 || (core_reset_seen && core_high_edges == 1)) begin
+      core_checks++;
+      if (fab_req_ready !== 1'b0 || fab_rsp_valid !== 1'b0 || link_tx_valid !== 1'b0 || link_rx_credit !== 1'b0)
+        report_error($sformatf("core outputs in reset: fab_req_ready %b fab_rsp_valid %b link_tx_valid %b link_rx_credit %b",
+                               fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit));
+    end
+
+    // No unknowns once the reset has acted
+    if (core_reset_seen && (core_low_edges >= 3 || core_high_edges > 0)) begin
+      if ($isunknown({fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit}))
+        report_error("unknown value on a core valid, ready or credit output");
+      if (fab_rsp_valid === 1'b1 && $isunknown({fab_rsp_header, fab_rsp_data}))
+        report_error("unknown value in a valid fabric response beat");
+      if (link_tx_valid === 1'b1 && $isunknown(link_tx_flit))
+        report_error("unknown value in a valid link flit");
+    end
+  end
+
+  // Keystream domain
+  always @(posedge clk_ks) begin
+    if (!rst_ks_n) begin
+      ks_low_edges++;
+      ks_high_edges = 0;
+      ks_reset_seen = 1;
+    end else begin
+      ks_high_edges++;
+      if (ks_high_edges == 1) ks_low_edges = 0;
+    end
+
+    // Ready is low from the first edge of the reset and in the edge it ends
+    if (ks_low_edges >= 2 || (ks_reset_seen && ks_high_edges == 1)) begin
+      if (ks_ready !== 1'b0) report_error($sformatf("ks_ready %b during rst_ks_n", ks_ready));
+    end
+    if (ks_reset_seen && (ks_low_edges >= 2 || ks_high_edges > 0) && $isunknown(ks_ready))
+      report_error("unknown value on ks_ready");
+
+    // Ready comes back while the FIFO has room
+    if (rst_ks_n && rst_core_n && ks_reset_seen && ks_ready !== 1'b1 && model.queued_beats() < 4) ks_ready_wait++;
+    else ks_ready_wait = 0;
+    if (ks_ready_wait == 200) report_error("ks_ready low for 200 cycles with room in the keystream FIFO");
+  end
+
+endmodule
