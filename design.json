@@ -33,11 +33,30 @@
   ],
   "bench": {
     "top": "georgette_ide_tb",
-    "files": ["tb/model/georgette_model.sv", "tb/georgette_ide_tb.sv"],
+    "files": [
+      "tb/model/georgette_model.sv",
+      "tb/fabric_master.sv",
+      "tb/link_partner.sv",
+      "tb/keystream_source.sv",
+      "tb/port_checks.sv",
+      "tb/georgette_ide_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors",
+      "+test=config",
+      "+test=duplicates",
+      "+test=waitlimit",
+      "+test=resets_alone",
+      "+test=resets_both",
+      "+test=idle",
+      "+test=refill"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/model/georgette_model.sv",
