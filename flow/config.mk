@@ -40,11 +40,25 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_TCL_DIR)/root_gates.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL_DIR)/spares.tcl
 export POST_RESIZE_TCL = $(FLOW_TCL_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL_DIR)/place_checks.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree is built from SLVT buffers with a bound on skew, and timing is repaired in POST_CTS_TCL
+# once the SDC has been read again with the tree in place.
+export PRE_CTS_TCL = $(FLOW_TCL_DIR)/cts_trunk.tcl
+export CTS_ARGS = -max_skew 40 \
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_TCL_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_checks.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -8,6 +8,16 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# Free the kept nets for the swap
+# A flop on a dont_touch net cannot be taken off it, so the mark is lifted here and set again after the swap.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets $net
+    $net setDoNotTouch 0
+  }
+}
+
 # Swap each flop for its scan twin
 set swapped 0
 foreach inst [$block getInsts] {
@@ -44,6 +54,9 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Swapped $swapped flops for scan flops"
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
 
 # Restore the exceptions on the new flops
 # Removing a flop takes it out of every SDC exception, so the SDC is read again onto the scan flops.
