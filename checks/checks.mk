@@ -15,7 +15,7 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
-CHECK_TARGETS := check-vt check-gating check-spares check-scan check-reset-x
+CHECK_TARGETS := check-vt check-gating check-spares check-scan check-reset-x check-clock
 
 # The routed layout once it exists, else the placement
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.def) $(CHECK_PLACED_DEF))
@@ -48,6 +48,15 @@ check-gating: $(CHECK_LAYOUT_NETLIST)
 check-spares: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECK_DIR)
 	@$(CHECK_ENV) openroad -python -exit checks/spares.py 2>&1 | tee $(CHECK_DIR)/spares.log
+
+# Functional constraints, and the sign-off run's slow-corner parasitics where they are newer than the layout
+CHECK_SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).func_case.sdc
+CHECK_SPEF_FIND = find $(BUILD)/signoff/*/parasitics -name '*.spef' -newer $(CHECK_LAYOUT) 2>/dev/null | grep -Ei '(ss|slow)[^/]*$$' | head -1
+CHECK_STA_ENV = $(CHECK_ENV) CHECK_SDC="$(CHECK_SDC)" CHECK_SPEF=$$($(CHECK_SPEF_FIND))
+
+check-clock: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_STA_ENV) openroad -exit -no_init checks/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock.log
 
 # Cell models for every threshold voltage
 # The kit's models are for RVT alone, so copies with the LVT and SLVT names are made here.
