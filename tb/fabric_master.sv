@@ -96,6 +96,7 @@ module fabric_master (
 
       // Take an accepted beat
       if (req_valid && req_ready && requests.size() > 0) begin
+        if (beat == 0) requests[0].first_beat_cycle = core_cycle;
         if (beat == requests[0].beats() - 1) begin
           fabric_request done;
           done = requests.pop_front();

@@ -150,6 +150,7 @@ module georgette_ide_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     random = new(64'(seed) * 64'h1000_0001 + 64'h5eed);
     model = new($test$plusargs("stepping=a1"));
+    trace = $test$plusargs("trace");
     fabric.seed(random.next64());
     partner.seed(random.next64());
     keystream.seed(random.next64());
@@ -750,6 +751,7 @@ module georgette_ide_tb;
     fabric_request blocked;
     fabric_request behind;
     longint answer_cycle;
+    int packets_before;
     keystream.auto_fill = 0;
     partner.response_hold = 1;
     partner.credit_initial = 16;
@@ -781,8 +783,8 @@ module georgette_ide_tb;
     behind = config_read(REG_COUNTER_FIRST + CNT_WRITES_DROPPED, 0);
     send(behind);
     wait_answers(WAIT_LIMIT + 2000);
-    $display("bench: configuration read behind the write answered after %0d cycles", core_cycle - blocked.accept_cycle);
-    if (core_cycle - blocked.accept_cycle < WAIT_LIMIT)
+    $display("bench: configuration read behind the write answered %0d cycles after its first beat", core_cycle - blocked.first_beat_cycle);
+    if (core_cycle - blocked.first_beat_cycle < WAIT_LIMIT)
       report_error("configuration read passed a blocked write");
 
     $display("bench: responses released, keystream back");
@@ -799,10 +801,11 @@ module georgette_ide_tb;
       wait_answers();
       while (model.tx_expect.size() > 0) cycles(1);
     end
+    packets_before = model.packets_checked;
     blocked = write_request();
     send(blocked);
     cycles(300);
-    if (model.tx_expect.size() != 1) report_error("write left without credits for its whole packet");
+    if (model.packets_checked != packets_before) report_error("write left without credits for its whole packet");
     partner.credit_hold = 0;
     wait_quiet();
 
@@ -1028,6 +1031,7 @@ module georgette_ide_tb;
     check_registers(1);
 
     $display("bench: sets cut by a keystream reset and by a core reset");
+    keystream.restart = 0;
     keystream.push(8'd150, 0);
     keystream.push(8'd150, 2);
     while (keystream.queued() > 0) ks_cycles(1);
@@ -1041,6 +1045,7 @@ module georgette_ide_tb;
     core_reset(8, 0);
     keystream.push(8'd151, 4);
     keystream.push_set(8'd152);
+    keystream.push_set(8'd153);
     wait_quiet();
     check_registers(1);
     configure();

@@ -25,6 +25,7 @@ module keystream_source (
   int fill_target;
   int gap_percent;
   bit stop;
+  bit restart;
   bit reserved_tags [TAGS];
 
   // Reset requests, acted on at this clock
@@ -38,6 +39,9 @@ module keystream_source (
   longint last_accept_edge;
   bit ready_since_accept;
   longint accepted;
+  bit set_open;
+  bit [7:0] set_tag;
+  beat_t set_beats [2];
 
   initial begin
     random = new(64'h33);
@@ -46,6 +50,7 @@ module keystream_source (
     fill_target = 32;
     gap_percent = 0;
     stop = 0;
+    restart = 1;
     for (int t = 0; t < TAGS; t++) reserved_tags[t] = 0;
     reset_request = 0;
     reset_hold = 0;
@@ -55,6 +60,8 @@ module keystream_source (
     last_accept_edge = -100;
     ready_since_accept = 1;
     accepted = 0;
+    set_open = 0;
+    set_tag = 0;
     rst_n = 0;
     valid = 0;
     data = '0;
@@ -84,10 +91,16 @@ module keystream_source (
     return beats.size();
   endfunction
 
-  // Beats at risk in the input register if rst_ks_n falls now
+  // A beat taken in the edge that rst_ks_n falls may be lost
   function int beats_at_risk();
-    if (edge_count - last_accept_edge <= 2 || !ready_since_accept) return 2;
-    return 0;
+    return (edge_count == last_accept_edge) ? 1 : 0;
+  endfunction
+
+  // After the reset the set in progress starts again at position 0
+  function void restart_set();
+    if (beats.size() == 0 || beats[0].position == 0 || !set_open || beats[0].tag != set_tag) return;
+    if (beats[0].position == 4) beats.push_front(set_beats[1]);
+    beats.push_front(set_beats[0]);
   endfunction
 
   // Sets in hand: on the free list, in the FIFO or not yet sent
@@ -123,6 +136,15 @@ module keystream_source (
       beat = beats.pop_front();
       model.keystream_accepted(beat.tag, beat.position, beat.data);
       accepted++;
+      if (beat.position == 0) begin
+        set_open = 1;
+        set_tag = beat.tag;
+        set_beats[0] = beat;
+      end else if (beat.position == 2 && set_open && beat.tag == set_tag) begin
+        set_beats[1] = beat;
+      end else begin
+        set_open = 0;
+      end
       last_accept_edge = edge_count;
       ready_since_accept = 0;
     end
@@ -130,6 +152,7 @@ module keystream_source (
     // Reset pin, with valid dropped on the same edge
     if (reset_request > 0) begin
       model.fork_keystream_reset(beats_at_risk());
+      if (restart) restart_set();
       reset_left = reset_request;
       reset_request = 0;
     end

@@ -72,8 +72,13 @@ package georgette_model_pkg;
   // Shared bench time, in clk_core cycles
   longint core_cycle = 0;
 
-  // Mismatch reporting
+  // Mismatch reporting, and one line for each transfer with +trace
   int error_count = 0;
+  bit trace = 0;
+
+  function automatic void trace_line(string text);
+    if (trace) $display("trace %0d: %s", core_cycle, text);
+  endfunction
 
   function automatic void report_error(string message);
     $display("ERROR cycle %0d: %s", core_cycle, message);
@@ -255,6 +260,7 @@ package georgette_model_pkg;
     bit [63:0] filler_header [3];
     bit expect_timeout;
     bit exact_status;
+    longint first_beat_cycle;
     longint accept_cycle;
 
     function new(bit [3:0] opcode, bit [35:0] address);
@@ -267,6 +273,7 @@ package georgette_model_pkg;
       foreach (filler_header[i]) filler_header[i] = '0;
       expect_timeout = 0;
       exact_status = 0;
+      first_beat_cycle = -1;
       accept_cycle = -1;
     endfunction
 
@@ -389,6 +396,7 @@ package georgette_model_pkg;
         end
         default: discarded++;
       endcase
+      trace_line($sformatf("fill tag %0d position %0d: stage %0d, free %0d, discarded %0d", t, beat.position, stage[t], free_list.size(), discarded));
     endfunction
 
     function bit head_waits();
@@ -680,6 +688,7 @@ package georgette_model_pkg;
       beat.cycle = core_cycle;
       log.beats.push_back(beat);
       foreach (candidates[i]) candidates[i].queue.push_back(log.beats.size() - 1);
+      trace_line($sformatf("keystream beat %0d: tag %0d position %0d", log.beats.size() - 1, tag, position));
     endfunction
 
     // Beats older than this have reached the tags, unless their tag is in use
@@ -702,7 +711,8 @@ package georgette_model_pkg;
           fill_state after;
           after = candidates[i].copy();
           after.clear();
-          after.queue = candidates[i].queue[split:$];
+          after.queue.delete();
+          for (int q = split; q < candidates[i].queue.size(); q++) after.queue.push_back(candidates[i].queue[q]);
           after.history = {candidates[i].history, $sformatf(" core%0d", split)};
           forked.push_back(after);
         end
@@ -781,6 +791,7 @@ package georgette_model_pkg;
 
     // Core reset
     function void core_reset();
+      foreach (candidates[i]) trace_line($sformatf("core reset, candidate %0d queue %p free %p", i, candidates[i].queue, candidates[i].free_list));
       reset_core_state();
       fork_core_reset();
     endfunction
@@ -838,6 +849,7 @@ package georgette_model_pkg;
     function void request_accepted(fabric_request request);
       onebeat_expect expect_beat;
       request.accept_cycle = core_cycle;
+      trace_line($sformatf("request %s", request.describe()));
       if (control_unresolved) report_error("bench: request offered while a CONTROL outcome was open");
       case (request.opcode)
         OP_READ: begin
@@ -1029,6 +1041,7 @@ package georgette_model_pkg;
     endfunction
 
     function void tx_flit(bit [127:0] flit, output bit write_done, output line_t plaintext);
+      trace_line($sformatf("link flit %032h, %0d credits", flit, tx_credits));
       write_done = 0;
       plaintext = '0;
       if (tx_credits <= 0) report_error("link flit sent with no transmit credit");
@@ -1065,6 +1078,7 @@ package georgette_model_pkg;
       bit [3:0] alternative;
       last_rx_flit = sample_cycle + 5;
       read = pending[packet.tag];
+      trace_line($sformatf("response header %032h", packet.header_flit()));
       if (packet.kind != KIND_RESPONSE || read == null || read.in_response) begin
         count_expect(CNT_RESPONSES_DROPPED);
         count_seen(CNT_RESPONSES_DROPPED, sample_cycle + 16);
@@ -1117,6 +1131,7 @@ package georgette_model_pkg;
       bit last;
       bit poison;
       bit [3:0] status;
+      trace_line($sformatf("fabric beat %016h %032h", header, data));
       identity = {header[11:4], header[19:12]};
       beat = header[21:20];
       last = header[22];
