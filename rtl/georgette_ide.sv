@@ -8,7 +8,9 @@ module georgette_ide #(
   input  logic         rst_core_n,
   input  logic         rst_ks_n,
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]  scan_out,
 
   input  logic         fab_req_valid,
@@ -103,7 +105,9 @@ module georgette_ide #(
   // Configuration state
   logic         req_enable;
   logic         rsp_enable;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic         key_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [127:0] hash_h;
   logic [127:0] hash_h2;
   logic [127:0] hash_h3;
@@ -124,7 +128,9 @@ module georgette_ide #(
   logic         fifo_nonempty;
   logic         fill_store;
   logic         fill_discard;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic         fill_wait;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         fill_grant;
 
   // Event counts

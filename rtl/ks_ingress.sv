@@ -52,7 +52,9 @@ module ks_ingress (
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_seen;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [WORD_BITS-1:0]    storage [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
 
   // Write side, clk_ks
   logic                    input_valid;
