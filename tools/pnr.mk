@@ -16,7 +16,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(PNR_SDC) \
 	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-report cts route final pnr-clean place-picture pnr-inputs
+.PHONY: floorplan place place-report cts route final pnr-clean place-picture route-picture pnr-inputs
 
 # Take a new netlist or SDC in and start the layout afresh
 # The netlist is no prerequisite, so that a layout run never starts synthesis in a shared checkout.
@@ -59,3 +59,8 @@ pnr-clean:
 place-picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PNR_RESULTS)/3_place.def \
 	PICTURE_FILE=$(CURDIR)/runs/placed.png openroad -exit -no_init flow/picture.tcl
+
+# Draw the routed layout at 0.33 um a pixel, about 800 pixels wide
+route-picture:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PNR_RESULTS)/6_final.def \
+	PICTURE_FILE=$(CURDIR)/runs/routed.png PICTURE_RESOLUTION=0.33 openroad -exit -no_init flow/picture.tcl
