@@ -57,6 +57,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TCL_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL_DIR)/route_layers.tcl
+
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_checks.tcl
 

@@ -43,7 +43,9 @@ set clock_trunk [get_full_name $trunk]
 detailed_placement
 
 # Route the trunk wide and keep it whole
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# ASAP7's width tables allow no double width: after the least width, M6 and M7 take 0.16 um,
+# and wires that wide need 0.072 um to their neighbours.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 assign_ndr -ndr clock_trunk -net $clock_trunk
 set_dont_touch [list $pin_buffer $centre_buffer]
 set_dont_touch $trunk

@@ -17,4 +17,8 @@ foreach net [$block getNets] {
     }
   }
 }
-save_image -resolution 0.25 $::env(PICTURE_FILE)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_FILE)
