@@ -133,7 +133,7 @@ A row whose cover is not yet run says so.
    * - R24
      - A second HASH_KEY write during the key schedule mixes two subkeys in the powers, and key ready is still set.
      - medium
-     - A HASH_KEY write during the schedule replaces the subkey and restarts the schedule when the current one ends; key ready waits for the last one.
+     - A HASH_KEY write during the schedule gets BUSY, so the powers always belong to one subkey.
      - bench run ``test=config`` with back-to-back HASH_KEY writes
    * - R25
      - The fabric output registers are behind clock gates and get the full insertion delay, leaving no margin in the 500 ps output budget.

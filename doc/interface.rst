@@ -554,11 +554,11 @@ A write to a read-only address, a read of HASH_KEY or an access to any other add
 Writing CONTROL with either bit set while key ready is 0 gets NO_KEY and changes nothing.
 Writing CONTROL with both bits 0 is always accepted.
 
-Writing HASH_KEY is accepted only when both enables are 0, no tag is PENDING or RESPONSE, the request path is empty (no write in the ciphertext buffer, the request multiplier or the transmit path) and no response flit is in the receive path.
+Writing HASH_KEY is accepted only when both enables are 0, no tag is PENDING or RESPONSE, the request path is empty (no write in the ciphertext buffer, the request multiplier or the transmit path), no response flit is in the receive path, and no key schedule is running.
 Otherwise it gets BUSY and changes nothing.
 An accepted write clears key ready, and the block then computes ``H^2`` to ``H^5`` and ``L*H``.
 Key ready is set again 40 cycles after the response at the latest.
-A HASH_KEY write accepted while the powers are still being computed replaces the subkey and restarts the computation once the current one ends, and key ready is set only when the powers of the last subkey are done.
+A HASH_KEY write that arrives while the powers are still being computed gets BUSY, so the powers always belong to one subkey.
 The response beat of the HASH_KEY write is sent when the write has been accepted, before key ready is set.
 
 Configuration packets are handled in arrival order with the other requests, so a configuration packet waits behind a read or write that waits for a tag or credits.

@@ -95,12 +95,13 @@ module config_regs (
 
   // Apply write rules
   logic enable_requested;
+  logic schedule_running;
   logic key_busy;
   logic control_accept;
   logic hash_key_accept;
 
   assign enable_requested = |access_data[1:0];
-  assign key_busy = req_enable || rsp_enable || tags_busy || req_path_busy || rsp_active;
+  assign key_busy = req_enable || rsp_enable || tags_busy || req_path_busy || rsp_active || schedule_running;
   assign control_accept = access_valid && access_write && is_control && (key_ready || !enable_requested);
   assign hash_key_accept = access_valid && access_write && is_hash_key && !key_busy;
 
@@ -232,41 +233,22 @@ module config_regs (
   assign hash_lh = power[4];
 
   // Start the key schedule
-  // A subkey accepted while a schedule runs is held back and started when that schedule
-  // ends, because the schedule in progress still reads the old subkey.
-  logic schedule_running;
-  logic schedule_again;
-  logic start_now;
-  logic restart_now;
-
-  assign start_now = hash_key_accept && !schedule_running;
-  assign restart_now = key_sched_done && schedule_running && (schedule_again || hash_key_accept);
-
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       key_sched_start <= 1'b0;
     end else begin
-      key_sched_start <= start_now || restart_now;
+      key_sched_start <= hash_key_accept;
     end
   end
 
+  // Track the running schedule
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       schedule_running <= 1'b0;
-    end else if (start_now) begin
+    end else if (hash_key_accept) begin
       schedule_running <= 1'b1;
     end else if (key_sched_done) begin
-      schedule_running <= restart_now;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      schedule_again <= 1'b0;
-    end else if (key_sched_done) begin
-      schedule_again <= 1'b0;
-    end else if (hash_key_accept && schedule_running) begin
-      schedule_again <= 1'b1;
+      schedule_running <= 1'b0;
     end
   end
 
@@ -276,7 +258,7 @@ module config_regs (
       key_ready <= 1'b0;
     end else if (hash_key_accept) begin
       key_ready <= 1'b0;
-    end else if (key_sched_done && schedule_running && !schedule_again) begin
+    end else if (key_sched_done && schedule_running) begin
       key_ready <= 1'b1;
     end
   end
