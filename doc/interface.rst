@@ -513,7 +513,7 @@ Every configuration packet is answered with one beat.
    * - 0x02
      - STATUS
      - read
-     - bit 0 key ready, bit 1 request enable, bit 2 response enable, bits 16:8 tags on the free list, bits 25:17 tags PENDING or RESPONSE, bits 31:26 transmit credits held
+     - bit 0 key ready, bit 1 request enable, bit 2 response enable, bits 16:8 tags on the free list (not counting the tag held RESERVED for the next request), bits 25:17 tags PENDING or RESPONSE, bits 31:26 transmit credits held
    * - 0x10
      - WRITES_SENT
      - read
