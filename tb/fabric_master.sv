@@ -15,51 +15,32 @@ module fabric_master (
   import georgette_model_pkg::*;
 
   fabric_request requests[$];
-  random_source random;
-  int beat;
-  int gap_left;
+  random_source random = new(64'h51);
+  int beat = 0;
+  int gap_left = 0;
 
   // Settings
-  int request_gap_percent;
-  int request_gap_high;
-  int beat_gap_percent;
-  int ready_percent;
-  bit ready_hold;
+  int request_gap_percent = 0;
+  int request_gap_high = 0;
+  int beat_gap_percent = 0;
+  int ready_percent = 100;
+  bit ready_hold = 0;
 
   // Figures
-  longint requests_accepted;
-  longint last_read_done;
-  longint read_done_first;
-  longint read_done_count;
-  bit measure_reads;
-  longint held_cycles;
-  longint window_cycles;
+  longint requests_accepted = 0;
+  longint last_read_done = 0;
+  longint read_done_first = 0;
+  longint read_done_count = 0;
+  bit measure_reads = 0;
+  longint held_cycles = 0;
+  longint window_cycles = 0;
 
   // Response stability
-  bit stalled;
-  bit [63:0] stalled_header;
-  bit [127:0] stalled_data;
+  bit stalled = 0;
+  bit [63:0] stalled_header = '0;
+  bit [127:0] stalled_data = '0;
 
   initial begin
-    random = new(64'h51);
-    requests.delete();
-    beat = 0;
-    gap_left = 0;
-    request_gap_percent = 0;
-    request_gap_high = 0;
-    beat_gap_percent = 0;
-    ready_percent = 100;
-    ready_hold = 0;
-    requests_accepted = 0;
-    last_read_done = 0;
-    read_done_first = 0;
-    read_done_count = 0;
-    measure_reads = 0;
-    held_cycles = 0;
-    window_cycles = 0;
-    stalled = 0;
-    stalled_header = '0;
-    stalled_data = '0;
     req_valid = 0;
     req_header = '0;
     req_data = '0;

@@ -17,51 +17,34 @@ module keystream_source (
     bit [255:0] data;
   } beat_t;
 
-  random_source random;
+  random_source random = new(64'h33);
   beat_t beats[$];
 
   // Settings
-  bit auto_fill;
-  int fill_target;
-  int gap_percent;
-  bit stop;
-  bit restart;
+  bit auto_fill = 0;
+  int fill_target = 32;
+  int gap_percent = 0;
+  bit stop = 0;
+  bit restart = 1;
   bit reserved_tags [TAGS];
 
   // Reset requests, acted on at this clock
-  int reset_request;
-  bit reset_hold;
-  int reset_left;
+  int reset_request = 0;
+  bit reset_hold = 0;
+  int reset_left = 0;
 
   // State
-  int next_tag;
-  longint edge_count;
-  longint last_accept_edge;
-  bit ready_since_accept;
-  longint accepted;
-  bit set_open;
-  bit [7:0] set_tag;
+  int next_tag = 0;
+  longint edge_count = 0;
+  longint last_accept_edge = -100;
+  bit ready_since_accept = 1;
+  longint accepted = 0;
+  bit set_open = 0;
+  bit [7:0] set_tag = 0;
   beat_t set_beats [2];
 
   initial begin
-    random = new(64'h33);
-    beats.delete();
-    auto_fill = 0;
-    fill_target = 32;
-    gap_percent = 0;
-    stop = 0;
-    restart = 1;
     for (int t = 0; t < TAGS; t++) reserved_tags[t] = 0;
-    reset_request = 0;
-    reset_hold = 0;
-    reset_left = 0;
-    next_tag = 0;
-    edge_count = 0;
-    last_accept_edge = -100;
-    ready_since_accept = 1;
-    accepted = 0;
-    set_open = 0;
-    set_tag = 0;
     rst_n = 0;
     valid = 0;
     data = '0;

@@ -18,69 +18,42 @@ module link_partner (
     bit header;
   } rx_entry_t;
 
-  random_source random;
+  random_source random = new(64'h77);
 
   // Settings
-  int credit_initial;
-  int credit_limit;
-  int credit_delay;
-  bit credit_hold;
-  int delay_low;
-  int delay_high;
-  bit response_hold;
-  bit contiguous;
-  int fault_percent;
-  int gap_percent;
+  int credit_initial = 32;
+  int credit_limit = 48;
+  int credit_delay = 4;
+  bit credit_hold = 0;
+  int delay_low = 8;
+  int delay_high = 40;
+  bit response_hold = 0;
+  bit contiguous = 1;
+  int fault_percent = 0;
+  int gap_percent = 0;
 
   // State
-  int credit_pool;
+  int credit_pool = 0;
   longint credit_returns[$];
-  int credits_in_flight;
-  int rx_credits;
-  bit rx_credit_seen;
+  int credits_in_flight = 0;
+  int rx_credits = 0;
+  bit rx_credit_seen = 0;
   read_record waiting[$];
   longint waiting_ready[$];
   rx_entry_t rx_queue[$];
   line_t memory [bit [35:0]];
 
   // Figures
-  longint write_headers;
-  longint write_first;
-  longint write_last;
-  bit measure_writes;
-  longint credit_short_cycles;
-  longint no_tag_cycles;
-  longint responses_sent;
-  longint faults_sent;
+  longint write_headers = 0;
+  longint write_first = 0;
+  longint write_last = 0;
+  bit measure_writes = 0;
+  longint credit_short_cycles = 0;
+  longint no_tag_cycles = 0;
+  longint responses_sent = 0;
+  longint faults_sent = 0;
 
   initial begin
-    random = new(64'h77);
-    credit_initial = 32;
-    credit_limit = 48;
-    credit_delay = 4;
-    credit_hold = 0;
-    delay_low = 8;
-    delay_high = 40;
-    response_hold = 0;
-    contiguous = 1;
-    fault_percent = 0;
-    gap_percent = 0;
-    credit_pool = 0;
-    credit_returns.delete();
-    credits_in_flight = 0;
-    rx_credits = 0;
-    rx_credit_seen = 0;
-    waiting.delete();
-    waiting_ready.delete();
-    rx_queue.delete();
-    write_headers = 0;
-    write_first = 0;
-    write_last = 0;
-    measure_writes = 0;
-    credit_short_cycles = 0;
-    no_tag_cycles = 0;
-    responses_sent = 0;
-    faults_sent = 0;
     tx_credit = 0;
     rx_valid = 0;
     rx_flit = '0;

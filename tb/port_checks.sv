@@ -16,25 +16,14 @@ module port_checks (
 );
   import georgette_model_pkg::*;
 
-  int core_low_edges;
-  int core_high_edges;
-  bit core_reset_seen;
-  int ks_low_edges;
-  int ks_high_edges;
-  bit ks_reset_seen;
-  int ks_ready_wait;
-  longint core_checks;
-
-  initial begin
-    core_low_edges = 0;
-    core_high_edges = 0;
-    core_reset_seen = 0;
-    ks_low_edges = 0;
-    ks_high_edges = 0;
-    ks_reset_seen = 0;
-    ks_ready_wait = 0;
-    core_checks = 0;
-  end
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_seen = 0;
+  int ks_low_edges = 0;
+  int ks_high_edges = 0;
+  bit ks_reset_seen = 0;
+  int ks_ready_wait = 0;
+  longint core_checks = 0;
 
   // Core domain
   always @(posedge clk_core) begin
