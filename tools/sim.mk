@@ -4,9 +4,5 @@
 # $(1) file list, $(2) top, $(3) log, $(4) more words such as plusargs
 sim_run = poppy sim -f $(1) --top $(2) --seed 1 -nospecify --threads 4 --build-threads 4 $(4) > $(3) 2>&1
 
-# The same, writing the SAIF activity of scope $(5) from time $(6) in ticks to $(7)
-sim_activity = poppy sim -f $(1) --top $(2) --seed 1 -nospecify --threads 4 --build-threads 4 $(4) \
-	--activity $(7) --activity-scope $(5) --activity-from $(6) > $(3) 2>&1
-
 # Sequential cells start from a random state instead of X
 SIM_RANDOM_START := -initreg random:1
