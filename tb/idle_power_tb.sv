@@ -77,6 +77,7 @@ module idle_power_tb;
   initial begin
     logic [127:0] answer;
     int waited;
+    string activity_file;
 
     // Reset both sides together
     $display("idle: both resets for 16 clk_ks cycles");
@@ -131,6 +132,12 @@ module idle_power_tb;
     end
     #(IDLE_FROM_NS - $realtime);
     $display("FIGURE idle_from_ns %0.1f", IDLE_FROM_NS);
+
+    // Record the design's activity over the window when a file is named
+    if ($value$plusargs("activity=%s", activity_file)) begin
+      $dumpfile(activity_file);
+      $dumpvars(0, dut);
+    end
     repeat (IDLE_CYCLES) @(posedge clk_core);
     $display("FIGURE idle_to_ns %0.1f", $realtime);
     if (errors > 0) begin
