@@ -27,7 +27,6 @@ module fabric_master (
   bit ready_hold = 0;
 
   // Figures
-  longint requests_accepted = 0;
   longint last_read_done = 0;
   longint read_done_first = 0;
   longint read_done_count = 0;
@@ -82,7 +81,6 @@ module fabric_master (
           fabric_request done;
           done = requests.pop_front();
           model.request_accepted(done);
-          requests_accepted++;
           beat = 0;
           gap_left = random.chance(request_gap_percent) ? random.range(1, request_gap_high) : 0;
         end else begin

@@ -645,11 +645,11 @@ module georgette_ide_tb;
     wait_quiet();
     check_registers(1);
 
-    $display("bench: two subkeys back to back");
+    $display("bench: a second subkey during the key schedule");
     send(config_write(REG_HASH_KEY, random.block()));
     send(config_write(REG_HASH_KEY, random.block()));
     wait_answers();
-    cycles(2 * KEY_SCHEDULE_CYCLES + 8);
+    cycles(KEY_SCHEDULE_CYCLES + 8);
     enable(2'b11);
     for (int i = 0; i < 8; i++) begin
       send(write_request());

@@ -37,7 +37,6 @@ module keystream_source (
   int next_tag = 0;
   longint edge_count = 0;
   longint last_accept_edge = -100;
-  bit ready_since_accept = 1;
   longint accepted = 0;
   bit set_open = 0;
   bit [7:0] set_tag = 0;
@@ -111,7 +110,6 @@ module keystream_source (
 
   always @(posedge clk) begin
     edge_count++;
-    if (ready) ready_since_accept = 1;
 
     // Take an accepted beat
     if (rst_n && valid && ready && beats.size() > 0) begin
@@ -129,7 +127,6 @@ module keystream_source (
         set_open = 0;
       end
       last_accept_edge = edge_count;
-      ready_since_accept = 0;
     end
 
     // Reset pin, with valid dropped on the same edge

@@ -23,7 +23,6 @@ module port_checks (
   int ks_high_edges = 0;
   bit ks_reset_seen = 0;
   int ks_ready_wait = 0;
-  longint core_checks = 0;
 
   // Core domain
   always @(posedge clk_core) begin
@@ -38,7 +37,6 @@ module port_checks (
 
     // Outputs hold their reset state from the second edge of the reset
     if (core_low_edges >= 3 || (core_reset_seen && core_high_edges == 1)) begin
-      core_checks++;
       if (fab_req_ready !== 1'b0 || fab_rsp_valid !== 1'b0 || link_tx_valid !== 1'b0 || link_rx_credit !== 1'b0)
         report_error($sformatf("core outputs in reset: fab_req_ready %b fab_rsp_valid %b link_tx_valid %b link_rx_credit %b",
                                fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit));

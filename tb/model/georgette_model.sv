@@ -540,8 +540,9 @@ package georgette_model_pkg;
     bit response_enable;
     bit control_unresolved;
     key_state_e key_state;
-    longint key_response_cycle;
     longint key_ready_deadline;
+    key_state_e key_state_before;
+    bit key_write_certain;
     hash_powers_t powers;
     longint response_enable_changes[$];
     longint response_enable_settled[$];
@@ -603,8 +604,9 @@ package georgette_model_pkg;
       response_enable = 0;
       control_unresolved = 0;
       key_state = KEY_NONE;
-      key_response_cycle = -1;
       key_ready_deadline = -1;
+      key_state_before = KEY_NONE;
+      key_write_certain = 0;
       powers = '0;
       response_enable_changes.delete();
       response_enable_settled.delete();
@@ -819,12 +821,14 @@ package georgette_model_pkg;
     function maybe_e hash_key_busy();
       maybe_e result;
       if (request_enable || response_enable) return MAYBE_YES;
+      if (key_state == KEY_PENDING) return key_write_certain ? MAYBE_YES : MAYBE_EITHER;
       foreach (tx_expect[i]) if (tx_expect[i].opcode == OP_WRITE || tx_expect[i].opcode == OP_READ) return MAYBE_YES;
       if (write_open) return MAYBE_EITHER;
       for (int t = 0; t < TAGS; t++) begin
         if (pending[t] != null && !pending[t].in_response) return MAYBE_YES;
       end
       result = MAYBE_NO;
+      if (key_state == KEY_SCHEDULE && key_ready_at(core_cycle) != MAYBE_YES) result = MAYBE_EITHER;
       for (int t = 0; t < TAGS; t++) if (pending[t] != null) result = MAYBE_EITHER;
       if (core_cycle < last_write_done + 24 || core_cycle < last_read_done + 24) result = MAYBE_EITHER;
       if (core_cycle < last_rx_flit + 48) result = MAYBE_EITHER;
@@ -914,6 +918,8 @@ package georgette_model_pkg;
               expect_beat.allowed_status = (answer == MAYBE_NO) ? 16'h1 : (16'h1 | (16'h1 << ST_BUSY));
               expect_beat.resolve_key = 1;
               expect_beat.key_value = request.data[0];
+              key_state_before = key_state;
+              key_write_certain = answer == MAYBE_NO;
               key_state = KEY_PENDING;
             end
           end
@@ -1230,14 +1236,11 @@ package georgette_model_pkg;
       end
       if (expect_beat.resolve_key) begin
         if (status == ST_OK) begin
-          // A key written during the schedule restarts it when the running one ends
           powers = make_powers(expect_beat.key_value);
           key_state = KEY_SCHEDULE;
-          key_response_cycle = core_cycle;
-          if (key_ready_deadline > core_cycle) key_ready_deadline += KEY_SCHEDULE_CYCLES;
-          else key_ready_deadline = core_cycle + KEY_SCHEDULE_CYCLES;
+          key_ready_deadline = core_cycle + KEY_SCHEDULE_CYCLES;
         end else if (key_state == KEY_PENDING) begin
-          key_state = (key_response_cycle >= 0) ? KEY_SCHEDULE : KEY_NONE;
+          key_state = key_state_before;
         end
       end
     endfunction
