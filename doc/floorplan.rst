@@ -239,6 +239,59 @@ The flow stops with an error when any of these is found after detailed placement
 - an unconstrained timing endpoint, except the test enables, which the SDC leaves free in the flow on purpose
 - an SDC query that matches nothing, each pattern of a list tried alone
 
+Clock tree
+----------
+
+``clk_core`` enters on M4 at the middle of the east edge.
+A pin buffer 3 um inside the edge drives the trunk, a single net on M6 at 0.16 um width and 0.072 um spacing, to a buffer at the die centre.
+ASAP7's width tables allow no double width on M6 and M7, whose next width after the least one (0.032 um) is 0.16 um, and a wire that wide needs 0.072 um to its neighbours, so this is the narrowest rule that is at least twice the least width and spacing.
+The trunk and both buffers are ``dont_touch``, so that the tree builder and the repairs leave them as they are.
+
+The three root clock gates (``u_pad``, ``u_req`` and ``u_rsp``) are fixed side by side in the row at the die centre before global placement (``flow/root_gates.tcl``), so that the placer draws their enable logic toward them.
+The tree builder builds everything below the centre buffer and the ``clk_ks`` tree from its east pin, with SLVT buffers and a skew bound of 40 ps.
+All clock gates are swapped to SLVT before the tree, because the leaf gates stand in the last level and the root gates at the top, and their delay is part of every insertion delay.
+
+The SRAM clock pins stay on the tree.
+The tree builder balances them with the registers (303 to 318 ps against 252 to 323 ps at the slow corner on estimated wires), whereas hanging them by hand on the nearest last-level net of the pad store's tree left the far banks 100 um from any such net and up to 827 ps late.
+
+Clock wires are estimated from M4 and M5 (``set_wire_rc -clock`` in ``flow/rc.tcl``), the layers that the tree is routed on, and not from the platform's value, which is that of the lowest layers.
+After the tree, ``flow/cts_repair.tcl`` reads the SDC again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and repairs setup and hold at both corners with a hold margin of 10 ps.
+
+.. list-table:: Routed clock tree, derates included
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - latency (ps)
+     - spread (ps)
+   * - ``clk_core``
+     - SS
+     - 229 to 301
+     - 72
+   * - ``clk_core``
+     - FF
+     - 148 to 195
+     - 47
+   * - ``clk_ks``
+     - SS
+     - 189 to 226
+     - 37
+
+The spread is the difference between the earliest and the latest register clock pin with the 5% early and late derates applied, which is more than the skew between any two registers that share a path.
+
+Routing
+-------
+
+Signals are routed on M2 to M7, and M8 and M9 carry only supplies.
+The global router keeps 25% of M2 and M3 in reserve, as the platform does, and 15% of M4 to M7 (``flow/route_layers.tcl``).
+With 25% everywhere, 154 horizontal edges in the channel between the macro rows and at the pin edges of the middle pairs were a track or two over, while detailed routing cleared the layout in seven iterations.
+Soft placement blockages over the pin channels made that worse, because the logic moved into the channel between the rows, and it did not depend on where the root gates stand.
+With the smaller reserve on the upper layers, 15 edges are one track over at the first global route and 5 after the repairs there, at the mouth of the middle pair's pin channel in the south row and on one pin column, and detailed routing still ends with no violations.
+
+After detailed routing the flow inserts filler cells, writes ``6_final.def``, ``6_final.v`` and ``6_final.gds`` (merged with the cell GDS by KLayout) in ``build/flow/results/asap7/georgette_ide/base``, and the sign-off configuration reads them from there.
+Before it writes them, ``flow/final_checks.tcl`` checks that the two tie cells of stepping A1 are still tie-low cells under ``dont_touch`` on their own ``dont_touch`` nets, with no buffer, inverter or tie copy among their loads, and that all 32 stale guard sequence registers are there.
+It lists every load of both ties in the log, and stops the flow if any check fails.
+
 Checking the floorplan
 ----------------------
 

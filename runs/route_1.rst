@@ -76,8 +76,25 @@ Its rule was written as taper (``DRT-9973``), because ASAP7's width tables allow
 
 These are exactly the loads of the two ties in the synthesized netlist.
 
+Sign-off timing
+---------------
+
+The sign-off run of the timing items on this layout (``--only slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics``, 33 minutes) passed all eight:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   figures: period_ns=0.943 setup_slack_ns=0.060538 hold_slack_ns=0.005711 timed_endpoints=84010
+
 Open
 ----
 
-- Global route overflow is not 0.
-- The trunk's rule is not applied.
+- Global route overflow is not 0 (route_2 takes it on).
+- The trunk's rule is not applied (route_2 gives it a width that the rules allow).
