@@ -276,6 +276,8 @@ module georgette_ide_tb;
       report_error($sformatf("not quiet after %0d cycles: fabric %0d, reads %0d, expected packets %0d, one-beat %0d, responses %0d",
                              limit, fabric.queued(), model.reads_outstanding(), model.tx_expect.size(),
                              model.onebeat.size(), model.active.size()));
+    if (partner.rx_credits != RX_BUFFER_FLITS)
+      report_error($sformatf("link partner holds %0d receive credits when quiet, expected %0d", partner.rx_credits, RX_BUFFER_FLITS));
     model.settle_counts();
   endtask
 
@@ -470,7 +472,7 @@ module georgette_ide_tb;
       partner.credit_hold = 0;
       $display("bench: fabric response held");
       fabric.ready_hold = 1;
-      cycles(120);
+      cycles(phase == 2 ? 400 : 120);
       fabric.ready_hold = 0;
     end
     traffic_on = 0;
@@ -618,6 +620,21 @@ module georgette_ide_tb;
     send(config_write(REG_HASH_KEY, random.block()));
     wait_answers();
 
+    $display("bench: enables changed between back-to-back requests");
+    for (int i = 0; i < 3; i++) begin
+      send(config_write(REG_CONTROL, 0));
+      send(read_request());
+      send(write_request());
+      send(config_write(REG_CONTROL, 1));
+      send(read_request());
+      send(write_request());
+      send(config_write(REG_CONTROL, 3));
+      send(write_request());
+      send(read_request());
+    end
+    wait_quiet();
+    check_registers(1);
+
     $display("bench: subkey write straight after a write");
     send(write_request());
     send(config_write(REG_CONTROL, 0));
@@ -723,6 +740,15 @@ module georgette_ide_tb;
     end
     wait_answers();
     cycles(60);
+
+    $display("bench: duplicates straight after their responses");
+    partner.response_hold = 0;
+    partner.fault_percent = 100;
+    partner.only_fault = FAULT_DUPLICATE;
+    for (int i = 0; i < 40; i++) send(read_request());
+    wait_quiet();
+    partner.fault_percent = 0;
+    partner.response_hold = 1;
 
     $display("bench: wrong kind, then the response");
     faulty_read(0, 0, 0, 4'h4);
@@ -855,6 +881,20 @@ module georgette_ide_tb;
     cycles(400);
     core_reset(8);
     recover("core reset");
+
+    $display("bench: core reset while hashed writes wait for credits");
+    partner.credit_hold = 1;
+    traffic_read_percent = 10;
+    traffic_write_percent = 90;
+    traffic_config_percent = 0;
+    traffic_on = 1;
+    cycles(300);
+    core_reset(8);
+    partner.credit_hold = 0;
+    traffic_read_percent = 50;
+    traffic_write_percent = 45;
+    traffic_config_percent = 5;
+    recover("core reset with writes waiting");
 
     $display("bench: keystream reset in mid-traffic");
     traffic_on = 1;

@@ -30,6 +30,7 @@ module link_partner (
   bit response_hold = 0;
   bit contiguous = 1;
   int fault_percent = 0;
+  fault_e only_fault = FAULT_NONE;
   int gap_percent = 0;
 
   // State
@@ -121,8 +122,12 @@ module link_partner (
     return null;
   endfunction
 
+  // A duplicate follows its response at once, while the tag is still in response
   function void respond(read_record read, fault_e fault);
-    queue_packet(make_response(read, fault));
+    response_packet packet;
+    packet = make_response(read, fault);
+    queue_packet(packet);
+    if (fault == FAULT_DUPLICATE) queue_packet(packet);
   endfunction
 
   function void collect_reads();
@@ -166,7 +171,7 @@ module link_partner (
     waiting_ready.delete(pick);
     fault = FAULT_NONE;
     if (random.chance(fault_percent)) begin
-      fault = fault_e'(random.range(1, 5));
+      fault = (only_fault != FAULT_NONE) ? only_fault : fault_e'(random.range(1, 6));
       faults_sent++;
     end
     respond(read, fault);

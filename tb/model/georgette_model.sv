@@ -67,7 +67,7 @@ package georgette_model_pkg;
   localparam int FILL_LATENCY = 32;
 
   // Faults the link partner can put into a response
-  typedef enum {FAULT_NONE, FAULT_TAG, FAULT_CIPHER, FAULT_LINK, FAULT_KIND, FAULT_SEQUENCE} fault_e;
+  typedef enum {FAULT_NONE, FAULT_TAG, FAULT_CIPHER, FAULT_LINK, FAULT_KIND, FAULT_SEQUENCE, FAULT_DUPLICATE} fault_e;
 
   // Shared bench time, in clk_core cycles
   longint core_cycle = 0;
