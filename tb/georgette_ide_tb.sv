@@ -301,7 +301,7 @@ module georgette_ide_tb;
     cycles(4);
   endtask
 
-  // Core reset of length cycles; the model forks where the fill order is open
+  // Core reset of length cycles, with the model forked where the fill order is open
   task automatic core_reset(int length, bit offer_first = 1, int fifo_clear = 0);
     @(posedge clk_core);
     rst_core_n <= 0;

@@ -238,7 +238,7 @@ module link_partner (
       // Responses, back to back where the queue allows
       if (!response_hold && rx_queue.size() <= 1) schedule_response();
 
-      // Send one flit; a header waits for credits for the whole response
+      // Send one flit, a header only with credits for the whole response
       if (rx_queue.size() > 0 && rx_credits > 0 && !random.chance(gap_percent)
           && !(rx_queue[0].header && contiguous && rx_credits < 5)) begin
         rx_entry_t entry;
