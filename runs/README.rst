@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something about the design has a record of its own in this folder.
-Timing is at the slow corner (SS), from the placement's wire estimates with ideal clocks, in ps.
+Timing of a placement is at the slow corner (SS), from the placement's wire estimates with ideal clocks, in ps.
 Hold before the clock tree shows only that no path is short by construction.
 
 .. list-table::
@@ -40,7 +40,32 @@ Hold before the clock tree shows only that no path is short by construction.
      - 0.098
      - not routed
      - 23,288
+   * - `place_4 <place_4.rst>`_
+     - placement
+     - -27.6
+     - -93.5
+     - +19.7
+     - 0.099
+     - not routed
+     - 23,279
+   * - `route_1 <route_1.rst>`_
+     - GDS
+     - +60.5
+     - 0
+     - +5.7
+     - 158 tracks
+     - 0
+     - 24,087
+   * - `route_2 <route_2.rst>`_
+     - GDS
+     - +66.6
+     - 0
+     - +7.9
+     - 15 tracks
+     - 0
+     - 24,046
 
-Area is ``report_design_area`` of the placed block: cells, macros, taps and spares, 56% of the core.
-Overflow is the global placer's final overflow.
-``placed.png`` is the placement of place_3, drawn by ``make place-picture``.
+Area is ``report_design_area`` of the placed or routed block: cells, macros, taps and spares, without filler cells.
+Overflow is the global placer's final overflow for a placement, and for a routed run the tracks over the global router's adjusted capacity at its first route.
+For routed runs, WNS and hold WNS are the sign-off figures on the routed layout with propagated clocks, setup at the slow corner and hold at the fast one, and DRC count is the detailed router's.
+``placed.png`` is the placement of place_3, drawn by ``make place-picture``, and ``routed.png`` the routed layout of route_2, drawn by ``make route-picture``.
