@@ -68,4 +68,4 @@ Hold before the clock tree shows only that no path is short by construction.
 Area is ``report_design_area`` of the placed or routed block: cells, macros, taps and spares, without filler cells.
 Overflow is the global placer's final overflow for a placement, and for a routed run the tracks over the global router's adjusted capacity at its first route.
 For routed runs, WNS and hold WNS are the sign-off figures on the routed layout with propagated clocks, setup at the slow corner and hold at the fast one, and DRC count is the detailed router's.
-``placed.png`` is the placement of place_3, drawn by ``make place-picture``, and ``routed.png`` the routed layout of route_2, drawn by ``make route-picture``.
+``placed.png`` is the placement of place_4, drawn by ``make place-picture``, and ``routed.png`` the routed layout of route_2, drawn by ``make route-picture``.
