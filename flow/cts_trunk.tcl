@@ -34,10 +34,10 @@ set pin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set pin_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net clk_core \
-  -location [list $pin_x $pin_y] -buffer_name clk_core_pin -net_name clk_core_trunk]
+  -location [list $pin_x $pin_y] -buffer_name clk_core_pin -net_name clk_core_tree]
 set trunk [get_nets -of_objects [get_pins -of_objects $pin_buffer -filter "direction == output"]]
 set centre_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_full_name $trunk] \
-  -location [list $centre_x $centre_y] -buffer_name clk_core_centre -net_name clk_core_root]
+  -location [list $centre_x $centre_y] -buffer_name clk_core_centre -net_name clk_core_trunk]
 set trunk [get_nets -of_objects [get_pins -of_objects $centre_buffer -filter "direction == input"]]
 set clock_trunk [get_full_name $trunk]
 detailed_placement
