@@ -252,7 +252,7 @@ The tree builder builds everything below the centre buffer and the ``clk_ks`` tr
 All clock gates are swapped to SLVT before the tree, because the leaf gates stand in the last level and the root gates at the top, and their delay is part of every insertion delay.
 
 The SRAM clock pins stay on the tree.
-The tree builder balances them with the registers (303 to 318 ps against 252 to 323 ps at the slow corner on estimated wires), whereas hanging them by hand on the nearest last-level net of the pad store's tree left the far banks 100 um from any such net and up to 827 ps late.
+The tree builder balances them with the registers (286 to 300 ps against 229 to 301 ps at the slow corner, routed), whereas hanging them by hand on the nearest last-level net of the pad store's tree left the far banks 100 um from any such net and up to 827 ps late.
 
 Clock wires are estimated from M4 and M5 (``set_wire_rc -clock`` in ``flow/rc.tcl``), the layers that the tree is routed on, and not from the platform's value, which is that of the lowest layers.
 After the tree, ``flow/cts_repair.tcl`` reads the SDC again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and repairs setup and hold at both corners with a hold margin of 10 ps.
@@ -278,6 +278,7 @@ After the tree, ``flow/cts_repair.tcl`` reads the SDC again with ``::clock_tree_
      - 37
 
 The spread is the difference between the earliest and the latest register clock pin with the 5% early and late derates applied, which is more than the skew between any two registers that share a path.
+Sign-off reads a skew of 30 ps between registers that share a path and a mean ``clk_core`` arrival of 269 ps at the slow corner, against the 80 ps and 350 ps of the clock plan.
 
 Routing
 -------

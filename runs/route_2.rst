@@ -11,7 +11,7 @@ ASAP7's technology LEF allows on M6 and M7 only the widths 0.032, 0.16, 0.288, 0
 
 The global route of route_1 ended with 154 horizontal gcell edges a track or two over the adjusted capacity, on M4 (84), M6 (37) and M2 (35).
 The congestion map shows them in the lower half of the channel between the macro rows, from x = 100 to 180 um, and on the pin columns of the middle pairs of the south row.
-Three trials ruled out the obvious causes:
+These trials ruled out the obvious causes (8 and 9 were run after the fix below, on top of it):
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +31,16 @@ Three trials ruled out the obvious causes:
    * - 7
      - soft blockages over the ten pin channel mouths of the pad store
      - 34, against 15 with the same reserve and no blockages
+   * - 8
+     - macro pins reached by vias inside the pin on M4
+     - 15, against 15 with the same reserve
+   * - 9
+     - placer aiming at 90% of the routing capacity instead of 100%
+     - 21, against 15 with the same reserve
 
 The logic that leaves the pin channels goes to the channel between the rows and crowds it further, and the root gates at the centre are not the cause.
+Neither the way into the macro pins nor more room left by the placer helps.
+At the first global route 8 of the 15 edges lie on the macros' pin columns, where a gcell holds the pins and little else, and the rest in the channel just above the middle pairs.
 The nets over capacity are the pad store's write data (each ``wd_in`` bit to four macros), read data into ``u_req.pad_buffer`` and the response side, and their repair buffers.
 Detailed routing of route_1 cleared every violation in seven iterations (60 in the fourth, 0 from the fifth on).
 
@@ -150,6 +158,8 @@ The timing items (``--out build/signoff-timing``, 30 minutes) and the layout ite
      - 32.5
 
 No ECO stage was needed, since nothing in these checks failed.
+The run was repeated from the clock tree after the trunk and tree nets were renamed (``clk_core_trunk`` now names the trunk).
+Global route, detailed route, area, slack at every corner and the layout checks came out the same, so the records above hold for the layout in ``build/flow``.
 The clock tree of route_2 is the same as route_1's to the picosecond (latency 273.5 to 298.7 ps, skew 25.1 ps from the tree builder), which shows that a run repeats at 8 threads.
 
 Open
