@@ -216,13 +216,13 @@ Gates and tie cells are ``dont_touch``, but the flops are not, because the tree 
    * - figure
      - value
    * - clusters
-     - 26
+     - 27
    * - cells, tie cells included
-     - 5,304
+     - 5,238
    * - area
-     - 450.7 um2, 3.06% of the cell area
+     - 441.7 um2, 3.01% of the cell area
    * - farthest point from a cluster
-     - 35.5 um
+     - 35.3 um
 
 Placement
 ---------
