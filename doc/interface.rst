@@ -340,7 +340,7 @@ A write packet is six flits: the header, the ciphertext blocks ``C1`` to ``C4``,
 The tag flit carries the 96-bit tag ``T`` in bits 127:32 and zero in bits 31:0.
 A read packet is the header flit alone.
 
-The link sequence number starts at 0 after ``rst_core_n`` and increases by one (modulo 2^16) for each request packet, read or write, in the order in which requests take their tags.
+The link sequence number starts at 0 after ``rst_core_n`` and increases by one (modulo 2^16) for each request packet, read or write, in the order in which requests are sent.
 This is also the order in which the packets leave.
 
 Link receive
@@ -435,7 +435,10 @@ Each of the 256 tag-IDs is in one of these states.
      - response header accepted, response in progress
      - last beat left: EMPTY
 
-The free list is first in, first out: tags are taken in the order in which their pad sets were completed.
+The free list is first in, first out: tags leave it in the order in which their pad sets were completed.
+The request path holds up to two tags taken off the list (RESERVED): the one taken first is kept for the next write and has its pads read ahead, and the other is kept for the next read, which needs no pads.
+A read takes the write's tag when no read tag is held, and the read tag is handed to writes when the list is empty, so a request never waits while a tag is held.
+The tag in a request header flit is therefore one of the first two tags on the free list at that time, not always the first.
 After ``rst_core_n`` every tag is EMPTY with no positions stored, and the free list is empty.
 
 A keystream beat for tag ``t`` is handled at the head of the keystream FIFO:
@@ -452,7 +455,7 @@ So each tag only ever uses five pads of one set, and a pad is stored over an old
 Reads, writes and their errors
 ------------------------------
 
-Requests take their tag-IDs in arrival order.
+Requests are sent in arrival order, and their sequence numbers follow that order.
 A read or write waits at the head of the request channel until a tag is on the free list and the block holds the transmit credits for its packet.
 While it waits, every request behind it waits too.
 
@@ -513,7 +516,7 @@ Every configuration packet is answered with one beat.
    * - 0x02
      - STATUS
      - read
-     - bit 0 key ready, bit 1 request enable, bit 2 response enable, bits 16:8 tags on the free list (not counting the tag held RESERVED for the next request), bits 25:17 tags PENDING or RESPONSE, bits 31:26 transmit credits held
+     - bit 0 key ready, bit 1 request enable, bit 2 response enable, bits 16:8 tags on the free list (not counting the one or two tags held RESERVED for the next requests), bits 25:17 tags PENDING or RESPONSE, bits 31:26 transmit credits held
    * - 0x10
      - WRITES_SENT
      - read

@@ -339,8 +339,11 @@ Request encryptor
 -----------------
 
 A request is registered at the port and parsed at the head of the request path.
-The encryptor keeps one tag RESERVED ahead of need, with its five pads read into a pad buffer (the prefetch), so that a write's XOR does not wait for the pad store.
-A read takes the prefetched tag and leaves its pads in the store, since the response needs them.
+The encryptor keeps two tags RESERVED ahead of need.
+The first is kept for the next write, with its five pads read into a pad buffer (the prefetch), so that a write's XOR does not wait for the pad store.
+The second is kept for the next read, which leaves its pads in the store, since the response needs them.
+With one prefetched tag only, a read and a write in turn took 11 to 13 cycles, because each write waited for a prefetch that began only when the read before it took its tag.
+A read takes the write's tag when it has none of its own, dropping any pads still on their way, and the read tag is handed to writes when the free list is empty.
 Each write beat is XORed with its pad as it arrives and goes into the ciphertext buffer, which holds two packets (eight blocks).
 The request multiplier runs each write's eight steps in order, and its result plus ``L*H`` plus pad 4 gives the tag.
 A write packet leaves with its header, the four ciphertext flits and the tag flit in consecutive order.

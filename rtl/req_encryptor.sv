@@ -254,12 +254,38 @@ module req_encryptor #(
   logic [127:0] pad_buffer [5];
   logic         take_held;
   logic         pad_buffer_free;
+  logic         read_held_valid;
+  logic [7:0]   read_held_tag;
+  logic         pop_to_write;
+  logic         pop_to_read;
+  logic         alloc_to_write;
+  logic         read_takes_held;
+  logic         read_takes_own;
+  logic         hand_over;
+  logic         discard_pads;
+
+  // Hold two tags off the free list
+  // The first one taken goes to writes, which need their pads read ahead. The other goes
+  // to reads, which need none, so a read never waits for the next write's prefetch.
+  assign read_takes_own = accept_read && read_held_valid;
+  assign read_takes_held = accept_read && !read_held_valid;
+  assign pop_to_write = !held_valid || take_held;
+  assign pop_to_read = !read_held_valid || read_takes_own;
+
+  // Hand the read tag over to writes once the free list is empty
+  assign hand_over = !held_valid && read_held_valid && !alloc_valid && !alloc_take && !accept_read;
 
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       alloc_take <= 1'b0;
     end else begin
-      alloc_take <= alloc_valid && !alloc_take && (!held_valid || take_held);
+      alloc_take <= alloc_valid && !alloc_take && (pop_to_write || pop_to_read);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!alloc_take) begin
+      alloc_to_write <= pop_to_write;
     end
   end
 
@@ -268,7 +294,7 @@ module req_encryptor #(
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       held_valid <= 1'b0;
-    end else if (alloc_take) begin
+    end else if ((alloc_take && alloc_to_write) || hand_over) begin
       held_valid <= 1'b1;
     end else if (take_held) begin
       held_valid <= 1'b0;
@@ -276,8 +302,26 @@ module req_encryptor #(
   end
 
   always_ff @(posedge unit_clk) begin
-    if (alloc_take) begin
+    if (alloc_take && alloc_to_write) begin
       held_tag <= alloc_tag;
+    end else if (hand_over) begin
+      held_tag <= read_held_tag;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_core_n) begin
+      read_held_valid <= 1'b0;
+    end else if (alloc_take && !alloc_to_write) begin
+      read_held_valid <= 1'b1;
+    end else if (read_takes_own || hand_over) begin
+      read_held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (alloc_take && !alloc_to_write) begin
+      read_held_tag <= alloc_tag;
     end
   end
 
@@ -307,12 +351,23 @@ module req_encryptor #(
     end
   end
 
+  // Drop pads that arrive for a tag a read has already taken
+  always_ff @(posedge unit_clk) begin
+    if (!rst_core_n) begin
+      discard_pads <= 1'b0;
+    end else if (take_held && (req_lookup_valid || (lookup_wait && !req_pads_valid))) begin
+      discard_pads <= 1'b1;
+    end else if (req_pads_valid) begin
+      discard_pads <= 1'b0;
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       pads_ready <= 1'b0;
     end else if (take_held) begin
       pads_ready <= 1'b0;
-    end else if (req_pads_valid) begin
+    end else if (req_pads_valid && !discard_pads) begin
       pads_ready <= 1'b1;
     end
   end
@@ -387,7 +442,7 @@ module req_encryptor #(
 
   assign onebeat_free = !onebeat_valid && (config_wait == '0);
   assign timed_out = wait_count == 13'(WAIT_LIMIT);
-  assign can_send_read = held_valid && pads_ready && (credits_free >= 6'd1) && (tx_count != 3'(TX_DEPTH));
+  assign can_send_read = (read_held_valid || held_valid) && (credits_free >= 6'd1) && (tx_count != 3'(TX_DEPTH));
   assign can_send_write = held_valid && pads_ready && (credits_free >= 6'd6) && (tx_count != 3'(TX_DEPTH)) && !slot_busy[fill_slot];
 
   always_comb begin
@@ -437,7 +492,7 @@ module req_encryptor #(
   end
 
   assign queue_pop = write_beat || drop_beat || accept_read || accept_write || drop_write || refuse_read || reject_opcode || issue_config;
-  assign take_held = accept_read || accept_write;
+  assign take_held = accept_write || read_takes_held;
 
   always_comb begin
     credits_reserved = '0;
@@ -487,7 +542,7 @@ module req_encryptor #(
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       sequence_number <= '0;
-    end else if (take_held) begin
+    end else if (accept_read || accept_write) begin
       sequence_number <= sequence_number + 16'd1;
     end
   end
@@ -504,8 +559,8 @@ module req_encryptor #(
   end
 
   always_ff @(posedge unit_clk) begin
-    if (take_held) begin
-      reserve_tag <= held_tag;
+    if (accept_read || accept_write) begin
+      reserve_tag <= read_takes_own ? read_held_tag : held_tag;
       reserve_record <= {28'b0, head_opcode, head_transaction, head_source, sequence_number};
     end
   end
@@ -765,7 +820,7 @@ module req_encryptor #(
 
   // Queue packets in order
   assign tx_push = accept_read || accept_write;
-  assign tx_push_entry = {accept_write, fill_slot, head_address, sequence_number, held_tag, accept_write ? KIND_WRITE : KIND_READ};
+  assign tx_push_entry = {accept_write, fill_slot, head_address, sequence_number, read_takes_own ? read_held_tag : held_tag, accept_write ? KIND_WRITE : KIND_READ};
 
   // Shift toward entry 0
   assign tx_fill_index = tx_count - 3'(tx_pop);
@@ -907,7 +962,7 @@ module req_encryptor #(
   end
 
   // Collect unit activity
-  assign unit_active = input_valid || head_valid || write_active || drop_active || (config_wait != '0) || onebeat_valid || alloc_take || (alloc_valid && !held_valid) || (held_valid && !pads_ready) || lookup_wait || (tx_count != '0) || slot_busy[0] || slot_busy[1] || step_valid || (busy_hold != '0);
+  assign unit_active = input_valid || head_valid || write_active || drop_active || (config_wait != '0) || onebeat_valid || alloc_take || (alloc_valid && (!held_valid || !read_held_valid)) || (held_valid && !pads_ready) || req_lookup_valid || discard_pads || hand_over || lookup_wait || (tx_count != '0) || slot_busy[0] || slot_busy[1] || step_valid || (busy_hold != '0);
 
   // Mark unused bits
   // The tag keeps the 96 most significant bits of the sum. Header bits 63:56 are reserved.
