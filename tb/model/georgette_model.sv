@@ -412,14 +412,24 @@ package georgette_model_pkg;
       end
     endfunction
 
-    // Take the free-list head; newer beats are applied when the list is empty
+    // Position of a tag among the first two on the list, or -1
+    function int held_position(int t);
+      for (int i = 0; i < 2 && i < free_list.size(); i++) if (free_list[i] == t) return i;
+      return -1;
+    endfunction
+
+    // Take one of the first two tags on the list, held for a write or a read.
+    // Newer beats are applied while the list is too short to hold the tag.
     function bit take(int t);
-      while (free_list.size() == 0 && queue.size() > 0) begin
+      int position;
+      position = held_position(t);
+      while (position < 0 && free_list.size() < 2 && queue.size() > 0) begin
         if (head_waits()) break;
         apply_head();
+        position = held_position(t);
       end
-      if (free_list.size() == 0 || free_list[0] != t) return 0;
-      void'(free_list.pop_front());
+      if (position < 0) return 0;
+      free_list.delete(position);
       state[t] = FILL_BUSY;
       return 1;
     endfunction
@@ -975,14 +985,16 @@ package georgette_model_pkg;
       count_seen(kind == KIND_WRITE ? CNT_WRITES_SENT : CNT_READS_SENT, core_cycle);
       packets_checked++;
 
-      // Tag: the head of the free list
+      // Tag: one of the first two on the free list
       kept.delete();
       foreach (candidates[i]) if (candidates[i].take(tag)) kept.push_back(candidates[i]);
       if (kept.size() == 0) begin
         string heads;
         heads = "";
-        foreach (candidates[i]) heads = {heads, $sformatf(" %0d", candidates[i].free_list.size() ? candidates[i].free_list[0] : -1)};
-        report_error($sformatf("link packet took tag %0d, free-list head:%s", tag, heads));
+        foreach (candidates[i])
+          heads = {heads, $sformatf(" %0d/%0d", candidates[i].free_list.size() > 0 ? candidates[i].free_list[0] : -1,
+                                    candidates[i].free_list.size() > 1 ? candidates[i].free_list[1] : -1)};
+        report_error($sformatf("link packet took tag %0d, first two on the free list:%s", tag, heads));
         foreach (candidates[i]) begin
           candidates[i].state[tag] = FILL_BUSY;
           foreach (candidates[i].free_list[j]) if (candidates[i].free_list[j] == tag) begin
@@ -1292,10 +1304,10 @@ package georgette_model_pkg;
         foreach (candidates[i]) begin
           int listed;
           listed = candidates[i].free_list.size();
-          if (free_tags == listed || (listed > 0 && free_tags == listed - 1)) kept.push_back(candidates[i]);
+          if (free_tags <= listed && free_tags >= listed - 2) kept.push_back(candidates[i]);
         end
         if (kept.size() == 0)
-          report_error($sformatf("STATUS free tags %0d, expected %0d (or one fewer held for the next request)",
+          report_error($sformatf("STATUS free tags %0d, expected %0d less the one or two held for the next requests",
                                  free_tags, candidates[0].free_list.size()));
         else candidates = kept;
         busy = 0;
