@@ -159,7 +159,7 @@ The timing items (``--out build/signoff-timing``, 30 minutes) and the layout ite
 
 No ECO stage was needed, since nothing in these checks failed.
 The run was repeated from the clock tree after the trunk and tree nets were renamed (``clk_core_trunk`` now names the trunk).
-Global route, detailed route, area, slack at every corner and the layout checks came out the same, so the records above hold for the layout in ``build/flow``.
+Global route, detailed route, area, slack at every corner and the layout checks came out the same, and all eight timing checks passed again, so the records above hold for the layout in ``build/flow``.
 The clock tree of route_2 is the same as route_1's to the picosecond (latency 273.5 to 298.7 ps, skew 25.1 ps from the tree builder), which shows that a run repeats at 8 threads.
 
 Open
