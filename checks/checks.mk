@@ -15,7 +15,7 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
-CHECK_TARGETS := check-vt check-gating check-spares check-scan check-reset-x check-clock
+CHECK_TARGETS := check-vt check-gating check-spares check-scan check-reset-x check-clock check-power
 
 # The routed layout once it exists, else the placement
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.def) $(CHECK_PLACED_DEF))
@@ -74,6 +74,7 @@ $(CHECK_CELLS):
 	@echo "checks: cell models in $@"
 
 CHECK_NETLIST_MODELS = $(CHECK_CELLS) tb/models/fakeram7_128x64.sv
+
 CHECK_SIM = $(if $(value sim_run),,$(error no simulator command, tools/sim.mk is not included))
 
 # Scan shift through every chain
@@ -103,6 +104,29 @@ check-reset-x: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
 	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) checks/reset_x_tb.sv > $(CHECK_RESET_DIR)/netlist.f
 	@{ rtl=0; netlist=0; $(call check_reset_run,rtl) || rtl=1; $(call check_reset_run,netlist) || netlist=1; \
 	    test $$rtl -eq 0 -a $$netlist -eq 0; } 2>&1 | tee $(CHECK_DIR)/reset_x.log
+
+# Idle and full-load power of the standard cells
+# Both runs start from a random state and record the design's activity as VCD: the workload bench
+# over its whole run, as at sign-off, and the idle stimulus over its idle window.
+CHECK_POWER_DIR := $(CHECK_DIR)/power
+CHECK_BENCH_FILES := $(shell sed -n '/"bench"/,/]/p' design.json 2>/dev/null | grep -o 'tb/[A-Za-z0-9_/]*\.sv')
+check_power_run = echo "Simulating the $(1) run on $(CHECK_LAYOUT_NETLIST), log in $(CHECK_POWER_DIR)/$(1).log" && \
+	rm -f $(CHECK_POWER_DIR)/$(1).vcd && \
+	{ $(call sim_run,$(CHECK_POWER_DIR)/$(1).f,$(2),$(CHECK_POWER_DIR)/$(1).log,--timescale 1ns/1ps $(SIM_RANDOM_START) $(3) +activity=$(CHECK_POWER_DIR)/$(1).vcd) || \
+	  { tail -5 $(CHECK_POWER_DIR)/$(1).log; false; }; } && \
+	grep -E '^(FIGURE idle_|IDLE|BENCH)' $(CHECK_POWER_DIR)/$(1).log && grep -Eq '^(IDLE|BENCH) PASS' $(CHECK_POWER_DIR)/$(1).log && \
+	test -s $(CHECK_POWER_DIR)/$(1).vcd
+
+check-power: $(CHECK_LAYOUT) $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
+	@$(CHECK_SIM)mkdir -p $(CHECK_POWER_DIR)
+	@test -n "$(CHECK_BENCH_FILES)" || { echo "check-power: design.json lists no bench"; exit 1; }
+	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) $(CHECK_BENCH_FILES) checks/activity_dump.sv > $(CHECK_POWER_DIR)/full.f
+	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) tb/idle_power_tb.sv > $(CHECK_POWER_DIR)/idle.f
+	@{ $(call check_power_run,full,georgette_ide_tb,+test=workload) && \
+	  $(call check_power_run,idle,idle_power_tb,) && \
+	  $(CHECK_STA_ENV) CHECK_FULL_ACTIVITY=$(CHECK_POWER_DIR)/full.vcd CHECK_IDLE_ACTIVITY=$(CHECK_POWER_DIR)/idle.vcd \
+	    CHECK_FULL_SCOPE=georgette_ide_tb/dut CHECK_IDLE_SCOPE=idle_power_tb/dut \
+	    openroad -exit -no_init checks/power.tcl; } 2>&1 | tee $(CHECK_DIR)/power.log
 
 # Every own check, each run to its end
 check-own:
