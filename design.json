@@ -55,7 +55,8 @@
       "+test=resets_alone",
       "+test=resets_both",
       "+test=idle",
-      "+test=refill"
+      "+test=refill",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,6 +26,9 @@ module fabric_master (
   int ready_percent = 100;
   bit ready_hold = 0;
 
+  // Offer the first queued beat at this edge, even in reset
+  longint offer_edge = -1;
+
   // Figures
   longint last_read_done = 0;
   longint read_done_first = 0;
@@ -66,8 +69,14 @@ module fabric_master (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= 0;
       stalled = 0;
+      if (core_cycle == offer_edge && requests.size() > 0) begin
+        req_valid <= 1;
+        req_header <= requests[0].beat_header(0);
+        req_data <= requests[0].data[0];
+      end else begin
+        req_valid <= 0;
+      end
     end else begin
       if (measure_reads) begin
         window_cycles++;

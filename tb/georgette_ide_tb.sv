@@ -131,6 +131,11 @@ module georgette_ide_tb;
   int traffic_depth;
   bit traffic_alternate;
   bit traffic_last_write;
+  int first_count;
+  realtime core_fall_time;
+  realtime core_rise_time;
+  realtime ks_fall_time;
+  realtime ks_rise_time;
 
   initial begin
     clk_core = 0;
@@ -145,6 +150,7 @@ module georgette_ide_tb;
     traffic_depth = 2;
     traffic_alternate = 0;
     traffic_last_write = 0;
+    first_count = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
@@ -181,6 +187,20 @@ module georgette_ide_tb;
     core_cycle <= core_cycle + 1;
     model.tick();
   end
+
+  // Reset edges, for the overlap of the two
+  always @(negedge rst_core_n) core_fall_time = $realtime;
+  always @(posedge rst_core_n) core_rise_time = $realtime;
+  always @(negedge rst_ks_n) ks_fall_time = $realtime;
+  always @(posedge rst_ks_n) ks_rise_time = $realtime;
+
+  function automatic real reset_overlap_ns();
+    realtime fall;
+    realtime rise;
+    fall = (core_fall_time > ks_fall_time) ? core_fall_time : ks_fall_time;
+    rise = (core_rise_time < ks_rise_time) ? core_rise_time : ks_rise_time;
+    return (rise - fall) / 1ns;
+  endfunction
 
   // Watchdog
   initial begin
@@ -301,6 +321,16 @@ module georgette_ide_tb;
     cycles(4);
   endtask
 
+  // Request offered in the first cycle after a core reset
+  function automatic fabric_request first_request();
+    first_count++;
+    case (first_count % 3)
+      0: return config_read(REG_STATUS, 0);
+      1: return read_request();
+      default: return write_request();
+    endcase
+  endfunction
+
   // Core reset of length cycles, with the model forked where the fill order is open
   task automatic core_reset(int length, bit offer_first = 1, int fifo_clear = 0);
     @(posedge clk_core);
@@ -310,10 +340,16 @@ module georgette_ide_tb;
     @(posedge clk_core);
     model.core_reset();
     if (fifo_clear > 0) model.fork_fifo_clear(fifo_clear > 1);
-    repeat (length - 1) @(posedge clk_core);
+    repeat (length - 2) @(posedge clk_core);
+
+    // Offer at the edge that releases the reset
+    if (offer_first) begin
+      send(first_request());
+      fabric.offer_edge = core_cycle + 1;
+    end
+    @(posedge clk_core);
     rst_core_n <= 1;
     model.core_release_cycle = core_cycle + 2;
-    if (offer_first) send(config_read(REG_STATUS, 0));
   endtask
 
   // fifo_clear: 1 when the FIFO is certainly emptied, 2 when it may be kept
@@ -557,6 +593,35 @@ module georgette_ide_tb;
     wait_quiet();
     partner.fault_percent = 0;
 
+    $display("bench: responses every 5 cycles from a partner that returns credits at once");
+    partner.credit_delay = 0;
+    partner.contiguous = 1;
+    partner.gap_percent = 0;
+    partner.delay_low = 1;
+    partner.delay_high = 1;
+    for (int burst = 0; burst < 4; burst++) begin
+      longint sent_before;
+      longint close_before;
+      wait_free_tags(14);
+      partner.response_hold = 1;
+      partner.fault_percent = (burst % 2) * 30;
+      partner.only_fault = FAULT_TAG;
+      fabric.ready_percent = burst < 2 ? 100 : 60;
+      for (int i = 0; i < 14; i++) send(read_request());
+      wait_answers();
+      while (model.tx_expect.size() > 0) cycles(1);
+      sent_before = partner.responses_sent;
+      close_before = partner.close_headers;
+      partner.response_hold = 0;
+      wait_quiet();
+      $display("bench: burst %0d, %0d responses, %0d of them 5 cycles after the one before",
+               burst, partner.responses_sent - sent_before, partner.close_headers - close_before);
+      if (partner.close_headers - close_before < 3) report_error("responses did not reach the full link rate");
+    end
+    partner.fault_percent = 0;
+    partner.only_fault = FAULT_NONE;
+    fabric.ready_percent = 100;
+
     $display("bench: bad opcodes");
     for (int op = 0; op < 16; op++) begin
       if (op != OP_READ && op != OP_WRITE && op != OP_CONFIG_WRITE && op != OP_CONFIG_READ)
@@ -660,6 +725,41 @@ module georgette_ide_tb;
     if (read != null) partner.respond(read, FAULT_NONE);
     partner.response_hold = 0;
     wait_quiet();
+    check_registers(1);
+
+    $display("bench: back-to-back subkey writes, the second refused during the key schedule");
+    for (int round = 0; round < 3; round++) begin
+      fabric_request key_first;
+      fabric_request key_second;
+      fabric_request status;
+      wait_quiet();
+      cycles(KEY_SCHEDULE_CYCLES + 8);
+      key_first = config_write(REG_HASH_KEY, random.block());
+      key_second = config_write(REG_HASH_KEY, random.block());
+      status = config_read(REG_STATUS, 0);
+      send(key_first);
+      if (round > 0) begin
+        wait_answers();
+        cycles(round * 4);
+      end
+      send(key_second);
+      send(status);
+      wait_answers();
+      $display("bench: second subkey accepted %0d cycles after the first was answered: status %0d, then key ready %0d",
+               key_second.accept_cycle - key_first.answer_cycle, key_second.answer_status, status.answer_data[0]);
+      if (key_first.answer_status != ST_OK) report_error("first subkey write refused on a quiet block");
+      if (key_second.answer_status != ST_BUSY && key_second.accept_cycle <= key_first.answer_cycle)
+        report_error("second subkey write not refused, though it came before the first was answered");
+      cycles(KEY_SCHEDULE_CYCLES + 8);
+      send(config_read(REG_STATUS, 0));
+      enable(2'b11);
+      for (int i = 0; i < 4; i++) begin
+        send(write_request());
+        send(read_request());
+      end
+      wait_quiet();
+      enable(2'b00);
+    end
     check_registers(1);
 
     $display("bench: a second subkey during the key schedule");
@@ -870,10 +970,91 @@ module georgette_ide_tb;
     $display("bench: after %s, %s", what, model.describe_candidates());
   endtask
 
+  // Write on every free tag, one at a time, so the first write settles an open fill order
+  task automatic use_free_tags();
+    int waited;
+    while (model.free_count_high() > 0) begin
+      send(write_request());
+      waited = 0;
+      while ((fabric.queued() > 0 || model.tx_expect.size() > 0 || model.write_open) && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        report_error($sformatf("write did not leave, %s", model.describe_candidates()));
+        return;
+      end
+    end
+  endtask
+
+  // Prove the tags with a fresh set and a write on each free tag
+  task automatic prove_tags(bit [7:0] tag);
+    configure();
+    keystream.push_set(tag);
+    wait_keystream_drained();
+    use_free_tags();
+    wait_quiet();
+    check_registers(1);
+  endtask
+
   task automatic test_resets_alone();
-    keystream.auto_fill = 1;
+    int pointer;
+    keystream.auto_fill = 0;
     keystream.fill_target = 24;
     power_up();
+
+    // Both pointers start at zero after the power-up reset
+    $display("bench: each reset alone with the keystream FIFO empty at a nonzero pointer");
+    pointer = 0;
+    for (int step = 0; step < 8; step++) begin
+      int extra;
+      bit [7:0] tag;
+      tag = 8'(60 + step);
+      extra = random.range(0, 5);
+      while ((pointer + extra + 3) % 8 == 0) extra++;
+      for (int i = 0; i < extra; i++) keystream.push(tag, 1);
+      keystream.push_set(tag);
+      pointer = (pointer + extra + 3) % 16;
+      wait_keystream_drained();
+      cycles(FILL_LATENCY);
+      if (step % 2 == 0) begin
+        $display("bench: core reset alone, FIFO pointer %0d", pointer);
+        core_reset(8);
+      end else begin
+        $display("bench: keystream reset alone, FIFO pointer %0d", pointer);
+        keystream.offer_at_release = 1;
+        keystream.push_set(8'(80 + step));
+        pointer = (pointer + 3) % 16;
+        ks_reset(8);
+        if (keystream.offer_at_release) report_error("no keystream beat offered in the first cycle after the reset");
+      end
+      wait_answers();
+      wait_quiet();
+      check_registers(1);
+      prove_tags(8'(100 + step));
+      pointer = (pointer + 3) % 16;
+    end
+
+    $display("bench: one transmit credit, given in the first cycle the partner may");
+    partner.credit_initial = 1;
+    core_reset(8, 0);
+    cycles(40);
+    $display("bench: link_rx_credit first seen in cycle %0d, transmit credit given in cycle %0d",
+             partner.first_rx_credit_cycle, partner.first_grant_cycle);
+    if (partner.first_grant_cycle < 0 || partner.first_grant_cycle != partner.first_rx_credit_cycle)
+      report_error("partner did not give its first credit as soon as it saw link_rx_credit");
+    wait_quiet();
+    check_registers(1);
+    configure();
+    keystream.push_set(8'd90);
+    wait_keystream_drained();
+    send(read_request());
+    partner.credit_initial = 32;
+    partner.credit_pool += 31;
+    wait_quiet();
+    check_registers(1);
+
+    keystream.auto_fill = 1;
     configure();
 
     $display("bench: core reset in mid-traffic");
@@ -979,6 +1160,62 @@ module georgette_ide_tb;
       traffic_on = 0;
       recover($sformatf("resets meeting by %0d", overlap));
     end
+
+    // Empty every tag, so the sets below are the only pads
+    keystream.auto_fill = 0;
+    wait_keystream_drained();
+    use_free_tags();
+    wait_quiet();
+
+    $display("bench: resets that overlap briefly in both orders, with beats held in the FIFO or none");
+    for (int order = 0; order < 2; order++) begin
+      for (int delay = 1; delay <= 9; delay++) begin
+        bit hold;
+        hold = (delay + order) % 2;
+        // Held beats wait behind the free tag 210, and each one is discarded once it is applied
+        if (hold) begin
+          keystream.push_set(8'd210);
+          wait_keystream_drained();
+          keystream.push(8'd210, 2);
+          keystream.push(8'd210, 4);
+          keystream.push(8'd210, 1);
+          keystream.push(8'd212, 2);
+          keystream.push(8'd212, 4);
+          keystream.push(8'd212, 3);
+          cycles(60);
+        end
+        keystream.offer_at_release = 1;
+        keystream.push_set(8'd211);
+        if (order == 0) begin
+          fork
+            core_reset(9);
+            begin
+              cycles(delay);
+              ks_reset(8, 2);
+            end
+          join
+        end else begin
+          fork
+            ks_reset(8);
+            begin
+              ks_cycles(delay);
+              core_reset(8, 1, 2);
+            end
+          join
+        end
+        cycles(1);
+        $display("bench: %0s first, overlap %0.3f ns, %0s beats held",
+                 order == 0 ? "rst_core_n" : "rst_ks_n", reset_overlap_ns(), hold ? "six" : "no");
+        if (keystream.offer_at_release) report_error("no keystream beat offered in the first cycle after the reset");
+        wait_answers();
+        wait_quiet();
+        check_registers(1);
+        configure();
+        use_free_tags();
+        wait_quiet();
+        check_registers(1);
+      end
+    end
   endtask
 
   task automatic test_idle();
@@ -1015,6 +1252,97 @@ module georgette_ide_tb;
     ks_cycles(500);
     keystream.auto_fill = 1;
     for (int i = 0; i < 6; i++) send(read_request());
+    wait_quiet();
+    check_registers(1);
+  endtask
+
+  // Wait until the model has every pushed keystream beat in its tags
+  task automatic wait_keystream_drained();
+    int waited;
+    waited = 0;
+    while ((keystream.queued() > 0 || model.queued_beats() > 0) && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 4000) report_error($sformatf("keystream not drained: %0d beats to send, %0d queued", keystream.queued(), model.queued_beats()));
+    cycles(8);
+  endtask
+
+  // Protocol model counterexamples, each with the rule that closed it
+  task automatic test_protocol();
+    fabric_request first;
+    fabric_request second;
+    read_record read;
+    keystream.auto_fill = 0;
+    keystream.restart = 1;
+    power_up();
+    configure();
+
+    $display("bench: keystream resets after a position-2 and a position-0 handshake");
+    keystream.restart_fresh = 1;
+    for (int round = 0; round < 4; round++) begin
+      bit [7:0] tag;
+      tag = 8'(20 + round);
+      if (round % 2 == 0) begin
+        keystream.cut_after(tag, 2, 8 + 2 * round);
+        keystream.cut_after(tag, 0);
+      end else begin
+        keystream.cut_after(tag, 0, 8 + 2 * round);
+        keystream.cut_after(tag, 2);
+      end
+      keystream.push_set(tag);
+      wait_free_tags(1);
+      if (keystream.cuts.size() != 0) report_error($sformatf("tag %0d set was not cut twice", tag));
+      $display("bench: tag %0d filled after two cuts, %s", tag, model.describe_candidates());
+      send(write_request());
+      wait_quiet();
+      check_registers(1);
+    end
+    keystream.restart_fresh = 0;
+
+    $display("bench: fill of one tag meets the lookup of another of the same parity");
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int gap = 0; gap <= 6; gap++) begin
+        keystream.push_set(8'(pair));
+        keystream.pause(gap);
+        keystream.push_set(8'(pair + 2));
+        wait_free_tags(2);
+        send(write_request());
+        send(write_request());
+        wait_quiet();
+      end
+      check_registers(1);
+    end
+
+    $display("bench: a second set for a free tag waits until a read has used it");
+    partner.response_hold = 1;
+    keystream.push_set(8'd40);
+    wait_keystream_drained();
+    keystream.push_set(8'd40);
+    keystream.push_set(8'd41);
+    cycles(60);
+    first = read_request();
+    send(first);
+    claim_read(first, read);
+    second = read_request();
+    send(second);
+    cycles(300);
+    if (second.accept_cycle < 0 || model.tx_expect.size() != 1)
+      report_error("second read did not wait for the refill of the only tag");
+    if (read != null) partner.respond(read, FAULT_NONE);
+    partner.response_hold = 0;
+    wait_quiet();
+    check_registers(1);
+
+    $display("bench: a second set for a free tag waits until a write has used it");
+    keystream.push_set(8'd50);
+    wait_keystream_drained();
+    keystream.push_set(8'd50);
+    keystream.push_set(8'd51);
+    cycles(60);
+    send(config_read(REG_STATUS, 1));
+    wait_answers();
+    for (int i = 0; i < 3; i++) send(write_request());
     wait_quiet();
     check_registers(1);
   endtask
@@ -1111,6 +1439,7 @@ module georgette_ide_tb;
       "resets_both": test_resets_both();
       "idle": test_idle();
       "refill": test_refill();
+      "protocol": test_protocol();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);

@@ -15,7 +15,14 @@ module keystream_source (
     bit [7:0] tag;
     bit [2:0] position;
     bit [255:0] data;
+    int idle_before;
   } beat_t;
+
+  typedef struct {
+    bit [7:0] tag;
+    bit [2:0] position;
+    int length;
+  } cut_t;
 
   random_source random = new(64'h33);
   beat_t beats[$];
@@ -26,7 +33,15 @@ module keystream_source (
   int gap_percent = 0;
   bit stop = 0;
   bit restart = 1;
+  bit restart_fresh = 0;
   bit reserved_tags [TAGS];
+
+  // Resets that follow the handshake of a chosen beat
+  cut_t cuts[$];
+  int pause_next = 0;
+
+  // Hold the queue until rst_n rises, then offer in that cycle
+  bit offer_at_release = 0;
 
   // Reset requests, acted on at this clock
   int reset_request = 0;
@@ -60,7 +75,23 @@ module keystream_source (
     beat.tag = beat_tag;
     beat.position = beat_position;
     beat.data = {random.block(), random.block()};
+    beat.idle_before = pause_next;
+    pause_next = 0;
     beats.push_back(beat);
+  endfunction
+
+  // Idle cycles before the next beat pushed
+  function void pause(int count);
+    pause_next = count;
+  endfunction
+
+  // Reset right after the handshake of the next beat of this tag and position
+  function void cut_after(bit [7:0] beat_tag, bit [2:0] beat_position, int length = 8);
+    cut_t cut;
+    cut.tag = beat_tag;
+    cut.position = beat_position;
+    cut.length = length;
+    cuts.push_back(cut);
   endfunction
 
   function void push_set(bit [7:0] beat_tag);
@@ -83,6 +114,11 @@ module keystream_source (
     if (beats.size() == 0 || beats[0].position == 0 || !set_open || beats[0].tag != set_tag) return;
     if (beats[0].position == 4) beats.push_front(set_beats[1]);
     beats.push_front(set_beats[0]);
+
+    // A fresh set makes a mix of two sets visible
+    if (restart_fresh)
+      for (int i = 0; i < beats.size() && i < 3; i++)
+        if (beats[i].tag == set_tag) beats[i].data = {random.block(), random.block()};
   endfunction
 
   // Sets in hand: on the free list, in the FIFO or not yet sent
@@ -127,6 +163,12 @@ module keystream_source (
         set_open = 0;
       end
       last_accept_edge = edge_count;
+
+      // Cut the set here when asked
+      if (cuts.size() > 0 && cuts[0].tag == beat.tag && cuts[0].position == beat.position) begin
+        reset_request = cuts[0].length;
+        void'(cuts.pop_front());
+      end
     end
 
     // Reset pin, with valid dropped on the same edge
@@ -145,11 +187,17 @@ module keystream_source (
       refill();
       if (valid && !ready && rst_n) begin
         valid <= 1;
+      end else if (offer_at_release && rst_n) begin
+        valid <= 0;
+      end else if (beats.size() > 0 && beats[0].idle_before > 0) begin
+        valid <= 0;
+        beats[0].idle_before--;
       end else if (beats.size() > 0 && !stop && !random.chance(gap_percent)) begin
         valid <= 1;
         tag <= beats[0].tag;
         position <= beats[0].position;
         data <= beats[0].data;
+        if (!rst_n) offer_at_release = 0;
       end else begin
         valid <= 0;
         data <= {random.block(), random.block()};

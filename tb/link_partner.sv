@@ -53,6 +53,10 @@ module link_partner (
   longint no_tag_cycles = 0;
   longint responses_sent = 0;
   longint faults_sent = 0;
+  longint first_rx_credit_cycle = -1;
+  longint last_header_cycle = -100;
+  longint close_headers = 0;
+  longint first_grant_cycle = -1;
 
   initial begin
     tx_credit = 0;
@@ -151,6 +155,8 @@ module link_partner (
     credits_in_flight = 0;
     rx_credits = 0;
     rx_credit_seen = 0;
+    first_rx_credit_cycle = -1;
+    first_grant_cycle = -1;
     waiting.delete();
     waiting_ready.delete();
     rx_queue.delete();
@@ -220,6 +226,7 @@ module link_partner (
       // Receive credits from the block
       if (rx_credit) begin
         rx_credits++;
+        if (!rx_credit_seen) first_rx_credit_cycle = core_cycle;
         rx_credit_seen = 1;
         if (rx_credits > RX_BUFFER_FLITS) report_error($sformatf("link partner holds %0d receive credits", rx_credits));
       end
@@ -228,6 +235,7 @@ module link_partner (
       if (rx_credit_seen && !credit_hold && model.tx_credits + credits_in_flight < credit_limit
           && (credit_pool > 0 || (credit_returns.size() > 0 && credit_returns[0] <= core_cycle))) begin
         tx_credit <= 1;
+        if (first_grant_cycle < 0) first_grant_cycle = core_cycle;
         credits_in_flight++;
         if (credit_pool > 0) credit_pool--;
         else void'(credit_returns.pop_front());
@@ -247,6 +255,10 @@ module link_partner (
         rx_flit <= entry.flit;
         rx_credits--;
         model.rx_flit_sent(core_cycle + 1);
+        if (entry.header) begin
+          if (core_cycle - last_header_cycle == 5) close_headers++;
+          last_header_cycle = core_cycle;
+        end
         if (entry.header && entry.packet != null) model.response_header_sent(entry.packet, core_cycle + 1);
       end else begin
         rx_valid <= 0;

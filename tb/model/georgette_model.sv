@@ -262,6 +262,9 @@ package georgette_model_pkg;
     bit exact_status;
     longint first_beat_cycle;
     longint accept_cycle;
+    bit [3:0] answer_status;
+    block_t answer_data;
+    longint answer_cycle;
 
     function new(bit [3:0] opcode, bit [35:0] address);
       this.opcode = opcode;
@@ -275,6 +278,9 @@ package georgette_model_pkg;
       exact_status = 0;
       first_beat_cycle = -1;
       accept_cycle = -1;
+      answer_status = 0;
+      answer_data = '0;
+      answer_cycle = -1;
     endfunction
 
     function int beats();
@@ -755,16 +761,23 @@ package georgette_model_pkg;
       dedupe_candidates();
     endfunction
 
-    // Both resets: the FIFO is emptied, or kept whole when may_keep is set
+    // Both resets: the FIFO is emptied, or kept whole when may_keep is set.
+    // The core side may apply any part of the FIFO before the clear reaches it.
     function void fork_fifo_clear(bit may_keep);
       fill_state forked[$];
       forked.delete();
       foreach (candidates[i]) begin
-        fill_state cleared;
-        cleared = candidates[i].copy();
-        cleared.queue.delete();
-        cleared.history = {candidates[i].history, " cleared"};
-        forked.push_back(cleared);
+        fill_state work;
+        work = candidates[i].copy();
+        for (int applied = 0; ; applied++) begin
+          fill_state cleared;
+          cleared = work.copy();
+          cleared.queue.delete();
+          cleared.history = {candidates[i].history, $sformatf(" cleared%0d", applied)};
+          forked.push_back(cleared);
+          if (work.queue.size() == 0 || work.head_waits()) break;
+          work.apply_head();
+        end
         if (may_keep) forked.push_back(candidates[i]);
       end
       candidates = forked;
@@ -806,6 +819,9 @@ package georgette_model_pkg;
       foreach (candidates[i]) trace_line($sformatf("core reset, candidate %0d queue %p free %p", i, candidates[i].queue, candidates[i].free_list));
       reset_core_state();
       fork_core_reset();
+
+      // Apply no beat until the reset ends; a FIFO clear forks on what was read before it
+      core_release_cycle = 64'h7fff_ffff_ffff_ffff;
     endfunction
 
     function void core_reset_released();
@@ -1210,6 +1226,9 @@ package georgette_model_pkg;
       expect_beat = onebeat.pop_front();
       request = expect_beat.request;
       onebeats_checked++;
+      request.answer_status = status;
+      request.answer_data = data;
+      request.answer_cycle = core_cycle;
       if (header[19:0] != {request.transaction, request.source, request.opcode}) begin
         report_error($sformatf("one-beat response header %016h, expected the answer to %s", header, request.describe()));
         return;
