@@ -7,6 +7,7 @@ from netlist import CheckError, Netlist, run, step
 SCAN_FLOP = re.compile(r"^SDF")
 REPEATER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND_GATE = re.compile(r"^AND2x")
 SEARCH_DEPTH = 8
 
 
@@ -25,7 +26,38 @@ def main():
         if netlist.ports.get(f"scan_out[{chain}]") != "output":
             raise CheckError(f"chain {chain} has no scan_out port")
 
-    # Find the next scan input behind a net, across buffers and inverters
+    # Tell whether a net is high in shift mode, as scan_en behind buffers and inverter pairs
+    enable_net = netlist.port_net("scan_en")
+
+    def from_scan_enable(net):
+        inverted = False
+        for _ in range(64):
+            if net == enable_net:
+                return not inverted
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                return False
+            master, pins = netlist.insts[driver[0]]
+            if not (REPEATER.match(master) or INVERTER.match(master)) or "A" not in pins:
+                return False
+            inverted ^= bool(INVERTER.match(master))
+            net = pins["A"]
+        return False
+
+    # Find the net behind a cell that passes a scan path, with its inversion
+    # An AND gate with scan_en on its other input passes the path in shift mode, as at a gated scan output.
+    def passes(master, pins, pin):
+        if pin == "A" and (REPEATER.match(master) or INVERTER.match(master)):
+            return pins.get("Y"), bool(INVERTER.match(master))
+        if AND_GATE.match(master) and pin in ("A", "B"):
+            other = pins.get("B" if pin == "A" else "A")
+            if other and from_scan_enable(other):
+                return pins.get("Y"), False
+        return None, False
+
+    netlist.passes = passes
+
+    # Find the next scan input behind a net, across the cells that pass a scan path
     def successors(net, chained, end_net):
         found = []
         reached_end = False
@@ -43,10 +75,10 @@ def main():
                     master, pins = netlist.insts[name]
                     if pin == "SI" and SCAN_FLOP.match(master) and name not in chained:
                         found.append((name, inversions))
-                    elif pin == "A" and (REPEATER.match(master) or INVERTER.match(master)):
-                        output = pins.get("Y")
+                    else:
+                        output, inverting = passes(master, pins, pin)
                         if output:
-                            following.append((output, inversions + bool(INVERTER.match(master))))
+                            following.append((output, inversions + inverting))
             if found or not following:
                 break
             frontier = following
@@ -116,8 +148,9 @@ def successors_to_end(netlist, net, end_net):
             seen.add(current)
             for name, pin in netlist.loads.get(current, []):
                 master, pins = netlist.insts[name]
-                if pin == "A" and (REPEATER.match(master) or INVERTER.match(master)) and pins.get("Y"):
-                    following.append((pins["Y"], inversions + bool(INVERTER.match(master))))
+                output, inverting = netlist.passes(master, pins, pin)
+                if output:
+                    following.append((output, inversions + inverting))
         frontier = following
     raise CheckError(f"lost the path to {end_net}")
 
