@@ -104,7 +104,7 @@ set keystream_levels [get_pins {
 set read_pointer_bits [get_pins u_ks.*u_read_gray_sync.first_stage*/D]
 set core_levels [get_pins u_ks.*u_clear_request_sync.first_stage*/D]
 set write_pointer_bits [get_pins u_ks.*u_write_gray_sync.first_stage*/D]
-set fifo_storage [get_cells u_ks.storage*]
+set fifo_storage [get_cells u_ks.storage*word*]
 
 # Bound the core reset view and clear acknowledge into clk_ks
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to $keystream_levels

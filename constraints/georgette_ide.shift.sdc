@@ -89,7 +89,7 @@ set into_core [get_pins {
     u_ks.*u_clear_request_sync.first_stage*/D
     u_ks.*u_write_gray_sync.first_stage*/D
 }]
-set fifo_storage [get_cells u_ks.storage*]
+set fifo_storage [get_cells u_ks.storage*word*]
 
 # Bound the core reset view, clear acknowledge and read pointer into clk_ks
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to $into_keystream

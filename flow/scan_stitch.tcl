@@ -172,6 +172,18 @@ proc stitch_chain {block chain insts clock} {
     }
   }
 
+  # Gate the chain end with scan_en
+  # The last flop of a chain often has no reset, and an ungated scan_out would then
+  # stay unknown after reset in functional mode.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  if {$gate eq "NULL"} {
+    error "cannot create the scan output gate of chain $chain"
+  }
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $net
+
   # Take the scan output off its tie-off
   set old [$scan_out getNet]
   $scan_out disconnect

@@ -53,7 +53,7 @@ module ks_ingress (
   logic [POINTER_BITS-1:0] read_gray_seen;
 
   /* verilator lint_off MULTIDRIVEN */
-  logic [WORD_BITS-1:0]    storage [DEPTH];
+  logic [DEPTH-1:0][WORD_BITS-1:0] stored_words;
   /* verilator lint_on MULTIDRIVEN */
 
   // Write side, clk_ks
@@ -102,10 +102,12 @@ module ks_ingress (
   // Write the storage
   // Each entry has its own clock gate in the RTL. Synthesis keeps the enable
   // multiplexer of a register whose output has a timing exception, and every
-  // storage register starts one toward clk_core.
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_storage
-    logic entry_write;
-    logic entry_clock;
+  // storage register starts one toward clk_core. Each entry is a register of its
+  // own, not a memory array, since eight write clocks make no mappable memory.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : storage
+    logic                 entry_write;
+    logic                 entry_clock;
+    logic [WORD_BITS-1:0] word;
 
     assign entry_write = fifo_write && write_pointer[POINTER_BITS-2:0] == entry;
 
@@ -117,8 +119,10 @@ module ks_ingress (
     );
 
     always_ff @(posedge entry_clock) begin
-      storage[entry] <= input_word;
+      word <= input_word;
     end
+
+    assign stored_words[entry] = word;
   end
 
   // The write pointer has no reset of its own. It is cleared only once the
@@ -199,7 +203,7 @@ module ks_ingress (
   // that covers it has already crossed.
   always_ff @(posedge clk_core) begin
     if (head_load) begin
-      head_word <= storage[read_pointer[POINTER_BITS-2:0]];
+      head_word <= stored_words[read_pointer[POINTER_BITS-2:0]];
     end
   end
 

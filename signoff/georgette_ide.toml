@@ -39,7 +39,7 @@ reason = "request and acknowledge of the four-phase FIFO clear"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ks.storage*"]
+from = ["u_ks.storage*word*"]
 reason = "FIFO words, loaded into the head register on clk_core only once the synchronized write pointer covers them"
 
 # Scan
