@@ -133,7 +133,8 @@ check-own:
 	@failed=""; for target in $(CHECK_TARGETS); do \
 	    echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	cat $(CHECK_DIR)/*.log 2>/dev/null | grep '^FIGURE ' > $(CHECK_DIR)/figures.txt; \
+	cat $(foreach log,vt gating spares scan reset_x clock power,$(CHECK_DIR)/$(log).log) 2>/dev/null \
+	    | grep '^FIGURE ' > $(CHECK_DIR)/figures.txt; \
 	echo "=== figures in $(CHECK_DIR)/figures.txt"; \
 	if [ -n "$$failed" ]; then echo "check-own: failed:$$failed"; exit 1; fi; \
 	echo "check-own: every check passed"
