@@ -11,7 +11,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 RTL_FILES := $(shell sed -n '/"files"/,/]/p' design.json 2>/dev/null | head -200 | grep -o 'rtl/[A-Za-z0-9_]*\.sv' | awk '!seen[$$0]++')
 
-.PHONY: all help
+PLACED_DEF := $(FLOW_DIR)/results/asap7/$(DESIGN)/base/3_place.def
+
+.PHONY: all help early ci signoff signoff-run
 all: final
 
 help:
@@ -22,6 +24,24 @@ help:
 	@echo "make model       protocol model checks (not in CI)"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     the whole sign-off from a clean build"
+
+# Check the placed layout's constraints and taps
+early:
+	@test -f $(PLACED_DEF) || { echo "early: no placed DEF at $(PLACED_DEF), run make place"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+ci:
+	bash .ci/run
+
+# Rebuild to GDS, then run the whole sign-off and the own checks
+signoff: final
+	$(MAKE) signoff-run
+
+signoff-run:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
 
 -include tools/*.mk
 -include model/model.mk

@@ -13,7 +13,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
 }
-set spare_budget [expr {0.03 * $cell_area}]
+# The target is 3% of the final cell area in spare gates and flops. The clock tree and
+# repair add about a quarter to the area after this point (12,812 to 15,769 um2 in the
+# first whole sign-off run), so the budget is sized on 1.3 times the area here.
+set spare_budget [expr {0.03 * 1.3 * $cell_area}]
 
 proc master_area {master} {
   return [expr {[$master getWidth] * double([$master getHeight])}]
@@ -134,7 +137,7 @@ foreach cluster $clusters {
   }
   $tie_net setDoNotTouch 1
   lappend cells $tie $gate
-  set area [expr {[master_area [$tie getMaster]] + [master_area [$gate getMaster]]}]
+  set area 0
 
   set index 0
   while {$area < $share} {
@@ -157,12 +160,12 @@ foreach cluster $clusters {
       $cell setDoNotTouch 1
     }
     lappend cells $cell $tie
-    set area [expr {$area + [master_area $master] + [master_area [$tie getMaster]]}]
+    set area [expr {$area + [master_area $master]}]
     incr index
   }
 
   # Pack the cluster round its centre
-  set side [expr {int(sqrt($area)) + $row_height}]
+  set side [expr {int(sqrt(1.5 * $area)) + $row_height}]
   set x [expr {int($cx - $side / 2)}]
   set y [expr {int($cy - $side / 2)}]
   foreach inst $cells {
