@@ -622,6 +622,21 @@ module georgette_ide_tb;
     partner.only_fault = FAULT_NONE;
     fabric.ready_percent = 100;
 
+    $display("bench: back-to-back reads while responses arrive every 5 cycles");
+    keystream.fill_target = 64;
+    for (int burst = 0; burst < 3; burst++) begin
+      wait_free_tags(40);
+      partner.response_hold = 1;
+      for (int i = 0; i < 12; i++) send(read_request());
+      wait_answers();
+      while (model.tx_expect.size() > 0) cycles(1);
+      partner.response_hold = 0;
+      cycles(2 + burst);
+      for (int i = 0; i < 24; i++) send(read_request());
+      wait_quiet();
+    end
+    keystream.fill_target = 32;
+
     $display("bench: bad opcodes");
     for (int op = 0; op < 16; op++) begin
       if (op != OP_READ && op != OP_WRITE && op != OP_CONFIG_WRITE && op != OP_CONFIG_READ)
@@ -871,6 +886,58 @@ module georgette_ide_tb;
     end
     wait_quiet();
     check_registers(1);
+
+    // Every tag, in two halves by tag bit 1, so a tag's neighbours in the other half are empty
+    $display("bench: every tag read with a duplicate response while its next set waits");
+    keystream.auto_fill = 0;
+    wait_keystream_drained();
+    use_free_tags();
+    wait_quiet();
+    partner.delay_low = 2;
+    partner.delay_high = 4;
+    partner.fault_percent = 100;
+    partner.only_fault = FAULT_DUPLICATE;
+    for (int half = 0; half < 2; half++) begin
+      tag_sweep(half);
+      wait_quiet();
+      check_registers(1);
+    end
+    partner.fault_percent = 0;
+    partner.only_fault = FAULT_NONE;
+  endtask
+
+  // Fill the tags of one half, queue a second set for each in the order reads take them,
+  // then read them one at a time, so each second set waits at the FIFO head for its tag
+  task automatic tag_sweep(int half);
+    int tags[$];
+    int waited;
+    tags.delete();
+    for (int t = 0; t < TAGS; t++) if (((t >> 1) & 1) == half) tags.push_back(t);
+    foreach (tags[i]) keystream.push_set(8'(tags[i]));
+    wait_keystream_drained();
+
+    // The oldest tag is held for writes, so reads take it last
+    for (int i = 1; i < tags.size(); i++) keystream.push_set(8'(tags[i]));
+    keystream.push_set(8'(tags[0]));
+
+    for (int i = 1; i < tags.size(); i++) begin
+      send(read_request());
+      waited = 0;
+      while ((fabric.queued() > 0 || model.reads_outstanding() > 0 || !partner.quiet() || !model.idle()) && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        report_error($sformatf("read %0d of the tag sweep not answered", i));
+        return;
+      end
+      cycles(FILL_LATENCY);
+    end
+
+    // A write frees the oldest tag, then writes use up the refilled ones
+    use_free_tags();
+    wait_keystream_drained();
+    use_free_tags();
   endtask
 
   task automatic test_wait_limit();
