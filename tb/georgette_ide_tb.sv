@@ -887,7 +887,7 @@ module georgette_ide_tb;
     wait_quiet();
     check_registers(1);
 
-    // Every tag, in two halves by tag bit 1, so a tag's neighbours in the other half are empty
+    // Every tag, in halves by tag bit 1 and then by bit 2, so a tag's neighbours in the other half are empty
     $display("bench: every tag read with a duplicate response while its next set waits");
     keystream.auto_fill = 0;
     wait_keystream_drained();
@@ -897,8 +897,8 @@ module georgette_ide_tb;
     partner.delay_high = 4;
     partner.fault_percent = 100;
     partner.only_fault = FAULT_DUPLICATE;
-    for (int half = 0; half < 2; half++) begin
-      tag_sweep(half);
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      tag_sweep(1 + sweep / 2, (sweep < 2) ? sweep : 3 - sweep);
       wait_quiet();
       check_registers(1);
     end
@@ -908,11 +908,12 @@ module georgette_ide_tb;
 
   // Fill the tags of one half, queue a second set for each in the order reads take them,
   // then read them one at a time, so each second set waits at the FIFO head for its tag
-  task automatic tag_sweep(int half);
+  task automatic tag_sweep(int tag_bit, int half);
     int tags[$];
     int waited;
+    $display("bench: tag sweep over bit %0d = %0d", tag_bit, half);
     tags.delete();
-    for (int t = 0; t < TAGS; t++) if (((t >> 1) & 1) == half) tags.push_back(t);
+    for (int t = 0; t < TAGS; t++) if (((t >> tag_bit) & 1) == half) tags.push_back(t);
     foreach (tags[i]) keystream.push_set(8'(tags[i]));
     wait_keystream_drained();
 

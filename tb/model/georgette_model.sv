@@ -820,7 +820,7 @@ package georgette_model_pkg;
       reset_core_state();
       fork_core_reset();
 
-      // Apply no beat until the reset ends; a FIFO clear forks on what was read before it
+      // Apply no beat until the reset ends, and let a FIFO clear fork on what was read before it
       core_release_cycle = 64'h7fff_ffff_ffff_ffff;
     endfunction
 
