@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it.
 Each row gives the failing case, its severity, the change that followed (or the reason for none), and the test or run that covers it.
 R1 to R13 come from the first review of the plan, and R14 to R19 from a second one.
-A row whose cover is not yet run says so.
+The bench runs named here are the twelve runs of the top-level testbench, and the own checks are the targets of ``make check-own``.
+A row whose cover is not yet built says so.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ A row whose cover is not yet run says so.
      - Response A at cycle 0, B at cycle 5. B's lookup reloads the pad registers at cycle 8, but A's tag compare needs its tag-mask pad at cycle 10 or later, so a correct A is poisoned.
      - high
      - At cycle 4 the received tag XOR the tag-mask pad goes into a four-entry check queue with the response's context.
-     - bench run ``test=random`` (back-to-back, out-of-order responses, every tag checked)
+     - bench run ``test=random`` (two seeds): back-to-back, out-of-order responses with every tag checked
    * - R2
      - A's beats wait with ``fab_rsp_ready`` low in cycles 6 to 9 while B's lookup reloads the pads; A's later beats leave XORed with B's pads and pass unpoisoned.
      - high
@@ -29,12 +30,12 @@ A row whose cover is not yet run says so.
      - The reference method reduces in every step, so a product at D = 64 takes 3 cycles and a transfer 12, against 10.
      - medium
      - Steps accumulate unreduced in a 255-bit register; one reduction stage a transfer runs while the next starts: 8 cycles a transfer.
-     - ``FIGURE write_interval_cycles`` and ``read_interval_cycles`` of ``test=workload``; placed timing of the step and reduction
+     - ``FIGURE write_interval_cycles`` and ``read_interval_cycles`` of ``test=workload`` (8.0 each); sign-off slack at SS
    * - R4
      - The receive input register is clock-gated in idle, so the first header after a long idle is lost with its credit. The same for the fabric request and keystream inputs.
      - high
      - Valid, ready and credit registers at the ports are never gated; an input data register is gated only by its own valid.
-     - bench run with idle gaps of hundreds of cycles; the idle-power script
+     - bench run ``test=idle``; own check ``check-power``
    * - R5
      - A subkey write after a write is accepted once the write's tag is freed, and the key schedule rewrites the powers while the write's GHASH still uses them.
      - high
@@ -44,7 +45,7 @@ A row whose cover is not yet run says so.
      - ``rst_ks_n`` alone clears the write pointer, and the core sees a mix of old and new Gray bits and pops a stale pad. After ``rst_core_n``, ``ks_ready`` stays high for beats that are then flushed.
      - high
      - A reset of one domain keeps the FIFO's pointers and contents; the FIFO is emptied only by the joint-reset handshake; minimum lengths cover the synchronizers.
-     - bench reset runs: each reset alone in mid-traffic and mid-transfer, both together from a random start, an access in the first cycle after each
+     - bench runs ``test=resets_alone`` and ``test=resets_both``
    * - R7
      - The A1 guard kept its result in one spare flop, but a second response can start before the first check ends, so the stale response used the next one's result.
      - high
@@ -54,37 +55,37 @@ A row whose cover is not yet run says so.
      - A duplicate of a response arrives while the first one's check runs; the tag is still pending, so the duplicate is forwarded and frees the tag twice.
      - high
      - A tag moves from PENDING to RESPONSE when its header is accepted; a header for a tag that is not PENDING is consumed and counted.
-     - bench run with duplicate, unknown and late responses
+     - bench run ``test=duplicates`` (every tag, duplicates during and after the first response)
    * - R9
      - The keystream stops, tags run out, and a request waits at the head, so a status read or enable-off packet behind it waits for good.
      - medium
      - A request that waits 4096 cycles for a tag or credits is answered with TIMEOUT (read) or dropped and counted (write).
-     - bench run with the keystream stopped and configuration packets behind the blocked request
+     - bench run ``test=waitlimit``
    * - R10
      - Tracker state, configuration, free list and spare flops stay clocked in idle: 16 to 21% of flops, and idle power 20 to 30% of full load.
      - high
      - Per-tag state and configuration behind leaf gates on their write enables; spare flops behind a gate tied off in A0.
-     - own scripts for the gated-flop share and the idle-to-load power ratio (not yet run)
+     - own checks ``check-gating`` and ``check-power``
    * - R11
      - The step with the reduction in series is about 850 ps at SS in RVT, which only SLVT meets, while the multipliers are most of the cells.
      - medium
      - Reduction moved out of the step; SLVT kept to the response chain and clock tree.
-     - placed timing at SS; own script for the SLVT share (not yet run)
+     - sign-off slack at SS; own check ``check-vt``
    * - R12
      - From an east-edge root with root gates there, the furthest sinks are 230 to 330 um away, and the insertion is 355 to 430 ps on default layers.
      - medium
      - Ungated trunk on M6 and M7 at double width to root gates at the die centre; leaf gates in the last level.
-     - own script for ``clk_core`` insertion and skew on the routed layout (not yet run)
+     - own check ``check-clock`` on the routed layout
    * - R13
      - The macro band is 67.2 um, not 65, and the west-end slot for the keystream FIFO would be 70 to 75% full.
      - medium
      - Band set to 67.2 um; FIFO storage and keystream input registers at the west ends of the south and north bands.
-     - floorplan check script; placement density map
+     - ``make check-floorplan``; sign-off placement
    * - R14
      - The cluster fills tags 0 to 255 while the link is idle and then sends the next set for tag 0, which is FREE; positions 0 and 1 are overwritten and one transfer mixes two pad sets.
      - high
      - A pad for a tag that is FREE, RESERVED, PENDING or RESPONSE waits at the FIFO head; tags are handed out in fill order.
-     - bench run with a second set sent for a full, free tag
+     - bench runs ``test=refill`` and ``test=protocol``
    * - R15
      - In A1, a valid response five cycles behind a stale one for the same tag finds the tag in RESPONSE and is dropped; the tag later returns to PENDING with nothing to come, and the FIFO head blocks for good.
      - high
@@ -94,62 +95,62 @@ A row whose cover is not yet run says so.
      - ``rst_ks_n`` falls one cycle before ``rst_core_n`` rises; only the write side sees both resets and clears its pointer, so the core reads 11 old entries as new pads.
      - high
      - The FIFO clear is a four-phase handshake started by the ``clk_ks`` side alone; transfers on both sides wait for it to finish.
-     - bench reset run with briefly overlapping resets in both orders
+     - bench run ``test=resets_both`` (overlaps of 0.4 to 8.3 ns in both orders)
    * - R17
      - A core reset in the middle of a tag's pad set leaves positions 2 to 4 from the old set and 0 and 1 from the next, and the tag is wrong for good.
      - high
      - Each tag fills as an ordered set: position 0 restarts it, and 2 and 4 are stored only after the positions before them, otherwise discarded.
-     - bench run with a reset between the beats of a set and with out-of-order positions
+     - bench runs ``test=refill``, ``test=protocol`` and ``test=resets_alone``
    * - R18
      - A core reset alone with the partner mid-response: the partner holds too many credits, and its remaining flits are parsed as headers.
      - high
      - ``rst_core_n`` is the link reset, shared with the partner's link layer, which drops credits and framing and restarts from empty.
-     - bench reset run with the partner reset with the block in mid-traffic
+     - bench run ``test=resets_alone`` (partner reset with the block in mid-traffic)
    * - R19
      - A write sends its header and two data flits, the partner withholds credits past the wait limit, and the write is dropped; the next header is taken as data.
      - high
      - Credits for the whole packet are held before its header is sent, the wait limit applies only before that, and the partner grants at least 6 credits.
-     - bench run with credits withheld below 6 and then granted
+     - bench run ``test=waitlimit``
    * - R20
      - The partner grants 6 transmit credits in the first cycles after ``rst_core_n`` rises; the two that arrive while the internal reset still holds are lost, so every write waits out the wait limit and is dropped.
      - high
      - The partner grants its first credits only after it has seen ``link_rx_credit`` high, which the block raises only after its internal reset ends.
-     - bench reset runs with a partner that follows this rule, and a credit offered in the first cycle after the reset
+     - bench run ``test=resets_alone`` (a credit granted as soon as the first receive credit is seen)
    * - R21
      - A core reset alone clears the core's synchronized copy of the write pointer but not the read pointer; the reader runs a whole lap and refills a tag with pads already used.
      - high
      - Pointers, their synchronized copies and the FIFO storage are changed by no reset, only by the clear handshake and transfers. The RTL already had this; the interface now states it.
-     - bench reset runs with the FIFO empty at a nonzero pointer, each reset alone
+     - bench run ``test=resets_alone`` (FIFO empty at pointers 1 to 13)
    * - R22
      - The A1 hooks (held sequences, the OR input of the pad store gate enable) have no load in A0, so synthesis could sweep them and A1 would need new flops.
      - high
      - Synthesis keeps every register, and the hook registers carry a keep attribute; the tie cells are instances of a kit cell, which synthesis cannot see through. The layout must mark them don't-touch so that repair neither removes nor copies them.
-     - synthesized netlist holds ``u_rsp.u_stale_guard.*_hold`` (checked on the first synthesis); layout don't-touch not yet checked
+     - the flow step ``flow/final_checks.tcl`` stops the flow unless both tie cells keep their synthesized loads and all 32 held sequence registers are present
    * - R23
      - The link can deliver a response every 5 cycles, the multiplier checks one every 8, so a burst can hold five responses between header and check against four check queue entries.
      - medium
      - The block holds receive credits back so that at most four responses are between header and check end; header decode is never stalled, so a close second header for a tag is never dropped.
-     - bench random run with a partner that returns credits at once; assertion on the check queue bound in the RTL
+     - bench run ``test=errors`` (bursts answered every 5 cycles with credits returned at once)
    * - R24
      - A second HASH_KEY write during the key schedule mixes two subkeys in the powers, and key ready is still set.
      - medium
      - A HASH_KEY write during the schedule gets BUSY, so the powers always belong to one subkey.
-     - bench run ``test=config`` with back-to-back HASH_KEY writes
+     - bench run ``test=config`` (back-to-back HASH_KEY writes)
    * - R25
      - The fabric output registers are behind clock gates and get the full insertion delay, leaving no margin in the 500 ps output budget.
      - medium
      - No change: the port budgets count from the mean clock arrival at the registers, so the insertion delay cancels and only the registers' skew to the mean counts, which sign-off bounds at 30 ps.
-     - placed and routed timing of the port paths at SS; sign-off clocks check
+     - sign-off slack and clocks checks on the routed layout
    * - R26
      - The clear handshake cleared the write pointer at the edge that raised the request, so the core could see the pointer jump before the request and read an old entry.
      - low
      - The write pointer is cleared only after the acknowledge is seen, and the request is held three more cycles. The RTL already had this; the interface now states it.
-     - bench reset runs with briefly overlapping resets
+     - bench run ``test=resets_both``
    * - R27
      - A root clock gate that is closed during reset leaves the registers behind it unreset, so the macros capture random enables when it first opens.
      - low
      - Every root gate's enable includes the internal reset. The RTL already had this.
-     - four-state simulation with no control output unknown after reset (not yet run)
+     - own check ``check-reset-x`` on the RTL and the routed netlist
    * - R28
      - With the A1 prefetch, an idle link leaves the FIFO full and the pad store gate open for the whole idle time, which the A0 idle figure does not cover.
      - low
@@ -159,7 +160,7 @@ A row whose cover is not yet run says so.
      - The interface allowed ready in the first cycle after a reset, though the internal core reset follows the pin by one cycle, and a core reset alone from a random power-up state hands random FIFO words out as pads.
      - low
      - The interface gives the exact cycles, and both resets must be asserted together at power-up.
-     - bench reset runs with an access in the first cycle after each reset
+     - bench runs ``test=resets_alone`` and ``test=resets_both``; every core reset in the bench offers a request in the first cycle after it
    * - R30
      - The microarchitecture counted a response in the receive path in the HASH_KEY rule and the interface did not, so a key write during a dropped response got OK in one and BUSY in the other.
      - low
@@ -169,4 +170,4 @@ A row whose cover is not yet run says so.
      - A maximum delay of one core period on the Gray pointer bits lets their spread reach the interval between pointer changes, so the other side could sample a code that is neither value.
      - low
      - The pointer bits are bounded at half a core period.
-     - sign-off constrained and exceptions checks of the crossing bounds
+     - sign-off sdc, constrained and exceptions checks
