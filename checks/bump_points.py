@@ -4,6 +4,7 @@ import re
 import sys
 
 PITCH = 50.0
+PAD = 16.0
 
 
 def stripes(def_text, net, layer):
@@ -37,8 +38,15 @@ def main():
         while y < height:
             x = offset * PITCH
             while x < width:
-                nearest = min(columns, key=lambda column: abs(column - x))
-                points.append(f'["M9", {nearest:.3f}, {y:.3f}]')
+                # Feed every strap of the net under the pad, along the pad's height
+                under = [column for column in columns if abs(column - x) <= PAD / 2]
+                if not under:
+                    under = [min(columns, key=lambda column: abs(column - x))]
+                for column in under:
+                    step = -PAD / 2
+                    while step <= PAD / 2:
+                        points.append(f'["M9", {column:.3f}, {y + step:.3f}]')
+                        step += 2.0
                 x += PITCH
             y += PITCH
         print(f"sources.{net} = [{', '.join(points)}]")
