@@ -8,7 +8,9 @@ SCAN_FLOP = re.compile(r"^SDF")
 REPEATER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 AND_GATE = re.compile(r"^AND2x")
-SEARCH_DEPTH = 8
+# Follow repeater trees this many levels deep, since repair builds deep ones on a
+# flop output that feeds both logic and the next scan input
+SEARCH_DEPTH = 32
 
 
 def main():
