@@ -20,9 +20,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_TCL_DIR)/rc.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-export CORE_UTILIZATION = 50
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 1
+# The outline is frozen with the RTL. It was derived from the first netlist at 50%
+# utilization and 1.6:1, as the floorplan guide shows, and is now given outright so
+# that a later netlist keeps it.
+export DIE_AREA = 0 0 258.341 162.213
+export CORE_AREA = 1.026 1.08 257.31 161.19
 export IO_CONSTRAINTS = $(FLOW_TCL_DIR)/pins.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/keep_registers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/scan_insert.tcl
