@@ -34,7 +34,9 @@ ci:
 	bash .ci/run
 
 # Rebuild to GDS, then run the whole sign-off and the own checks
-signoff: final
+signoff:
+	$(MAKE) synth
+	$(MAKE) final
 	$(MAKE) signoff-run
 
 signoff-run:
