@@ -16,7 +16,11 @@ EQCHECK_COMMA := ,
 EQCHECK_SPACE := $(subst ,, )
 EQCHECK_LIB_LIST = $(subst $(EQCHECK_SPACE),$(EQCHECK_COMMA) ,$(foreach lib,$(strip $(EQCHECK_LIBS)),'$(lib)'))
 
-.PHONY: eqcheck
+.PHONY: eqcheck eqcheck-placed
+
+# Prove the placed netlist, scan chains included, against the RTL
+eqcheck-placed:
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_DIR)/results/asap7/$(DESIGN)/base/3_place.v
 eqcheck:
 	@test -s $(EQCHECK_NETLIST) || { echo "eqcheck: no netlist at $(EQCHECK_NETLIST)"; exit 1; }
 	@newer="$$(find $(RTL_FILES) -newer $(EQCHECK_NETLIST))"; \
@@ -31,7 +35,7 @@ eqcheck:
 	@perl -0pe 's{(module\s+$(DESIGN)\s*\()([^;]*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*scan_out\s*\z/ } split(/,/, $$2)) . $$3}se; \
 	    s{^(\s*)output\s+(\[[^\]]*\]\s*)?scan_out\s*;}{$${1}wire $${2}scan_out;}m' \
 	    $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
-	@! grep -q 'output.*scan_out' $(EQCHECK_DIR)/in/net.v || { echo "eqcheck: scan_out is still a port"; exit 1; }
+	@! grep -qE '^\s*output\s.*\bscan_out\s*;' $(EQCHECK_DIR)/in/net.v || { echo "eqcheck: scan_out is still a port"; exit 1; }
 	@if [ -d $(EQCHECK_HINTS) ]; then cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/hints; fi
 	@{ \
 	    echo "input_paths:"; \

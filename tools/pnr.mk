@@ -38,6 +38,8 @@ place: pnr-inputs
 	$(PNR_MAKE) place
 	$(PNR_MAKE) 3_place.odb.def
 	mv $(PNR_RESULTS)/3_place.odb.def $(PNR_RESULTS)/3_place.def
+	$(PNR_MAKE) 3_place.odb.v
+	mv $(PNR_RESULTS)/3_place.odb.v $(PNR_RESULTS)/3_place.v
 
 # Time the placement at the slow corner alone
 place-report:
