@@ -93,5 +93,5 @@ rumur is needed only for `make model`.
 signoff run signoff/georgette_ide.toml --only lock,design,bench
 ```
 
-`.ci/run` runs it with mutants, together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the synthesized netlist and the early sign-off on the placed DEF.
+`.ci/run` runs it with mutants, together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist (scan chains included) and the early sign-off on the placed DEF.
 The whole sign-off proves the final netlist against the RTL in its own equiv and rtl checks.
