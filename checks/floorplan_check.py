@@ -233,7 +233,9 @@ def main():
                     return inst
             for pin in net.getITerms():
                 master = pin.getInst().getMaster().getName()
-                if pin.isInputSignal() and re.match(r"(CK)?(BUF|INV)|HB", master):
+                # Pass the chain-end gate that the stitch puts before each scan output
+                chain_end = pin.getInst().getName().startswith("scan_out_gate_") and master.startswith("AND2")
+                if pin.isInputSignal() and (re.match(r"(CK)?(BUF|INV)|HB", master) or chain_end):
                     output = [term for term in pin.getInst().getITerms() if term.isOutputSignal()]
                     queue.extend(term.getNet() for term in output)
         return None
