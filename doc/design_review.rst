@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it.
 Each row gives the failing case, its severity, the change that followed (or the reason for none), and the test or run that covers it.
-R1 to R13 come from the first review of the plan, and R14 to R19 from a second one.
+R1 to R13 come from the first review of the plan, R14 to R19 from a second one, R20 to R31 from a review of the changed plan, and R32 to R35 from a review of the last changes (two held tags, reset timing, link restart); the last review's report ended after four findings, so its remaining cases are not known.
 The bench runs named here are the twelve runs of the top-level testbench, and the own checks are the targets of ``make check-own``.
 A row whose cover is not yet built says so.
 
@@ -171,3 +171,23 @@ A row whose cover is not yet built says so.
      - low
      - The pointer bits are bounded at half a core period.
      - sign-off sdc, constrained and exceptions checks
+   * - R32
+     - A read-only stream leaves the tag held for writes RESERVED; when the keystream cluster comes round to that tag again, its beat waits at the FIFO head until the free list runs dry, and with a partner round trip of 200 cycles reads come every 10.8 cycles instead of 10.
+     - high
+     - Not built yet. The proposed fix lets a read take the write's held tag once it has been passed over by a few reads (and the same for the read tag in a write-only stream), at one extra pad lookup each time.
+     - still open: no read-only or write-only stream over several keystream rounds has been run
+   * - R33
+     - A single pad buffer cannot keep the tag-mask pad of a write until its tag is formed and also take the next write's prefetch.
+     - medium
+     - No change: the 96 bits of the tag-mask pad that the tag needs are kept with each ciphertext slot when the write takes its tag, so the pad buffer is free for the next prefetch.
+     - ``FIGURE write_interval_cycles`` 8.0 of ``test=workload``
+   * - R34
+     - ``fab_req_ready`` falls only at the second edge after ``rst_core_n`` falls, one edge after the internal reset, so a beat offered then is taken while the logic behind the port is in reset.
+     - medium
+     - Not built yet. The proposed fix resets the port handshake registers straight from the reset pin, a cycle ahead of the internal logic, and states one edge count for each reset.
+     - still open
+   * - R35
+     - A root clock gate whose enable has no reset term leaves the registers behind it unreset, and the macros take random enables at the first gated edge.
+     - medium
+     - No change: every root gate's enable already includes the internal reset (as R27).
+     - own check ``check-reset-x``

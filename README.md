@@ -53,6 +53,7 @@ Open:
 - No ECO stage was written, because the routed A0 database had no violation left to fix.
 - The global route ends 6 to 7 tracks over the router's adjusted capacity on a few gcell edges by the macro pins, which detailed routing clears.
 - The idle power ratio has little margin (13.9% against 15%).
+- A last review of the changed plan found two faults that are not fixed: a read-only stream can strand the tag held for writes and slow reads to about 10.8 cycles with a slow partner (R32), and `fab_req_ready` falls one edge after the internal reset (R34). Both need RTL changes after the freeze.
 - The locked planned size is 96,000 cells, where the requirements estimate about 48,000; the first synthesis counted 78,389, and the specification's planned size follows that count.
 
 ## Documents
