@@ -16,12 +16,12 @@ EQCHECK_COMMA := ,
 EQCHECK_SPACE := $(subst ,, )
 EQCHECK_LIB_LIST = $(subst $(EQCHECK_SPACE),$(EQCHECK_COMMA) ,$(foreach lib,$(strip $(EQCHECK_LIBS)),'$(lib)'))
 
-.PHONY: eqcheck eqcheck-placed
+.PHONY: equivalence equivalence-placed
 
 # Prove the placed netlist, scan chains included, against the RTL
-eqcheck-placed:
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_DIR)/results/asap7/$(DESIGN)/base/3_place.v
-eqcheck:
+equivalence-placed:
+	$(MAKE) equivalence EQCHECK_NETLIST=$(FLOW_DIR)/results/asap7/$(DESIGN)/base/3_place.v
+equivalence:
 	@test -s $(EQCHECK_NETLIST) || { echo "eqcheck: no netlist at $(EQCHECK_NETLIST)"; exit 1; }
 	@newer="$$(find $(RTL_FILES) -newer $(EQCHECK_NETLIST))"; \
 	    if [ -n "$$newer" ]; then echo "eqcheck: RTL changed after the netlist was built:" $$newer; exit 1; fi
