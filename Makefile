@@ -20,7 +20,7 @@ help:
 	@echo "make synth       synthesis of the RTL"
 	@echo "make place       flow through global placement"
 	@echo "make final       flow to GDS"
-	@echo "make eqcheck     equivalence of the last netlist with the RTL"
+	@echo "make equivalence equivalence of the last netlist with the RTL"
 	@echo "make model       protocol model checks (not in CI)"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     the whole sign-off from a clean build"

@@ -83,7 +83,7 @@ rumur is needed only for `make model`.
 | `make synth` | synthesis of the RTL |
 | `make place` | the flow through global placement, with its checks |
 | `make final` | the flow to GDS |
-| `make eqcheck` | equivalence of the last netlist with the RTL |
+| `make equivalence` | equivalence of the last netlist with the RTL (`make equivalence-placed` for the placed netlist) |
 | `make check-own` | the own checks on the final layout |
 | `make signoff` | rebuilds to GDS from a clean build folder, then runs the whole sign-off and the own checks |
 | `make model` | the protocol models (not in CI) |
