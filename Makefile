@@ -20,6 +20,8 @@ help:
 	@echo "make synth       synthesis of the RTL"
 	@echo "make place       flow through global placement"
 	@echo "make final       flow to GDS"
+	@echo "make eco         timing ECO on the routed layout, to GDS"
+	@echo "make views       hand-off views of the layout after the ECO"
 	@echo "make equivalence equivalence of the last netlist with the RTL"
 	@echo "make model       protocol model checks (not in CI)"
 	@echo "make ci          what CI runs"
@@ -33,10 +35,11 @@ early:
 ci:
 	bash .ci/run
 
-# Rebuild to GDS, then run the whole sign-off and the own checks
+# Rebuild to GDS through the ECO stage, then run the whole sign-off and the own checks
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) signoff-run
 
 signoff-run:

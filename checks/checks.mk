@@ -12,12 +12,12 @@ check-floorplan:
 
 # Own sign-off checks
 CHECK_DIR := $(BUILD)/checks
-CHECK_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
+CHECK_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 CHECK_TARGETS := check-vt check-gating check-spares check-scan check-reset-x check-clock check-power
 
-# The routed layout once it exists, else the placement
+# The layout after the ECO stage once it exists, else the placement
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.def) $(CHECK_PLACED_DEF))
 CHECK_LAYOUT_NETLIST := $(CHECK_DIR)/$(notdir $(basename $(CHECK_LAYOUT))).v
 CHECK_ENV = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_LAYOUT_NETLIST=$(CHECK_LAYOUT_NETLIST)

@@ -67,3 +67,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_checks.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+# Setup slack at SS and hold slack at FF, in ps, that the ECO stage holds the routed layout to
+export ECO_SETUP_MARGIN ?= 0
+export ECO_HOLD_MARGIN ?= 0
