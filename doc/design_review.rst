@@ -174,8 +174,8 @@ A row whose cover is not yet built says so.
    * - R32
      - A read-only stream leaves the tag held for writes RESERVED; when the keystream cluster comes round to that tag again, its beat waits at the FIFO head until the free list runs dry, and with a partner round trip of 200 cycles reads come every 10.8 cycles instead of 10.
      - high
-     - Not built yet. The proposed fix lets a read take the write's held tag once it has been passed over by a few reads (and the same for the read tag in a write-only stream), at one extra pad lookup each time.
-     - still open: no read-only or write-only stream over several keystream rounds has been run
+     - Each held tag counts the requests of the other kind sent past it. After 64 reads a read takes the write's tag, dropping its pads, and after 64 writes the read tag is handed to writes in the cycle of the pop for the empty write slot.
+     - bench run ``test=refill``: 800 reads with a 200-cycle partner, then 800 writes, one offered every 10 cycles over several keystream rounds (``FIGURE read_only_interval_cycles`` 10.00, 10.94 before the fix)
    * - R33
      - A single pad buffer cannot keep the tag-mask pad of a write until its tag is formed and also take the next write's prefetch.
      - medium
@@ -184,8 +184,8 @@ A row whose cover is not yet built says so.
    * - R34
      - ``fab_req_ready`` falls only at the second edge after ``rst_core_n`` falls, one edge after the internal reset, so a beat offered then is taken while the logic behind the port is in reset.
      - medium
-     - Not built yet. The proposed fix resets the port handshake registers straight from the reset pin, a cycle ahead of the internal logic, and states one edge count for each reset.
-     - still open
+     - The four port handshake registers (``fab_req_ready``, ``fab_rsp_valid``, ``link_tx_valid``, ``link_rx_credit``) are reset by the pin as well as by the internal reset, so they are low from the first edge at which ``rst_core_n`` is low; the interface states one edge count for each reset and output group.
+     - testbench port check in every run (outputs low after every edge in reset, ready and credit low in the first cycle after it); ``test=resets_alone`` drops the reset in a cycle with ready, credit and a valid high
    * - R35
      - A root clock gate whose enable has no reset term leaves the registers behind it unreset, and the macros take random enables at the first gated edge.
      - medium

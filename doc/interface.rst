@@ -436,9 +436,17 @@ Each of the 256 tag-IDs is in one of these states.
      - last beat left: EMPTY
 
 The free list is first in, first out: tags leave it in the order in which their pad sets were completed.
-The request path holds up to two tags taken off the list (RESERVED): the one taken first is kept for the next write and has its pads read ahead, and the other is kept for the next read, which needs no pads.
-A read takes the write's tag when no read tag is held, and the read tag is handed to writes when the list is empty, so a request never waits while a tag is held.
-The tag in a request header flit is therefore one of the first two tags on the free list at that time, not always the first.
+The request path holds up to two tags taken off the list (RESERVED).
+The one taken first is the write tag, which has its pads read ahead for the next write, and the other is the read tag for the next read, which needs no pads.
+A write carries the write tag and a read carries the read tag, except in these cases:
+
+- A read carries the write tag when no read tag is held.
+- The read tag becomes the write tag when no write tag is held and the free list is empty.
+- A read carries the write tag when the write tag has been passed over by 64 reads. A read passes over the write tag when it is sent with the read tag while the write tag is held, and the count starts at 0 when a tag becomes the write tag.
+- The read tag becomes the write tag when it has been passed over by 64 writes, that is, when 64 writes have been sent since it became the read tag. This happens right after the 64th of those writes, and the next tag to leave the free list becomes the read tag.
+
+A request therefore never waits while a tag is held, and a stream of one kind cannot keep the other kind's tag RESERVED until the keystream cluster comes round to it.
+If you count the held tags as the head of the free list, in the order in which they were taken, the tag in a request header flit is one of the first two tags on the list at that time, not always the first.
 After ``rst_core_n`` every tag is EMPTY with no positions stored, and the free list is empty.
 
 A keystream beat for tag ``t`` is handled at the head of the keystream FIFO:
@@ -630,11 +638,35 @@ The pointers, their synchronized copies and the FIFO storage are changed by no r
 Each side in reset also holds back its own port, so ``ks_ready`` stays low until the handshake has finished.
 Resets that overlap for less than the minimum either empty the FIFO or leave both pointers as they were; they never clear one pointer alone.
 
-``rst_core_n`` is registered once at the port, so the block's internal core reset follows the pin by one cycle.
-The outputs of the core domain are in their reset state from the second edge after ``rst_core_n`` falls, and ``fab_req_ready`` and ``link_rx_credit`` can rise from the second cycle after ``rst_core_n`` rises.
+Edges are counted on the clock of the reset, and the first edge at which a reset is low is the first rising edge that samples it low.
+An output that is low from an edge is low in the cycle that begins at that edge, and the n-th cycle after a reset rises is the cycle that begins at the n-th edge at which it is high.
+No transfer takes place at an edge at which the respective reset is low (``rst_core_n`` for the fabric and link ports, ``rst_ks_n`` for the keystream port), whatever valid, ready and credit show at that edge.
+
+.. list-table:: Handshake outputs in reset
+   :header-rows: 1
+
+   * - reset
+     - outputs
+     - low from
+     - can rise from
+   * - ``rst_core_n``
+     - ``fab_req_ready``, ``link_rx_credit``
+     - the first edge at which ``rst_core_n`` is low
+     - the second cycle after ``rst_core_n`` rises
+   * - ``rst_core_n``
+     - ``fab_rsp_valid``, ``link_tx_valid``
+     - the first edge at which ``rst_core_n`` is low
+     - the second cycle after ``rst_core_n`` rises, once there is a beat or flit to send
+   * - ``rst_ks_n``
+     - ``ks_ready``
+     - the first edge at which ``rst_ks_n`` is low
+     - the first cycle after ``rst_ks_n`` rises, unless the clear handshake is still running
+
+``rst_core_n`` is registered once at the port, and the block's internal core reset acts from the second edge at which the pin is low and ends one cycle after the pin rises.
+The four core handshake outputs are reset by the pin as well, so they are low one edge ahead of the internal reset and leave reset with it.
+The data outputs (``fab_rsp_header``, ``fab_rsp_data``, ``link_tx_flit``) are not reset and have meaning only while their valid is high.
 A transfer offered in the first cycle after the reset ends waits for ready and is then accepted as usual.
 The first read or write can only be sent once tags have pads and the partner has granted credits.
-``rst_ks_n`` acts on the first edge: ``ks_ready`` is low from the first edge at which ``rst_ks_n`` is low, and can rise from the first cycle after ``rst_ks_n`` rises, unless the clear handshake is still running.
 
 Both resets must be asserted together at power-up for at least the joint minimum, because the FIFO pointers are cleared only by the handshake.
 

@@ -344,6 +344,27 @@ The first is kept for the next write, with its five pads read into a pad buffer 
 The second is kept for the next read, which leaves its pads in the store, since the response needs them.
 With one prefetched tag only, a read and a write in turn took 11 to 13 cycles, because each write waited for a prefetch that began only when the read before it took its tag.
 A read takes the write's tag when it has none of its own, dropping any pads still on their way, and the read tag is handed to writes when the free list is empty.
+
+A stream of one kind would strand the other kind's tag.
+The keystream cluster refills tags in tag order, so when it comes round to the stranded tag, that beat waits at the FIFO head and no other tag is refilled.
+The free list then runs dry before a request takes the tag, and with a partner round trip of 200 cycles a read-only stream offered one read every 10 cycles slowed to one every 10.76 cycles in RTL simulation.
+Each held tag therefore has an age, the number of requests of the other kind sent past it.
+For the write tag these are the reads sent with the read tag, and for the read tag the writes.
+The age is a 6-bit counter with a flag register that is set when the count reaches ``HELD_AGE_LIMIT`` (64), and both are cleared when the tag leaves its slot.
+The flag is computed a cycle ahead, so the take and hand-over logic sees one flop and no compare.
+When the write tag's flag is set, the next read takes the write tag as if no read tag were held, and its pads are dropped as above.
+The read tag's flag is set by a write, which leaves the write slot empty, and the read tag is handed to writes in the cycle of the pop that would refill that slot, which then goes to the read slot instead.
+If the free list is empty, the ordinary hand-over applies.
+An aged hand-over never starts a pop of its own, because the pop for the empty write slot would then land on the handed-over tag.
+
+The limit of 64 lies between two bounds.
+It must stay far below the number of requests after which a stranded tag has emptied the free list, which is most of the 256 tags (254 requests in that simulation, with about 25 reads in flight).
+It must also be longer than the runs of one kind in a mixed stream, because each aged take of the write tag costs a pad lookup whose pads are dropped, and a write right behind it waits for a new prefetch.
+At 64, a read-only stream costs one extra lookup in 65 reads, and a mixed stream whose runs of one kind are at most 64 long costs none.
+In the same simulation the cluster reached a stranded tag 40 to 90 requests after it was taken.
+With the limit, a read-only stream kept the 10-cycle interval and the free list never fell below 168 tags, and in a write-only stream it never fell below 190.
+With runs of 100 reads between writes, the extra lookups were one a run and the interval stayed at 10 cycles.
+
 Each write beat is XORed with its pad as it arrives and goes into the ciphertext buffer, which holds two packets (eight blocks).
 The request multiplier runs each write's eight steps in order, and its result plus ``L*H`` plus pad 4 gives the tag.
 A write packet leaves with its header, the four ciphertext flits and the tag flit in consecutive order.
@@ -359,6 +380,20 @@ The ``clk_ks`` side has the input register, the FIFO storage (8 entries of 267 b
 The core side has the read pointer, the synchronized write pointer, the head outputs and its half of the handshake.
 Each Gray pointer crosses through a ``sync_cell`` per bit, and so do the reset views and the handshake request and acknowledge.
 The FIFO word at the head is read in the core domain without a synchronizer, since the Gray pointer says it is stable.
+
+Resets
+------
+
+``rst_core_n`` is registered once in the top (``core_reset_n``), and every ``clk_core`` unit takes that register as its ``rst_core_n``.
+The core logic is therefore reset from the second edge at which the pin is low, and each root gate's enable includes the internal reset so that the gated registers see that edge.
+The four port handshake registers are the exception.
+``fab_req_ready`` and ``link_tx_valid`` in req_encryptor and ``fab_rsp_valid`` and ``link_rx_credit`` in rsp_decryptor also take the pin itself on a unit port ``rst_pin_n``, and are in reset while either the pin or ``rst_core_n`` is low.
+They are low from the first edge at which the pin is low and leave reset with the internal logic.
+The pin thus loads five flops, ``core_reset_n`` and these four.
+The copy ``output_valid`` that the decryptor's logic reads stays on the internal reset, so it can differ from ``fab_rsp_valid`` in the one cycle between the two edges, while everything behind it is about to be reset.
+
+``rst_ks_n`` is used as it comes by the ``clk_ks`` side of ks_ingress, which clears the input register and ``ks_ready``.
+The FIFO pointers, the storage, the clear handshake registers and the synchronizers have no reset.
 
 Clock gating
 ------------

@@ -17,7 +17,7 @@ A tag-ID is usable only when all five of its pads (four data pads and a tag-mask
 The keystream cluster sends pads on its own clock, labelled by tag-ID and position.
 They cross to ``clk_core`` through an eight-entry asynchronous FIFO and are written into the pad store, and a tag whose five pads are present joins the free list.
 
-A fabric request takes the tag at the head of the free list and the next 16-bit link sequence number.
+A fabric request takes one of two tags that the request path holds off the head of the free list (one for the next write, with its pads read ahead, and one for the next read) and the next 16-bit link sequence number.
 A read sends one header flit, and its tag stays PENDING until the response header arrives.
 A write is XORed with its four data pads as its beats arrive, hashed by the request multiplier, and sent as six flits (header, four ciphertext blocks, tag).
 Writes are posted, and a write's tag needs new pads as soon as its pads have been read.
@@ -30,6 +30,7 @@ A response that fails is delivered with poison.
 The pads are single-use, as counter mode demands.
 A tag that has been used goes back to EMPTY and waits for a new set of pads, and a pad for a tag that is still in use or already full waits at the FIFO head.
 Tags are handed out in the order in which their pad sets were completed, which is the order in which the cluster sends sets, so the FIFO head is almost always for the oldest tag in use.
+A held tag is given to a request of the other kind once a limited number of those requests have passed it, so that a stream of reads alone or writes alone cannot keep the cluster waiting at that tag until the free list runs dry.
 
 GHASH arithmetic
 ----------------
@@ -193,11 +194,23 @@ Every signal that crosses between them is a Gray-coded pointer bit, a reset view
 These paths are bounded by a maximum delay of one ``clk_core`` period.
 
 Both resets are synchronous to their own clock.
-The minimum lengths in the interface document are derived as follows.
-A core reset reaches every register within three cycles (input register, one fan-out register, the clearing edge), and 8 cycles leave margin for the receive-credit count to restart cleanly.
-A keystream reset likewise needs three ``clk_ks`` cycles.
-For both together, the ``clk_ks`` side must see the core reset while its own reset is asserted: one ``clk_core`` cycle for the input register, two ``clk_ks`` cycles in the synchronizer and one to register the request, about 4.5 ``clk_ks`` cycles, so an overlap of 8 ``clk_ks`` cycles is required.
+The minimum lengths in the interface document are derived from the register stages that each reset passes.
+``rst_core_n`` is registered once at the port, and the four port handshake registers also take the pin itself.
+A core reset therefore clears those four registers at the first edge at which the pin is low and every other ``clk_core`` register with a reset at the second, the gated ones included, because every root gate's enable contains the internal reset.
+The 8 cycles of the minimum leave margin for the receive-credit count to restart cleanly.
+``rst_ks_n`` is used unregistered, so it clears the keystream input register and ``ks_ready`` at the first ``clk_ks`` edge at which it is low.
+
+For both together, the ``clk_ks`` side must see the core reset while its own reset is still low.
+The core reset reaches it through two ``clk_core`` registers (the input register and the reset flag in ``ks_ingress``) and the two stages of a ``sync_cell`` on ``clk_ks``, and the clear request is registered at the next ``clk_ks`` edge.
+From the fall of ``rst_core_n`` this takes at most two ``clk_core`` cycles (1.9 ns), one ``clk_ks`` cycle until the first stage samples, one more if that stage goes metastable, and two ``clk_ks`` edges, 5.7 ``clk_ks`` cycles in all, so an overlap of 8 ``clk_ks`` cycles is required.
+RTL simulation, which has no metastability, registered the request 2.9 to 4.4 ``clk_ks`` cycles after the fall.
 The FIFO clear is a four-phase handshake started only by the ``clk_ks`` side, so a short overlap either completes the clear or leaves both pointers alone.
+Its registers have no reset, so once requested the clear runs to its end, and the request is set again at every edge of the overlap.
+The request reaches the core side's acknowledge in three ``clk_core`` edges, and the acknowledge reaches the ``clk_ks`` side in two edges.
+The write pointer is cleared at the first ``clk_ks`` edge at which the acknowledge is seen.
+From the first edge after the overlap, the request is held for three edges and falls at the fourth.
+Its fall reaches the acknowledge in three ``clk_core`` edges, the fall of the acknowledge reaches the ``clk_ks`` side in two edges, and ``ks_ready`` can rise at the next edge.
+When ``rst_ks_n`` ends the overlap, ``ks_ready`` rose at the eighth or ninth ``clk_ks`` edge at which ``rst_ks_n`` was high in RTL simulation.
 
 In shift mode ``scan_en`` is 1, both clocks run at 10 ns, and every clock gate is held open through its test enable.
 The scan chains never mix the two clocks and are stitched by placement.

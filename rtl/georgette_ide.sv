@@ -42,6 +42,8 @@ module georgette_ide #(
   // The core reset is registered once here because it reaches every
   // clk_core register, and the port leaves too little of the cycle for that
   // tree. The keystream reset reaches few registers and is used as it comes.
+  // The four port valid, ready and credit registers in u_req and u_rsp also take the pin
+  // itself, so that they fall at the first edge of the reset. They are its only other loads.
   logic core_reset_n;
 
   always_ff @(posedge clk_core) begin
@@ -148,6 +150,7 @@ module georgette_ide #(
   ) u_req (
     .clk_core           (clk_core),
     .rst_core_n         (core_reset_n),
+    .rst_pin_n          (rst_core_n),
     .scan_en            (scan_en),
     .fab_req_valid      (fab_req_valid),
     .fab_req_ready      (fab_req_ready),
@@ -196,6 +199,7 @@ module georgette_ide #(
   rsp_decryptor u_rsp (
     .clk_core         (clk_core),
     .rst_core_n       (core_reset_n),
+    .rst_pin_n        (rst_core_n),
     .scan_en          (scan_en),
     .link_rx_valid    (link_rx_valid),
     .link_rx_flit     (link_rx_flit),

@@ -5,6 +5,7 @@ module req_encryptor #(
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         rst_pin_n,
   input  logic         scan_en,
 
   input  logic         fab_req_valid,
@@ -78,6 +79,8 @@ module req_encryptor #(
   localparam int WAIT_LIMIT = 4096;
   localparam int IDLE_CYCLES = 7;
   localparam int BUSY_HOLD_CYCLES = 4;
+  localparam int HELD_AGE_LIMIT = 64;
+  localparam int AGE_BITS = $clog2(HELD_AGE_LIMIT);
   localparam int POSITIONS = 128 / DIGIT_BITS;
   localparam int POSITION_BITS = $clog2(POSITIONS);
   localparam int TOTAL_STEPS = 4 * POSITIONS;
@@ -194,7 +197,7 @@ module req_encryptor #(
   // Ready is raised only when the queue has room for every beat that can still arrive,
   // including one accepted in the cycle in which ready is already high.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_pin_n || !rst_core_n) begin
       fab_req_ready <= 1'b0;
     end else begin
       fab_req_ready <= (3'(queue_count_next) + 3'(fab_req_ready) + 3'd1) <= 3'(QUEUE_DEPTH);
@@ -267,13 +270,25 @@ module req_encryptor #(
   // Hold two tags off the free list
   // The first one taken goes to writes, which need their pads read ahead. The other goes
   // to reads, which need none, so a read never waits for the next write's prefetch.
-  assign read_takes_own = accept_read && read_held_valid;
-  assign read_takes_held = accept_read && !read_held_valid;
+  logic                write_tag_aged;
+  logic                read_tag_aged;
+  logic [AGE_BITS-1:0] write_tag_age;
+  logic [AGE_BITS-1:0] read_tag_age;
+  logic                alloc_to_read_slot;
+  logic                aged_hand_over;
+
+  assign read_takes_own = accept_read && read_held_valid && !write_tag_aged;
+  assign read_takes_held = accept_read && (!read_held_valid || write_tag_aged);
   assign pop_to_write = !held_valid || take_held;
   assign pop_to_read = !read_held_valid || read_takes_own;
 
-  // Hand the read tag over to writes once the free list is empty
-  assign hand_over = !held_valid && read_held_valid && !alloc_valid && !alloc_take && !accept_read;
+  // Hand the read tag over to writes
+  // An aged read tag is handed over only in the cycle of the pop for the empty write slot, which
+  // then refills the read slot. Handing over in any other cycle would start a second pop into
+  // the write slot a cycle later, on top of the handed-over tag.
+  assign aged_hand_over = !held_valid && read_held_valid && read_tag_aged && alloc_take;
+  assign hand_over = !accept_read && (aged_hand_over || (!held_valid && read_held_valid && !alloc_valid && !alloc_take));
+  assign alloc_to_read_slot = alloc_take && (!alloc_to_write || hand_over);
 
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
@@ -302,25 +317,27 @@ module req_encryptor #(
   end
 
   always_ff @(posedge unit_clk) begin
-    if (alloc_take && alloc_to_write) begin
-      held_tag <= alloc_tag;
-    end else if (hand_over) begin
+    if (hand_over) begin
       held_tag <= read_held_tag;
+    end else if (alloc_take && alloc_to_write) begin
+      held_tag <= alloc_tag;
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       read_held_valid <= 1'b0;
-    end else if (alloc_take && !alloc_to_write) begin
+    end else if (alloc_to_read_slot) begin
       read_held_valid <= 1'b1;
     end else if (read_takes_own || hand_over) begin
       read_held_valid <= 1'b0;
     end
   end
 
+  // Load the read tag without waiting for the head decision
+  // A read that takes the read tag in the same cycle clears read_held_valid, so the copy is unused.
   always_ff @(posedge unit_clk) begin
-    if (alloc_take && !alloc_to_write) begin
+    if (alloc_take && (!alloc_to_write || aged_hand_over)) begin
       read_held_tag <= alloc_tag;
     end
   end
@@ -493,6 +510,30 @@ module req_encryptor #(
 
   assign queue_pop = write_beat || drop_beat || accept_read || accept_write || drop_write || refuse_read || reject_opcode || issue_config;
   assign take_held = accept_write || read_takes_held;
+
+  // Age the held tags
+  // Each held tag counts the requests of the other kind sent past it, so that a one-sided stream
+  // cannot strand it at the keystream FIFO head. The aged flag is a flop to keep the count and
+  // compare out of the take and hand-over paths.
+  always_ff @(posedge unit_clk) begin
+    if (!rst_core_n || take_held) begin
+      write_tag_age <= '0;
+      write_tag_aged <= 1'b0;
+    end else if (read_takes_own && held_valid) begin
+      write_tag_age <= write_tag_age + AGE_BITS'(1);
+      write_tag_aged <= write_tag_age == AGE_BITS'(HELD_AGE_LIMIT - 1);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_core_n || read_takes_own || hand_over) begin
+      read_tag_age <= '0;
+      read_tag_aged <= 1'b0;
+    end else if (accept_write && read_held_valid) begin
+      read_tag_age <= read_tag_age + AGE_BITS'(1);
+      read_tag_aged <= read_tag_age == AGE_BITS'(HELD_AGE_LIMIT - 1);
+    end
+  end
 
   always_comb begin
     credits_reserved = '0;
@@ -911,7 +952,7 @@ module req_encryptor #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_pin_n || !rst_core_n) begin
       link_tx_valid <= 1'b0;
     end else begin
       link_tx_valid <= send_flit;

@@ -3,6 +3,7 @@
 module rsp_decryptor (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         rst_pin_n,
   input  logic         scan_en,
 
   input  logic         link_rx_valid,
@@ -433,13 +434,20 @@ module rsp_decryptor (
   assign any_selected = select_first || select_queue || select_onebeat;
 
   // Keep a copy of the valid for the logic
-  // The port register then drives the pin alone, which the output budget needs.
+  // The port register then drives the pin alone, which the output budget needs. Only the
+  // port register takes the reset pin, and the copy follows a cycle later with the rest.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_pin_n || !rst_core_n) begin
       fab_rsp_valid <= 1'b0;
-      output_valid <= 1'b0;
     end else if (output_load) begin
       fab_rsp_valid <= any_selected;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      output_valid <= 1'b0;
+    end else if (output_load) begin
       output_valid <= any_selected;
     end
   end
@@ -539,7 +547,7 @@ module rsp_decryptor (
   );
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_pin_n || !rst_core_n) begin
       link_rx_credit <= 1'b0;
     end else begin
       link_rx_credit <= credit_return;
