@@ -25,9 +25,13 @@ module fabric_master (
   int beat_gap_percent = 0;
   int ready_percent = 100;
   bit ready_hold = 0;
+  longint request_spacing = 0;
 
   // Offer the first queued beat at this edge, even in reset
   longint offer_edge = -1;
+
+  // Edge at which the last request's first beat was taken
+  longint last_start = -1000;
 
   // Figures
   longint last_read_done = 0;
@@ -85,7 +89,10 @@ module fabric_master (
 
       // Take an accepted beat
       if (req_valid && req_ready && requests.size() > 0) begin
-        if (beat == 0) requests[0].first_beat_cycle = core_cycle;
+        if (beat == 0) begin
+          requests[0].first_beat_cycle = core_cycle;
+          last_start = core_cycle;
+        end
         if (beat == requests[0].beats() - 1) begin
           fabric_request done;
           done = requests.pop_front();
@@ -98,10 +105,10 @@ module fabric_master (
         end
       end
 
-      // Offer the next beat, held until taken
+      // Offer the next beat, held until taken, with first beats spaced
       if (req_valid && !req_ready) begin
         req_valid <= 1;
-      end else if (requests.size() > 0 && gap_left == 0) begin
+      end else if (requests.size() > 0 && gap_left == 0 && (beat != 0 || core_cycle + 1 >= last_start + request_spacing)) begin
         req_valid <= 1;
         req_header <= requests[0].beat_header(beat);
         req_data <= requests[0].data[beat];

@@ -331,9 +331,22 @@ module georgette_ide_tb;
     endcase
   endfunction
 
-  // Core reset of length cycles, with the model forked where the fill order is open
-  task automatic core_reset(int length, bit offer_first = 1, int fifo_clear = 0);
-    @(posedge clk_core);
+  // Wait for the middle of a cycle with ready, a receive credit and a valid output all high
+  task automatic wait_busy_outputs();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while (!(fab_req_ready === 1'b1 && link_rx_credit === 1'b1 && (fab_rsp_valid === 1'b1 || link_tx_valid === 1'b1))
+               && waited < 4000);
+  endtask
+
+  // Core reset of length cycles, with the model forked where the fill order is open.
+  // A busy reset falls in the middle of a cycle with the core outputs high.
+  task automatic core_reset(int length, bit offer_first = 1, int fifo_clear = 0, bit busy = 0);
+    if (busy) wait_busy_outputs();
+    else @(posedge clk_core);
     rst_core_n <= 0;
     fabric.flush();
     traffic_on = 0;
@@ -1125,10 +1138,10 @@ module georgette_ide_tb;
     keystream.auto_fill = 1;
     configure();
 
-    $display("bench: core reset in mid-traffic");
+    $display("bench: core reset in mid-traffic, with ready, a receive credit and a valid output high");
     traffic_on = 1;
     cycles(400);
-    core_reset(8);
+    core_reset(8, 1, 0, 1);
     recover("core reset");
 
     $display("bench: core reset while hashed writes wait for credits");
@@ -1183,6 +1196,9 @@ module georgette_ide_tb;
     end
     keystream.auto_fill = 1;
     recover("keystream resets");
+
+    $display("bench: %0d core resets asserted with fab_req_ready, link_rx_credit and a valid output high", checks.resets_all_high);
+    if (checks.resets_all_high == 0) report_error("no core reset was asserted with fab_req_ready, link_rx_credit and a valid output high");
   endtask
 
   task automatic test_resets_both();
@@ -1415,7 +1431,83 @@ module georgette_ide_tb;
     check_registers(1);
   endtask
 
+  // Reads only or writes only at the required rate, timed over the second half.
+  // Offer them no faster, because a faster stream empties the free list and then no held tag is passed over.
+  task automatic one_sided_stream(bit writes, int count, output real interval);
+    int done_base;
+    int done;
+    int sent;
+    int waited;
+    string kind;
+    kind = writes ? "writes" : "reads";
+    done_base = writes ? model.packets_checked : model.responses_checked;
+    done = 0;
+    sent = 0;
+    waited = 0;
+    partner.write_headers = 0;
+    partner.credit_short_cycles = 0;
+    partner.no_tag_cycles = 0;
+    fabric.read_done_count = 0;
+    fabric.held_cycles = 0;
+    fabric.window_cycles = 0;
+    fabric.request_spacing = 10;
+    $display("bench: stream of %0d %0s, one every %0d cycles", count, kind, fabric.request_spacing);
+    while (done < count && waited < count * 40) begin
+      // Keep requests waiting at the port
+      while (sent < count && fabric.queued() < 4) begin
+        send(writes ? write_request() : read_request());
+        sent++;
+      end
+
+      // Time the second half, once the first round of tags is used
+      if (done >= count / 2 && !partner.measure_writes && !fabric.measure_reads) begin
+        $display("bench: %0s timed from cycle %0d, keystream at tag %0d", kind, core_cycle, keystream.next_tag);
+        partner.measure_writes = writes;
+        fabric.measure_reads = !writes;
+      end
+      cycles(1);
+      waited++;
+      done = (writes ? model.packets_checked : model.responses_checked) - done_base;
+    end
+    partner.measure_writes = 0;
+    fabric.measure_reads = 0;
+    fabric.request_spacing = 0;
+    if (done < count) report_error($sformatf("stream of %0s: %0d of %0d done after %0d cycles", kind, done, count, waited));
+
+    if (writes) begin
+      interval = partner.write_headers > 1 ? real'(partner.write_last - partner.write_first) / real'(partner.write_headers - 1) : 0.0;
+      $display("bench: %0d write headers timed, transmit credits short %0d cycles, no free tag %0d cycles",
+               partner.write_headers, partner.credit_short_cycles, partner.no_tag_cycles);
+    end else begin
+      interval = fabric.read_done_count > 1 ? real'(fabric.last_read_done - fabric.read_done_first) / real'(fabric.read_done_count - 1) : 0.0;
+      $display("bench: %0d read responses timed, request channel held %0d of %0d cycles",
+               fabric.read_done_count, fabric.held_cycles, fabric.window_cycles);
+    end
+  endtask
+
+  // Use the two oldest tags with a read and a write until every keystream beat has reached its tag
+  task automatic drain_keystream();
+    int rounds;
+    int waited;
+    rounds = 0;
+    while ((keystream.queued() > 0 || model.queued_beats() > 0) && rounds < 32) begin
+      send(read_request());
+      send(write_request());
+      waited = 0;
+      while ((fabric.queued() > 0 || !model.idle() || model.reads_outstanding() > 0 || !partner.quiet()) && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(FILL_LATENCY);
+      rounds++;
+    end
+    if (rounds >= 32)
+      report_error($sformatf("keystream not drained: %0d beats to send, %0d queued", keystream.queued(), model.queued_beats()));
+  endtask
+
   task automatic test_refill();
+    real read_interval;
+    real write_interval;
     keystream.auto_fill = 0;
     power_up();
 
@@ -1489,6 +1581,35 @@ module georgette_ide_tb;
     send(read_request());
     wait_quiet();
     check_registers(1);
+
+    // Start the cluster's rounds from tag 0 with every tag empty
+    $display("bench: one-sided streams over several rounds of the keystream cluster");
+    use_free_tags();
+    wait_quiet();
+    partner.delay_low = 200;
+    partner.delay_high = 200;
+    keystream.next_tag = 0;
+    keystream.in_order = 1;
+    keystream.auto_fill = 1;
+    one_sided_stream(0, 800, read_interval);
+    one_sided_stream(1, 800, write_interval);
+
+    // Stop the cluster and let its last sets reach their tags
+    keystream.auto_fill = 0;
+    keystream.in_order = 0;
+    partner.delay_low = 8;
+    partner.delay_high = 40;
+    drain_keystream();
+    wait_quiet();
+    check_registers(1);
+
+    // Compare at the two decimals printed, so that one cycle of jitter at the ends does not count
+    $display("FIGURE read_only_interval_cycles %0.2f", read_interval);
+    $display("FIGURE write_only_interval_cycles %0.2f", write_interval);
+    if ($rtoi(read_interval * 100.0 + 0.5) > 1000 || read_interval == 0.0)
+      report_error($sformatf("read-only stream: a read every %0.2f cycles, limit 10", read_interval));
+    if ($rtoi(write_interval * 100.0 + 0.5) > 1000 || write_interval == 0.0)
+      report_error($sformatf("write-only stream: a write every %0.2f cycles, limit 10", write_interval));
   endtask
 
   // Run the chosen test
@@ -1513,6 +1634,8 @@ module georgette_ide_tb;
     cycles(20);
     $display("bench: %0d link packets, %0d read responses and %0d one-beat responses checked in %0d cycles",
              model.packets_checked, model.responses_checked, model.onebeats_checked, core_cycle);
+    $display("bench: rst_core_n asserted %0d times, with fab_req_ready high %0d, link_rx_credit high %0d, a valid output high %0d, all three %0d",
+             checks.core_resets, checks.resets_request_ready, checks.resets_receive_credit, checks.resets_valid, checks.resets_all_high);
     if (error_count == 0 && model.packets_checked + model.onebeats_checked > 0) begin
       $display("BENCH PASS");
     end else begin

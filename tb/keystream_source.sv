@@ -29,6 +29,7 @@ module keystream_source (
 
   // Settings
   bit auto_fill = 0;
+  bit in_order = 0;
   int fill_target = 32;
   int gap_percent = 0;
   bit stop = 0;
@@ -127,7 +128,16 @@ module keystream_source (
   endfunction
 
   function void refill();
-    if (!auto_fill || beats.size() >= 3 || sets_in_hand() >= fill_target) return;
+    if (!auto_fill || beats.size() >= 3) return;
+
+    // Send each tag in turn, free or not, as the cluster does
+    if (in_order) begin
+      push_set(8'(next_tag));
+      next_tag = (next_tag + 1) % TAGS;
+      return;
+    end
+
+    if (sets_in_hand() >= fill_target) return;
     for (int step = 0; step < TAGS; step++) begin
       int t;
       t = (next_tag + step) % TAGS;

@@ -16,7 +16,7 @@ module port_checks (
 );
   import georgette_model_pkg::*;
 
-  int core_low_edges = 0;
+  bit core_low_before = 0;
   int core_high_edges = 0;
   bit core_reset_seen = 0;
   int ks_low_edges = 0;
@@ -24,26 +24,27 @@ module port_checks (
   bit ks_reset_seen = 0;
   int ks_ready_wait = 0;
 
+  // Core resets entered with outputs high, for the run summary
+  int core_resets = 0;
+  int resets_request_ready = 0;
+  int resets_receive_credit = 0;
+  int resets_valid = 0;
+  int resets_all_high = 0;
+
   // Core domain
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      core_low_edges++;
-      core_high_edges = 0;
-      core_reset_seen = 1;
-    end else begin
-      core_high_edges++;
-      if (core_high_edges == 1) core_low_edges = 0;
-    end
+    // Check the outputs after every edge in reset, an unknown counting as high
+    if (core_low_before && {fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit} !== 4'b0000)
+      report_error($sformatf("core output not low after an edge in reset: fab_req_ready %b fab_rsp_valid %b link_tx_valid %b link_rx_credit %b",
+                             fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit));
 
-    // Outputs hold their reset state from the second edge of the reset
-    if (core_low_edges >= 3 || (core_reset_seen && core_high_edges == 1)) begin
-      if (fab_req_ready !== 1'b0 || fab_rsp_valid !== 1'b0 || link_tx_valid !== 1'b0 || link_rx_credit !== 1'b0)
-        report_error($sformatf("core outputs in reset: fab_req_ready %b fab_rsp_valid %b link_tx_valid %b link_rx_credit %b",
-                               fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit));
-    end
+    // Check ready and credit in the first cycle after the reset
+    if (core_reset_seen && core_high_edges == 1 && {fab_req_ready, link_rx_credit} !== 2'b00)
+      report_error($sformatf("core output not low in the first cycle after the reset: fab_req_ready %b link_rx_credit %b",
+                             fab_req_ready, link_rx_credit));
 
     // No unknowns once the reset has acted
-    if (core_reset_seen && (core_low_edges >= 3 || core_high_edges > 0)) begin
+    if (core_reset_seen && !core_low_before) begin
       if ($isunknown({fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit}))
         report_error("unknown value on a core valid, ready or credit output");
       if (fab_rsp_valid === 1'b1 && $isunknown({fab_rsp_header, fab_rsp_data}))
@@ -51,6 +52,24 @@ module port_checks (
       if (link_tx_valid === 1'b1 && $isunknown(link_tx_flit))
         report_error("unknown value in a valid link flit");
     end
+
+    // Count the outputs high as the reset is asserted
+    if (!rst_core_n && !core_low_before) begin
+      core_resets++;
+      if (fab_req_ready === 1'b1) resets_request_ready++;
+      if (link_rx_credit === 1'b1) resets_receive_credit++;
+      if (fab_rsp_valid === 1'b1 || link_tx_valid === 1'b1) resets_valid++;
+      if (fab_req_ready === 1'b1 && link_rx_credit === 1'b1 && (fab_rsp_valid === 1'b1 || link_tx_valid === 1'b1)) resets_all_high++;
+    end
+
+    // Track the reset
+    if (!rst_core_n) begin
+      core_high_edges = 0;
+      core_reset_seen = 1;
+    end else begin
+      core_high_edges++;
+    end
+    core_low_before = !rst_core_n;
   end
 
   // Keystream domain
