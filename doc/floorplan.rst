@@ -289,7 +289,8 @@ With 25% everywhere, 154 horizontal edges in the channel between the macro rows 
 Soft placement blockages over the pin channels made that worse, because the logic moved into the channel between the rows, and it did not depend on where the root gates stand.
 With the smaller reserve on the upper layers, 15 edges are one track over at the first global route and 5 after the repairs there, at the mouth of the middle pair's pin channel in the south row and on one pin column, and detailed routing still ends with no violations.
 
-After detailed routing the flow inserts filler cells, writes ``6_final.def``, ``6_final.v`` and ``6_final.gds`` (merged with the cell GDS by KLayout) in ``build/flow/results/asap7/georgette_ide/base``, and the sign-off configuration reads them from there.
+After detailed routing the flow inserts filler cells, writes ``6_final.def``, ``6_final.v`` and ``6_final.gds`` (merged with the cell GDS by KLayout) in ``build/flow/results/asap7/georgette_ide/base``.
+The ECO stage (``make eco``, described in the integration notes) then writes the files that the sign-off configuration and the own checks read into the ``eco`` folder beside it, unchanged when no endpoint is below its margins.
 Before it writes them, ``flow/final_checks.tcl`` checks that the two tie cells of stepping A1 are still tie-low cells under ``dont_touch`` on their own ``dont_touch`` nets, with no buffer, inverter or tie copy among their loads, and that all 32 stale guard sequence registers are there.
 It lists every load of both ties in the log, and stops the flow if any check fails.
 
