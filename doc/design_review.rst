@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it.
 Each row gives the failing case, its severity, the change that followed (or the reason for none), and the test or run that covers it.
-R1 to R13 come from the first review of the plan, R14 to R19 from a second one, R20 to R31 from a review of the changed plan, and R32 to R35 from a review of the last changes (two held tags, reset timing, link restart); the last review's report ended after four findings, so its remaining cases are not known.
+R1 to R13 come from the first review of the plan, R14 to R19 from a second one, R20 to R31 from a review of the changed plan, and R32 to R35 from a review of the changes that followed (two held tags, reset timing, link restart), whose report ended after four findings, so its remaining cases are not known.
+R36 to R49 come from a review of the held-tag age limit and the reset timing.
 The bench runs named here are the twelve runs of the top-level testbench, and the own checks are the targets of ``make check-own``.
 A row whose cover is not yet built says so.
 
@@ -190,4 +191,74 @@ A row whose cover is not yet built says so.
      - A root clock gate whose enable has no reset term leaves the registers behind it unreset, and the macros take random enables at the first gated edge.
      - medium
      - No change: every root gate's enable already includes the internal reset (as R27).
+     - own check ``check-reset-x``
+   * - R36
+     - A read is sent in the cycle in which the read tag is handed to writes, so the read and the next write carry the same tag. The interface put the aged hand-over right after the 64th write, and the microarchitecture in the cycle of the next pop.
+     - high
+     - The RTL already blocks the hand-over in any cycle in which a read is sent. That read takes the read tag, and a tag popped in the same cycle goes to the write slot. After the 64th write the two cannot even meet, since that write's last three beats hold the head past the pop. The interface now gives the cycle of the pop, and both documents state the rule.
+     - not covered by a test: hand-overs occur in ``test=refill``, ``test=duplicates`` and ``test=protocol``, but no bench run sends a read in the cycle of one
+   * - R37
+     - The age restarts when the read tag is handed to writes, so with alternating runs of 64 writes and 64 reads a tag is held for about twice the 64 requests from which the limit was argued.
+     - medium
+     - The restart is the interface's rule and stays. A held tag is passed over by at most 64 writes and one read as the read tag and 64 reads as the write tag, so it is carried by the 130th request after it left the free list at the latest, about half the 254 after which a stranded tag emptied the free list. The interface states the bound, and the microarchitecture adds that alternating runs of 64 writes and 65 reads, which reach it, kept at least 103 free tags in RTL simulation.
+     - not covered by a test: no bench run sends runs of both kinds or prints the free-list minimum
+   * - R38
+     - After an aged take of the write tag, the lookups of the taken tag and of the next write tag could both be in flight, and returned pads carry no tag, so the number of pad sets to drop was not fixed.
+     - medium
+     - The RTL already raises a request lookup only after the pads of the previous one have arrived, so at most one is outstanding and its single drop flag is enough. The microarchitecture now says so under ``req_lookup_valid``.
+     - bench runs ``test=random`` (two seeds), in which reads take write tags whose pads are still to come and every write's ciphertext and tag are checked. A take while the lookup still waits for its grant is not covered by a test
+   * - R39
+     - A 6-bit age count cannot reach 64, and a flag computed a cycle ahead leaves open whether the 64th or the 65th read takes the write tag.
+     - low
+     - The microarchitecture now sizes the counter from ``HELD_AGE_LIMIT`` and says that the 64th event sets the flag as the count wraps to 0, so the 65th read takes the write tag, as in the interface.
+     - not covered by a test: ``test=refill`` makes aged takes, but its model accepts either held tag in a header
+   * - R40
+     - Three interface sentences no longer held with the age rules, which had the write tag as the one taken first, no request waiting while a tag is held, and requests waiting for a tag on the free list.
+     - low
+     - The interface now names the held tags by their slot, and says that a read waits only while neither tag is held and a write until the write tag is held with its pads read.
+     - the reference model in every bench run, which checks that each request header carries one of the two oldest tags taken, and ``test=refill`` (one-sided streams at the required rate)
+   * - R41
+     - The interface did not give the order in which the cluster sends sets, so a keystream model of another order never strands a held tag and the free-list figures cannot be reproduced.
+     - low
+     - The interface now gives tag order, 0 to 255 and round again, as the cluster's order that the age limit is sized for, while the block accepts any order. The microarchitecture names ``test=refill`` as the run of the one-sided streams.
+     - bench run ``test=refill`` (cluster in tag order, ``FIGURE read_only_interval_cycles`` and ``write_only_interval_cycles``), though no run prints the free-list minimum
+   * - R42
+     - The specification lowered the clear request a fixed number of edges after the overlap, whether or not the acknowledge had come, so with metastable synchronizers the request could fall as the write pointer was cleared, and the core side could read old FIFO words as new pads.
+     - high
+     - The RTL already clears the write pointer at the first ``clk_ks`` edge that acts on the acknowledge, and lowers the request only at the fourth edge at which the acknowledge is seen and the clear is no longer requested. The specification now states this rule and derives the ``ks_ready`` bounds from it.
+     - bench run ``test=resets_both``, whose short overlaps bring the acknowledge after the overlap has ended. Metastability is not simulated
+   * - R43
+     - The reset pins are not registered once like the other inputs, and no budget covered their paths to the port handshake registers and the keystream input side.
+     - medium
+     - The interface now lists both resets as the exceptions to the port rule, and the specification's budgets give their paths the period less the 500 ps input delay of the functional SDC and the uncertainty (415 ps and 583 ps) for up to about 350 um of wire.
+     - sign-off slack in the functional mode, which times both pins from that input delay
+   * - R44
+     - Nothing was said to stop the fill path from popping the keystream FIFO during a core reset, so the beats that refill tags after the reset could differ from those that a reference model expects.
+     - medium
+     - The RTL already holds the FIFO head valid and the pop low while the internal reset is asserted, so nothing is stored, discarded or popped from the second edge. The microarchitecture now says so, and the interface that only the beat at the head at the first edge may still be used.
+     - bench run ``test=resets_alone`` (core reset at each cycle of a keystream transfer), whose model accepts any part of the FIFO as applied before the reset, so the one-beat limit is not checked
+   * - R45
+     - A fabric that is not reset with the block counts a beat at the first edge of a core reset, and every later request is misframed. Its response side waits for the rest of a read that the reset cleared.
+     - medium
+     - The interface now requires the fabric's request and response ends to be reset by ``rst_core_n`` with the block, as the link partner is, and says how each starts again.
+     - bench run ``test=resets_alone`` (core reset in mid-traffic with ``fab_req_ready`` and a valid output high, fabric reset with the block), and the port check in every run
+   * - R46
+     - After a joint reset ``ks_ready`` could stay low for a time that was not bounded, so a testbench could not tell a late rise from a hang.
+     - low
+     - The interface now bounds it with both synchronizers metastable. After a FIFO clear ``ks_ready`` is high by the 14th cycle after ``rst_ks_n`` rises when both resets were low together for the joint minimum, and by the 17th otherwise, whichever reset rises last. The specification derives both.
+     - not covered by a test: the port check in every run only fails ``ks_ready`` low for 200 cycles with room in the FIFO
+   * - R47
+     - Resets that do not overlap can still empty the FIFO, because the ``clk_ks`` side sees the core reset late, while the interface promised that a reset alone keeps it.
+     - low
+     - The interface now gives the span in which the ``clk_ks`` side sees the core reset, calls the resets together or apart by it, and allows either outcome in between.
+     - bench run ``test=resets_both`` (resets that meet briefly or miss by a cycle, with either outcome allowed by the model)
+   * - R48
+     - The interface said that a beat taken at the last edge before ``rst_ks_n`` falls may be lost, so a reference model had to track both outcomes.
+     - low
+     - The interface now says that the beat is always lost, because the input register is cleared and the FIFO is not written at the first edge at which ``rst_ks_n`` is low. The RTL already did this.
+     - bench run ``test=resets_alone`` (keystream reset at each cycle of a transfer), whose model accepts the beat as lost or kept
+   * - R49
+     - The microarchitecture's list of the pad store's root gate enable left out the internal reset, so a pad store built from it alone would keep its pipeline registers through a reset that starts with the gate closed.
+     - low
+     - The Pad store section now lists the internal reset. The RTL already had it (as R27).
      - own check ``check-reset-x``

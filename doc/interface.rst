@@ -13,7 +13,8 @@ A 128-bit block (plaintext, ciphertext, pad, hash subkey, tag) is carried big-en
 Ports
 -----
 
-Every output is driven straight from a register, and every input is registered once before any logic.
+Every output is driven straight from a register, and every input except the two resets is registered once before any logic.
+``rst_core_n`` also resets the four port handshake registers directly, and ``rst_ks_n`` is used unregistered by the keystream input side (see Resets).
 A transfer takes place on a rising edge of its clock where valid and ready (or valid and a credit) are both high.
 
 .. list-table::
@@ -393,8 +394,11 @@ Positions 0 to 3 are the data pads of blocks 1 to 4, and position 4 is the tag-m
 A beat with ``ks_pos`` = 4 carries only the tag-mask pad, and bits 255:128 are ignored.
 A beat with ``ks_pos`` of 1, 3, 5, 6 or 7 is accepted and discarded.
 The keystream cluster sends each tag's pads as an ordered set of three beats (positions 0, 2, 4).
+It sends the sets in tag order, from 0 to 255 and round again, whether or not a tag is EMPTY, so a set for a tag still in use waits at the FIFO head.
+The block accepts sets in any order, but the age limit of the held tags (Tags and pads) is sized for this one.
 The cluster's sender is reset by ``rst_ks_n`` with the block, and after the reset it starts the set that it was sending again at position 0.
-A beat taken in the last cycle before ``rst_ks_n`` falls may be lost in the input register, and only that restart keeps a tag from completing with pads of two sets.
+A beat taken at the last edge before ``rst_ks_n`` falls is always lost, because the input register is cleared and the FIFO is not written at the first edge at which ``rst_ks_n`` is low.
+Only the restart keeps that tag from completing with pads of two sets.
 
 Encryption and the tag
 ----------------------
@@ -436,16 +440,19 @@ Each of the 256 tag-IDs is in one of these states.
      - last beat left: EMPTY
 
 The free list is first in, first out: tags leave it in the order in which their pad sets were completed.
-The request path holds up to two tags taken off the list (RESERVED).
-The one taken first is the write tag, which has its pads read ahead for the next write, and the other is the read tag for the next read, which needs no pads.
+The request path holds up to two tags taken off the list (RESERVED), each in a slot of its own.
+The write tag has its pads read ahead for the next write, and the read tag is kept for the next read, which needs no pads.
+A tag that leaves the free list goes to the write slot if that is empty, and to the read slot otherwise.
 A write carries the write tag and a read carries the read tag, except in these cases:
 
 - A read carries the write tag when no read tag is held.
 - The read tag becomes the write tag when no write tag is held and the free list is empty.
-- A read carries the write tag when the write tag has been passed over by 64 reads. A read passes over the write tag when it is sent with the read tag while the write tag is held, and the count starts at 0 when a tag becomes the write tag.
-- The read tag becomes the write tag when it has been passed over by 64 writes, that is, when 64 writes have been sent since it became the read tag. This happens right after the 64th of those writes, and the next tag to leave the free list becomes the read tag.
+- A read carries the write tag when the write tag has been passed over by 64 reads. A read passes over the write tag when it is sent with the read tag while the write tag is held, and the count starts at 0 whenever a tag becomes the write tag, also by a hand-over.
+- The read tag becomes the write tag when it has been passed over by 64 writes, that is, when 64 writes have been sent since it became the read tag. This happens in the cycle in which the next tag leaves the free list, and that tag becomes the read tag.
 
-A request therefore never waits while a tag is held, and a stream of one kind cannot keep the other kind's tag RESERVED until the keystream cluster comes round to it.
+No hand-over takes place in a cycle in which a read is sent, because that read takes the read tag.
+A held tag can be passed over by 64 writes and one read (taking an aged write tag) while it is the read tag, and by 64 more reads once it is the write tag.
+It is therefore carried by the 130th request after it left the free list at the latest, so a stream of one kind, or of runs of both, cannot keep it RESERVED until the free list runs dry.
 If you count the held tags as the head of the free list, in the order in which they were taken, the tag in a request header flit is one of the first two tags on the list at that time, not always the first.
 After ``rst_core_n`` every tag is EMPTY with no positions stored, and the free list is empty.
 
@@ -464,7 +471,8 @@ Reads, writes and their errors
 ------------------------------
 
 Requests are sent in arrival order, and their sequence numbers follow that order.
-A read or write waits at the head of the request channel until a tag is on the free list and the block holds the transmit credits for its packet.
+A read or write waits at the head of the request channel until a tag is held for it and the block holds the transmit credits for its packet.
+A read can take either held tag, so it waits only while neither is held, and a write waits until the write tag is held and its pads have been read.
 While it waits, every request behind it waits too.
 
 .. list-table::
@@ -621,7 +629,7 @@ Both resets are synchronous to their own clocks and active low.
      - what it does
    * - ``rst_core_n`` alone
      - 8 ``clk_core`` cycles
-     - clears the hash subkey and key ready, the enables, the counters, the free list and every tag's state and pads, the link sequence and both credit counts, and every request and response in flight. ``fab_req_ready`` is low, ``fab_rsp_valid``, ``link_tx_valid`` and ``link_rx_credit`` are low. The keystream FIFO keeps its contents; the pads in it refill tags after the reset
+     - clears the hash subkey and key ready, the enables, the counters, the free list and every tag's state and pads, the link sequence and both credit counts, and every request and response in flight. ``fab_req_ready`` is low, ``fab_rsp_valid``, ``link_tx_valid`` and ``link_rx_credit`` are low. The beat at the keystream FIFO head at the first edge at which ``rst_core_n`` is low may still be stored or discarded at that edge, and its pads are then lost with the tag state. Every later beat stays in the FIFO and refills tags after the reset
    * - ``rst_ks_n`` alone
      - 8 ``clk_ks`` cycles
      - ``ks_ready`` is low and the keystream input register is cleared. The FIFO keeps its pointers and contents, and the pads in it are still delivered
@@ -632,15 +640,23 @@ Both resets are synchronous to their own clocks and active low.
 The keystream FIFO is emptied by a handshake that only the ``clk_ks`` side starts.
 When the ``clk_ks`` side, while in reset, sees the core reset through its synchronizer, it stops writing and requests the clear.
 The core side sees the request through its synchronizer, clears its read pointer and its head, stops reading and acknowledges.
-Only when the ``clk_ks`` side sees the acknowledge does it clear its write pointer, and it holds the request for three more cycles so that the cleared pointer reaches the core side first.
+Only when the ``clk_ks`` side sees the acknowledge does it clear its write pointer, and it holds the request for three more cycles after it has seen the acknowledge and stopped requesting the clear, so that the cleared pointer reaches the core side first.
 The ``clk_ks`` side waits until it has seen the acknowledge fall before it writes again, and the core side reads again only after the request has fallen.
 The pointers, their synchronized copies and the FIFO storage are changed by no reset, only by the handshake and by transfers.
 Each side in reset also holds back its own port, so ``ks_ready`` stays low until the handshake has finished.
-Resets that overlap for less than the minimum either empty the FIFO or leave both pointers as they were; they never clear one pointer alone.
+
+The ``clk_ks`` side sees the core reset from a ``clk_ks`` edge 2 to 4 ``clk_ks`` cycles after the second ``clk_core`` edge at which ``rst_core_n`` is low, until a ``clk_ks`` edge 1 to 3 cycles after the second ``clk_core`` edge at which it is high.
+It requests the clear at every edge in that span at which ``rst_ks_n`` is low.
+The resets count as together when ``rst_ks_n`` is low at a ``clk_ks`` edge from 4 cycles after the first of those two ``clk_core`` edges to 1 cycle after the second, which the joint minimum ensures, and the FIFO is then emptied.
+They count as apart when ``rst_ks_n`` is high at every ``clk_ks`` edge from 2 cycles after the first to 3 cycles after the second, and each then acts as it does alone.
+In between, you must allow either outcome.
+Either way the FIFO is emptied or both pointers are left as they were, and one pointer is never cleared alone.
 
 Edges are counted on the clock of the reset, and the first edge at which a reset is low is the first rising edge that samples it low.
 An output that is low from an edge is low in the cycle that begins at that edge, and the n-th cycle after a reset rises is the cycle that begins at the n-th edge at which it is high.
 No transfer takes place at an edge at which the respective reset is low (``rst_core_n`` for the fabric and link ports, ``rst_ks_n`` for the keystream port), whatever valid, ready and credit show at that edge.
+The fabric's request and response ends must therefore be reset by ``rst_core_n`` together with the block, as the link partner is.
+They count no beat at such an edge, the request end starts again with the first beat of a new request, and the response end forgets every read that has not been answered in full.
 
 .. list-table:: Handshake outputs in reset
    :header-rows: 1
@@ -660,7 +676,7 @@ No transfer takes place at an edge at which the respective reset is low (``rst_c
    * - ``rst_ks_n``
      - ``ks_ready``
      - the first edge at which ``rst_ks_n`` is low
-     - the first cycle after ``rst_ks_n`` rises, unless the clear handshake is still running
+     - the first cycle after ``rst_ks_n`` rises. After a FIFO clear, ``ks_ready`` is high by the 14th cycle after ``rst_ks_n`` rises if both resets were low together for the joint minimum, and by the 17th otherwise, whichever reset rises last
 
 ``rst_core_n`` is registered once at the port, and the block's internal core reset acts from the second edge at which the pin is low and ends one cycle after the pin rises.
 The four core handshake outputs are reset by the pin as well, so they are low one edge ahead of the internal reset and leave reset with it.

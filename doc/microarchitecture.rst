@@ -149,7 +149,7 @@ A handshake is valid and ready in one cycle unless the table says otherwise.
      - a RESERVED tag goes to PENDING (read; the record is written to the tag state memory) or to EMPTY (write). One cycle pulse
    * - ``req_lookup_valid``, ``req_lookup_tag[7:0]``
      - pad_store
-     - read the five pads of a tag; held until ``req_lookup_grant``
+     - read the five pads of a tag; held until ``req_lookup_grant``. The next lookup is raised only after the pads of this one have arrived, so at most one request lookup is outstanding
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[127:0]``
      - config_regs
      - one configuration access; config_regs answers two cycles later, fixed
@@ -301,7 +301,7 @@ The lookup's address and chip enables are registered in pad_store in cycle 1 and
 Read data is out of the macros in cycle 3, where pad_store selects the parity and hands it on unregistered.
 
 The pad store's macros and registers are behind one root ``clock_gate``.
-Its enable is high while an idle counter is nonzero, or while a lookup or fill is requested.
+Its enable is high while an idle counter is nonzero, while a lookup or fill is requested, or while the internal core reset is asserted.
 The counter loads 16 on any request and counts down otherwise.
 The gate's enable also has an input for ``fifo_nonempty`` that is tied off in A0 (stepping A1 connects it).
 
@@ -339,19 +339,23 @@ Request encryptor
 -----------------
 
 A request is registered at the port and parsed at the head of the request path.
-The encryptor keeps two tags RESERVED ahead of need.
-The first is kept for the next write, with its five pads read into a pad buffer (the prefetch), so that a write's XOR does not wait for the pad store.
-The second is kept for the next read, which leaves its pads in the store, since the response needs them.
+The encryptor keeps two tags RESERVED ahead of need, in a write slot and a read slot.
+The write tag has its five pads read into a pad buffer (the prefetch), so that a write's XOR does not wait for the pad store.
+The read tag is kept for the next read, which leaves its pads in the store, since the response needs them.
 With one prefetched tag only, a read and a write in turn took 11 to 13 cycles, because each write waited for a prefetch that began only when the read before it took its tag.
-A read takes the write's tag when it has none of its own, dropping any pads still on their way, and the read tag is handed to writes when the free list is empty.
+A read takes the write's tag when it has none of its own, and the pads of that tag's lookup are dropped if they are still to come.
+The read tag is handed to writes when the write slot and the free list are empty.
+No hand-over takes place in a cycle in which a read is sent, since that read takes the read tag, and any tag popped in that cycle goes to the write slot.
 
 A stream of one kind would strand the other kind's tag.
 The keystream cluster refills tags in tag order, so when it comes round to the stranded tag, that beat waits at the FIFO head and no other tag is refilled.
 The free list then runs dry before a request takes the tag, and with a partner round trip of 200 cycles a read-only stream offered one read every 10 cycles slowed to one every 10.76 cycles in RTL simulation.
 Each held tag therefore has an age, the number of requests of the other kind sent past it.
 For the write tag these are the reads sent with the read tag, and for the read tag the writes.
-The age is a 6-bit counter with a flag register that is set when the count reaches ``HELD_AGE_LIMIT`` (64), and both are cleared when the tag leaves its slot.
-The flag is computed a cycle ahead, so the take and hand-over logic sees one flop and no compare.
+The age is a counter of ``$clog2(HELD_AGE_LIMIT)`` bits (6 for the limit of 64) with a flag register.
+The 64th event sets the flag, and the count wraps to 0 at the same edge.
+The flag is a register so that the take and hand-over logic sees one flop and no compare, and it acts on the requests after that event, so the 65th read takes the write tag.
+Both are cleared when the tag leaves its slot, so a tag handed over to writes starts again at 0.
 When the write tag's flag is set, the next read takes the write tag as if no read tag were held, and its pads are dropped as above.
 The read tag's flag is set by a write, which leaves the write slot empty, and the read tag is handed to writes in the cycle of the pop that would refill that slot, which then goes to the read slot instead.
 If the free list is empty, the ordinary hand-over applies.
@@ -359,10 +363,14 @@ An aged hand-over never starts a pop of its own, because the pop for the empty w
 
 The limit of 64 lies between two bounds.
 It must stay far below the number of requests after which a stranded tag has emptied the free list, which is most of the 256 tags (254 requests in that simulation, with about 25 reads in flight).
+Because the age restarts at the hand-over, a tag is carried by the 130th request after it left the free list at the latest (interface, Tags and pads).
+That is about half of those 254, and a read that carries it holds it for one partner round trip more.
 It must also be longer than the runs of one kind in a mixed stream, because each aged take of the write tag costs a pad lookup whose pads are dropped, and a write right behind it waits for a new prefetch.
 At 64, a read-only stream costs one extra lookup in 65 reads, and a mixed stream whose runs of one kind are at most 64 long costs none.
 In the same simulation the cluster reached a stranded tag 40 to 90 requests after it was taken.
 With the limit, a read-only stream kept the 10-cycle interval and the free list never fell below 168 tags, and in a write-only stream it never fell below 190.
+These are the one-sided streams of the bench run ``test=refill``, whose keystream sends sets in tag order.
+With alternating runs of 64 writes and 65 reads, which reach the 130 requests, the free list never fell below 103 tags.
 With runs of 100 reads between writes, the extra lookups were one a run and the interval stayed at 10 cycles.
 
 Each write beat is XORed with its pad as it arrives and goes into the ciphertext buffer, which holds two packets (eight blocks).
@@ -391,6 +399,9 @@ The four port handshake registers are the exception.
 They are low from the first edge at which the pin is low and leave reset with the internal logic.
 The pin thus loads five flops, ``core_reset_n`` and these four.
 The copy ``output_valid`` that the decryptor's logic reads stays on the internal reset, so it can differ from ``fab_rsp_valid`` in the one cycle between the two edges, while everything behind it is about to be reset.
+
+ks_ingress holds ``head_valid`` and the FIFO pop low while the internal reset is asserted, so ``fill_store``, ``fill_discard`` and ``fill_grant`` stay low and the head is kept from the second edge of a core reset.
+At the first edge the head can still be stored or discarded as usual.
 
 ``rst_ks_n`` is used as it comes by the ``clk_ks`` side of ks_ingress, which clears the input register and ``ks_ready``.
 The FIFO pointers, the storage, the clear handshake registers and the synchronizers have no reset.

@@ -30,7 +30,7 @@ A response that fails is delivered with poison.
 The pads are single-use, as counter mode demands.
 A tag that has been used goes back to EMPTY and waits for a new set of pads, and a pad for a tag that is still in use or already full waits at the FIFO head.
 Tags are handed out in the order in which their pad sets were completed, which is the order in which the cluster sends sets, so the FIFO head is almost always for the oldest tag in use.
-A held tag is given to a request of the other kind once a limited number of those requests have passed it, so that a stream of reads alone or writes alone cannot keep the cluster waiting at that tag until the free list runs dry.
+A held tag is given to a request of the other kind once a limited number of those requests have passed it, so that no stream, of one kind or of runs of both, can keep the cluster waiting at that tag until the free list runs dry.
 
 GHASH arithmetic
 ----------------
@@ -204,12 +204,20 @@ For both together, the ``clk_ks`` side must see the core reset while its own res
 The core reset reaches it through two ``clk_core`` registers (the input register and the reset flag in ``ks_ingress``) and the two stages of a ``sync_cell`` on ``clk_ks``, and the clear request is registered at the next ``clk_ks`` edge.
 From the fall of ``rst_core_n`` this takes at most two ``clk_core`` cycles (1.9 ns), one ``clk_ks`` cycle until the first stage samples, one more if that stage goes metastable, and two ``clk_ks`` edges, 5.7 ``clk_ks`` cycles in all, so an overlap of 8 ``clk_ks`` cycles is required.
 RTL simulation, which has no metastability, registered the request 2.9 to 4.4 ``clk_ks`` cycles after the fall.
+The same path gives the window in which the interface document has the ``clk_ks`` side see the core reset, which after the rise ends one edge sooner than it starts after the fall, because the edge at which the second stage clears still registers the old value.
+
 The FIFO clear is a four-phase handshake started only by the ``clk_ks`` side, so a short overlap either completes the clear or leaves both pointers alone.
-Its registers have no reset, so once requested the clear runs to its end, and the request is set again at every edge of the overlap.
-The request reaches the core side's acknowledge in three ``clk_core`` edges, and the acknowledge reaches the ``clk_ks`` side in two edges.
-The write pointer is cleared at the first ``clk_ks`` edge at which the acknowledge is seen.
-From the first edge after the overlap, the request is held for three edges and falls at the fourth.
-Its fall reaches the acknowledge in three ``clk_core`` edges, the fall of the acknowledge reaches the ``clk_ks`` side in two edges, and ``ks_ready`` can rise at the next edge.
+Its registers have no reset, so once requested the clear runs to its end whichever reset rises first, and the request and its hold count are set again at every edge at which the clear is requested.
+The request reaches the core side's acknowledge in three ``clk_core`` edges, four with a metastable first stage (3.4 ``clk_ks`` cycles).
+The ``clk_ks`` logic acts on the acknowledge at the third ``clk_ks`` edge after it rises, the fourth with a metastable first stage, so at the seventh edge after the request at the latest.
+It clears the write pointer at the first edge at which it acts on the acknowledge.
+It lowers the request at the fourth edge that acts on the acknowledge while the clear is no longer requested (``FLUSH_CYCLES`` = 3), however late the acknowledge comes, so the cleared pointer leads the falling request by at least three ``clk_ks`` cycles.
+The fall takes the same path back, and ``ks_ready`` rises at the edge that acts on the fall of the acknowledge, at most ten edges after the first of those four.
+
+With the joint minimum the request is registered at least 2.3 ``clk_ks`` cycles (8 less 5.7) before ``rst_ks_n`` rises, so at the fourth-last edge at which ``rst_ks_n`` is low at the latest.
+The acknowledge is then acted on by the fourth edge at which ``rst_ks_n`` is high, the request falls by the seventh, and ``ks_ready`` is high by the 14th cycle after ``rst_ks_n`` rises.
+After a shorter meeting the request can be registered at the last edge at which ``rst_ks_n`` is low, which gives the 17th cycle.
+The worst case is the one in which ``rst_ks_n`` rises first and ends the overlap, and a later rise of ``rst_core_n`` does not delay ``ks_ready``, since the core side of the handshake has no reset.
 When ``rst_ks_n`` ends the overlap, ``ks_ready`` rose at the eighth or ninth ``clk_ks`` edge at which ``rst_ks_n`` was high in RTL simulation.
 
 In shift mode ``scan_en`` is 1, both clocks run at 10 ns, and every clock gate is held open through its test enable.
@@ -321,6 +329,9 @@ Budgets
    * - spare cells
      - 3% of cell area in clusters of gates and scan flops
      - every point within 40 um of a cluster
+   * - reset pins to their first registers (``core_reset_n`` and the four port handshake registers, the keystream input side)
+     - up to about 350 um of wire from the east pins to the west corners
+     - 415 ps for ``rst_core_n`` and 583 ps for ``rst_ks_n`` (the period less the 500 ps input delay and 28 ps)
 
 Size
 ----
