@@ -249,7 +249,10 @@ The trunk and both buffers are ``dont_touch``, so that the tree builder and the 
 
 The three root clock gates (``u_pad``, ``u_req`` and ``u_rsp``) are fixed side by side in the row at the die centre before global placement (``flow/root_gates.tcl``), so that the placer draws their enable logic toward them.
 The tree builder builds everything below the centre buffer and the ``clk_ks`` tree from its east pin, with SLVT buffers and a skew bound of 40 ps.
-All clock gates are swapped to SLVT before the tree, because the leaf gates stand in the last level and the root gates at the top, and their delay is part of every insertion delay.
+The three root gates are swapped to SLVT before the tree, because they stand at the top of every gated branch and their delay is part of most insertion delays.
+The leaf gates stay RVT.
+About 1,100 of them hang on the ungated part of the tree (the tag tracker's and the configuration's gates, and the spares' gates), so their clock pins toggle with the link idle, and in SLVT their leakage and clock-pin power were a fifth of the idle standard-cell power.
+With RVT leaf gates the idle power fell from 14.3% to 12.6% of full load and the insertion delay rose from 227 to 299 ps (run record route_4).
 
 The SRAM clock pins stay on the tree.
 The tree builder balances them with the registers (286 to 300 ps against 229 to 301 ps at the slow corner, routed), whereas hanging them by hand on the nearest last-level net of the pad store's tree left the far banks 100 um from any such net and up to 827 ps late.

@@ -4,18 +4,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Swap the clock gates to SLVT
-# The leaf gates stand in the last level of the tree and the root gates at its top, so their
-# delay counts twice in the insertion delay. Kept spare gates stay as they are.
+# Swap the root clock gates to SLVT
+# They stand at the top of every gated branch, so their delay is in most insertion delays. The
+# leaf gates stay RVT: over a thousand of them hang on the ungated tree, and in SLVT their
+# leakage and clock-pin power were a fifth of the idle power.
 set swapped 0
-foreach inst [$block getInsts] {
+foreach gate [get_cells {u_pad.u_root_gate.* u_req.u_root_gate.* u_rsp.u_root_gate.*}] {
+  set inst [$block findInst [get_full_name $gate]]
   set master [[$inst getMaster] getName]
-  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} $master -> size] && ![$inst isDoNotTouch]} {
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} $master -> size]} {
     $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
     incr swapped
   }
 }
-puts "Swapped $swapped clock gates to SLVT"
+puts "Swapped $swapped root clock gates to SLVT"
 
 # Check the root gates
 set root_gates [get_cells {u_pad.u_root_gate.* u_req.u_root_gate.* u_rsp.u_root_gate.*}]
