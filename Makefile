@@ -42,9 +42,12 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) signoff-run
 
+# Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
+
 signoff-run:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
 
