@@ -27,7 +27,7 @@ module fabric_master (
   bit ready_hold = 0;
   longint request_spacing = 0;
 
-  // Offer the first queued beat at this edge, even in reset
+  // Offer the first queued beat at this edge, even in reset; edges count from 1 as core_cycle does
   longint offer_edge = -1;
 
   // Edge at which the last request's first beat was taken
@@ -71,10 +71,14 @@ module fabric_master (
     return requests.size();
   endfunction
 
+  function longint spacing_of(fabric_request request);
+    return (request.spacing >= 0) ? request.spacing : request_spacing;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       stalled = 0;
-      if (core_cycle == offer_edge && requests.size() > 0) begin
+      if (core_cycle + 1 == offer_edge && requests.size() > 0) begin
         req_valid <= 1;
         req_header <= requests[0].beat_header(0);
         req_data <= requests[0].data[0];
@@ -108,7 +112,7 @@ module fabric_master (
       // Offer the next beat, held until taken, with first beats spaced
       if (req_valid && !req_ready) begin
         req_valid <= 1;
-      end else if (requests.size() > 0 && gap_left == 0 && (beat != 0 || core_cycle + 1 >= last_start + request_spacing)) begin
+      end else if (requests.size() > 0 && gap_left == 0 && (beat != 0 || core_cycle + 1 >= last_start + spacing_of(requests[0]))) begin
         req_valid <= 1;
         req_header <= requests[0].beat_header(beat);
         req_data <= requests[0].data[beat];

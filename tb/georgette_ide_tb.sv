@@ -213,19 +213,22 @@ module georgette_ide_tb;
 
   // Helpers
 
+  // Tasks step on falling edges. A task that resumed on a rising edge would race the
+  // clocked processes at that edge, and simulators order the two differently.
   task automatic cycles(int count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) @(negedge clk_core);
   endtask
 
   task automatic ks_cycles(int count);
-    repeat (count) @(posedge clk_ks);
+    repeat (count) @(negedge clk_ks);
   endtask
 
   function automatic bit [35:0] pick_address();
     bit [35:0] address;
     if (recent_addresses.size() > 0 && random.chance(30))
       return recent_addresses[random.range(0, recent_addresses.size() - 1)];
-    address = {random.next32(), 4'(random.next32())};
+    address[35:4] = random.next32();
+    address[3:0] = 4'(random.next32());
     recent_addresses.push_back(address);
     if (recent_addresses.size() > 32) void'(recent_addresses.pop_front());
     return address;
@@ -314,10 +317,10 @@ module georgette_ide_tb;
     rst_core_n = 0;
     keystream.reset_hold = 1;
     ks_cycles(24);
-    @(posedge clk_core);
-    rst_core_n <= 1;
     keystream.reset_hold = 0;
-    model.core_release_cycle = core_cycle + 2;
+    cycles(1);
+    rst_core_n = 1;
+    model.core_release_cycle = core_cycle + 1;
     cycles(4);
   endtask
 
@@ -342,34 +345,34 @@ module georgette_ide_tb;
                && waited < 4000);
   endtask
 
-  // Core reset of length cycles, with the model forked where the fill order is open.
-  // A busy reset falls in the middle of a cycle with the core outputs high.
+  // Core reset, low at exactly length edges, with the model forked where the fill order is open.
+  // A busy reset falls in a cycle with the core outputs high.
   task automatic core_reset(int length, bit offer_first = 1, int fifo_clear = 0, bit busy = 0);
     if (busy) wait_busy_outputs();
-    else @(posedge clk_core);
-    rst_core_n <= 0;
+    else cycles(1);
+    rst_core_n = 0;
     fabric.flush();
     traffic_on = 0;
-    @(posedge clk_core);
     model.core_reset();
     if (fifo_clear > 0) model.fork_fifo_clear(fifo_clear > 1);
-    repeat (length - 2) @(posedge clk_core);
+    cycles(length - 1);
 
-    // Offer at the edge that releases the reset
+    // Offer from the last edge in reset, so valid is high at the edge that releases it
     if (offer_first) begin
       send(first_request());
       fabric.offer_edge = core_cycle + 1;
     end
-    @(posedge clk_core);
-    rst_core_n <= 1;
-    model.core_release_cycle = core_cycle + 2;
+    cycles(1);
+    rst_core_n = 1;
+    model.core_release_cycle = core_cycle + 1;
   endtask
 
+  // Keystream reset, low at length edges of clk_ks from the edge after the request.
   // fifo_clear: 1 when the FIFO is certainly emptied, 2 when it may be kept
   task automatic ks_reset(int length, int fifo_clear = 0);
-    @(posedge clk_ks);
+    ks_cycles(1);
     keystream.reset_request = length;
-    @(posedge clk_ks);
+    ks_cycles(1);
     if (fifo_clear > 0) model.fork_fifo_clear(fifo_clear > 1);
     ks_cycles(length + 1);
   endtask
@@ -392,7 +395,7 @@ module georgette_ide_tb;
   endtask
 
   // Background traffic while traffic_on
-  always @(posedge clk_core) begin
+  always @(negedge clk_core) begin
     if (traffic_on && rst_core_n && fabric.queued() < traffic_depth) begin
       int pick;
       pick = random.range(0, traffic_read_percent + traffic_write_percent + traffic_config_percent - 1);
@@ -402,7 +405,11 @@ module georgette_ide_tb;
       end else if (pick < traffic_read_percent) send(read_request());
       else if (pick < traffic_read_percent + traffic_write_percent) send(write_request());
       else if (random.chance(80)) send(config_read(8'(random.chance(50) ? REG_STATUS : REG_COUNTER_FIRST + random.range(0, 7)), 0));
-      else send(make_request(4'(random.chance(50) ? 0 : random.range(6, 15)), pick_address()));
+      else begin
+        bit [3:0] opcode;
+        opcode = 4'(random.chance(50) ? 0 : random.range(6, 15));
+        send(make_request(opcode, pick_address()));
+      end
     end
   end
 
@@ -1352,6 +1359,97 @@ module georgette_ide_tb;
     cycles(8);
   endtask
 
+  // Fill count empty tags in tag order, with nothing on the free list or held before.
+  // The block holds the first for writes and the second for reads.
+  task automatic fill_in_order(int count, output int tags[$]);
+    tags.delete();
+    for (int t = 0; t < TAGS && tags.size() < count; t++)
+      if (model.tag_refillable(t)) tags.push_back(t);
+    if (tags.size() < count) report_error($sformatf("only %0d empty tags, %0d needed", tags.size(), count));
+    foreach (tags[i]) keystream.push_set(8'(tags[i]));
+    wait_keystream_drained();
+  endtask
+
+  function automatic fabric_request spaced(fabric_request request, int spacing);
+    request.spacing = spacing;
+    return request;
+  endfunction
+
+  task automatic expect_tag(fabric_request request, int tag, string what);
+    int waited;
+    waited = 0;
+    while (request.link_tag < 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (request.link_tag != tag)
+      report_error($sformatf("%s (%s) carried tag %0d, expected %0d", what, request.describe(), request.link_tag, tag));
+  endtask
+
+  // Writes pass over the read tag, then a read follows the last write's final beat by gap cycles.
+  // At the 64th write the read tag goes to writes and the next tag off the list becomes the read tag.
+  // With no tag to spare the list runs empty at the last write, and the read tag goes to writes then.
+  task automatic writes_then_read(int writes, int gap, bit no_spare);
+    int tags[$];
+    int fresh[$];
+    fabric_request written[$];
+    fabric_request read;
+    fabric_request write;
+    $display("bench: read %0d cycles after %0d writes, %0s", gap, writes, no_spare ? "free list empty" : "tags to spare");
+    use_free_tags();
+    wait_quiet();
+    fill_in_order(no_spare ? writes + 1 : writes + 3, tags);
+    for (int i = 0; i < writes; i++) begin
+      written.push_back(spaced(write_request(), 10));
+      send(written[i]);
+    end
+    read = spaced(read_request(), 4 + gap);
+    write = spaced(write_request(), 10);
+    send(read);
+    send(write);
+
+    // Writes take the write tag and then the list in order
+    foreach (written[i]) expect_tag(written[i], tags[(i == 0) ? 0 : i + 1], $sformatf("write %0d", i + 1));
+    if (no_spare) begin
+      expect_tag(read, tags[1], "read after the list ran empty");
+      fill_in_order(1, fresh);
+      expect_tag(write, fresh[0], "write after the list ran empty");
+    end else if (writes >= 64) begin
+      expect_tag(read, tags[writes + 1], "read after the read tag aged");
+      expect_tag(write, tags[1], "write after the read tag aged");
+    end else begin
+      expect_tag(read, tags[1], "read before the read tag aged");
+      expect_tag(write, tags[writes + 1], "write before the read tag aged");
+    end
+    wait_quiet();
+  endtask
+
+  // Reads pass over the write tag, and the 65th takes it as the list runs empty.
+  // The 66th follows by gap cycles, so with no gap it reaches the head in the cycle
+  // in which the read tag would be handed to writes.
+  task automatic reads_then_read(int gap);
+    int tags[$];
+    int fresh[$];
+    fabric_request reads[$];
+    fabric_request write;
+    $display("bench: 66th read %0d cycles after the 65th, which takes the aged write tag", gap);
+    use_free_tags();
+    wait_quiet();
+    fill_in_order(66, tags);
+    for (int i = 0; i < 66; i++) begin
+      reads.push_back(spaced(read_request(), (i < 65) ? 5 : 1 + gap));
+      send(reads[i]);
+    end
+    write = spaced(write_request(), 10);
+    send(write);
+    for (int i = 0; i < 64; i++) expect_tag(reads[i], tags[i + 1], $sformatf("read %0d", i + 1));
+    expect_tag(reads[64], tags[0], "read 65, on the aged write tag");
+    expect_tag(reads[65], tags[65], "read 66");
+    fill_in_order(1, fresh);
+    expect_tag(write, fresh[0], "write after the list ran empty");
+    wait_quiet();
+  endtask
+
   // Protocol model counterexamples, each with the rule that closed it
   task automatic test_protocol();
     fabric_request first;
@@ -1429,6 +1527,15 @@ module georgette_ide_tb;
     for (int i = 0; i < 3; i++) send(write_request());
     wait_quiet();
     check_registers(1);
+
+    $display("bench: a read meets the hand-over of the read tag to writes");
+    for (int gap = 0; gap < 4; gap++) writes_then_read(64, gap, 0);
+    writes_then_read(63, 0, 0);
+    for (int gap = 0; gap < 2; gap++) writes_then_read(3, gap, 1);
+    for (int gap = 0; gap < 3; gap++) reads_then_read(gap);
+    use_free_tags();
+    wait_quiet();
+    check_registers(1);
   endtask
 
   // Reads only or writes only at the required rate, timed over the second half.
@@ -1485,6 +1592,55 @@ module georgette_ide_tb;
     end
   endtask
 
+  // Runs of writes and reads in turn at the required rate, timed over the second half.
+  // Each run passes over the other kind's held tag 64 times, so the tag is handed on or
+  // taken just as the cluster comes round to it.
+  task automatic alternating_stream(int run_length, int runs, output real interval, output int lowest_free);
+    int count;
+    int done_base;
+    int done;
+    int sent;
+    int waited;
+    longint accepted_base;
+    real rounds;
+    count = run_length * runs;
+    done_base = model.packets_checked;
+    accepted_base = keystream.accepted;
+    done = 0;
+    sent = 0;
+    waited = 0;
+    lowest_free = TAGS;
+    partner.request_headers = 0;
+    fabric.request_spacing = 10;
+    $display("bench: %0d runs of %0d writes or reads in turn, one request every %0d cycles", runs, run_length, fabric.request_spacing);
+    while (done < count && waited < count * 40) begin
+      // Keep requests waiting at the port
+      while (sent < count && fabric.queued() < 4) begin
+        send(((sent / run_length) % 2 == 0) ? write_request() : read_request());
+        sent++;
+      end
+
+      // Time the second half
+      if (done >= count / 2 && !partner.measure_requests) begin
+        $display("bench: requests timed from cycle %0d, keystream at tag %0d", core_cycle, keystream.next_tag);
+        partner.measure_requests = 1;
+      end
+      if (model.free_count_low() < lowest_free) lowest_free = model.free_count_low();
+      cycles(1);
+      waited++;
+      done = model.packets_checked - done_base;
+    end
+    partner.measure_requests = 0;
+    fabric.request_spacing = 0;
+    if (done < count) report_error($sformatf("alternating stream: %0d of %0d requests sent after %0d cycles", done, count, waited));
+
+    interval = partner.request_headers > 1 ? real'(partner.request_last - partner.request_first) / real'(partner.request_headers - 1) : 0.0;
+    rounds = real'(keystream.accepted - accepted_base) / 3.0 / real'(TAGS);
+    $display("bench: %0d request headers timed, %0.2f keystream rounds, at least %0d tags on the free list with the held ones",
+             partner.request_headers, rounds, lowest_free);
+    if (rounds < 3.0) report_error($sformatf("alternating stream covered %0.2f keystream rounds, expected 3", rounds));
+  endtask
+
   // Use the two oldest tags with a read and a write until every keystream beat has reached its tag
   task automatic drain_keystream();
     int rounds;
@@ -1508,6 +1664,8 @@ module georgette_ide_tb;
   task automatic test_refill();
     real read_interval;
     real write_interval;
+    real alternating_interval;
+    int lowest_free;
     keystream.auto_fill = 0;
     power_up();
 
@@ -1593,6 +1751,7 @@ module georgette_ide_tb;
     keystream.auto_fill = 1;
     one_sided_stream(0, 800, read_interval);
     one_sided_stream(1, 800, write_interval);
+    alternating_stream(64, 14, alternating_interval, lowest_free);
 
     // Stop the cluster and let its last sets reach their tags
     keystream.auto_fill = 0;
@@ -1606,10 +1765,14 @@ module georgette_ide_tb;
     // Compare at the two decimals printed, so that one cycle of jitter at the ends does not count
     $display("FIGURE read_only_interval_cycles %0.2f", read_interval);
     $display("FIGURE write_only_interval_cycles %0.2f", write_interval);
+    $display("FIGURE alternating_interval_cycles %0.2f", alternating_interval);
+    $display("FIGURE alternating_free_tags_lowest %0d", lowest_free);
     if ($rtoi(read_interval * 100.0 + 0.5) > 1000 || read_interval == 0.0)
       report_error($sformatf("read-only stream: a read every %0.2f cycles, limit 10", read_interval));
     if ($rtoi(write_interval * 100.0 + 0.5) > 1000 || write_interval == 0.0)
       report_error($sformatf("write-only stream: a write every %0.2f cycles, limit 10", write_interval));
+    if ($rtoi(alternating_interval * 100.0 + 0.5) > 1000 || alternating_interval == 0.0)
+      report_error($sformatf("alternating stream: a request every %0.2f cycles, limit 10", alternating_interval));
   endtask
 
   // Run the chosen test

@@ -71,11 +71,17 @@ module keystream_source (
     random = new(value ^ 64'h33);
   endfunction
 
+  function bit [255:0] random_pads();
+    block_t upper;
+    upper = random.block();
+    return {upper, random.block()};
+  endfunction
+
   function void push(bit [7:0] beat_tag, bit [2:0] beat_position);
     beat_t beat;
     beat.tag = beat_tag;
     beat.position = beat_position;
-    beat.data = {random.block(), random.block()};
+    beat.data = random_pads();
     beat.idle_before = pause_next;
     pause_next = 0;
     beats.push_back(beat);
@@ -119,7 +125,7 @@ module keystream_source (
     // A fresh set makes a mix of two sets visible
     if (restart_fresh)
       for (int i = 0; i < beats.size() && i < 3; i++)
-        if (beats[i].tag == set_tag) beats[i].data = {random.block(), random.block()};
+        if (beats[i].tag == set_tag) beats[i].data = random_pads();
   endfunction
 
   // Sets in hand: on the free list, in the FIFO or not yet sent
@@ -210,7 +216,7 @@ module keystream_source (
         if (!rst_n) offer_at_release = 0;
       end else begin
         valid <= 0;
-        data <= {random.block(), random.block()};
+        data <= random_pads();
         tag <= 8'(random.next32());
         position <= 3'(random.next32());
       end

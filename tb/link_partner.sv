@@ -49,6 +49,10 @@ module link_partner (
   longint write_first = 0;
   longint write_last = 0;
   bit measure_writes = 0;
+  longint request_headers = 0;
+  longint request_first = 0;
+  longint request_last = 0;
+  bit measure_requests = 0;
   longint credit_short_cycles = 0;
   longint no_tag_cycles = 0;
   longint responses_sent = 0;
@@ -211,13 +215,22 @@ module link_partner (
         bit write_done;
         line_t plaintext;
         bit [3:0] kind;
+        int packets_before;
+        bit header;
         kind = tx_flit[3:0];
-        if (!model.write_open && kind == KIND_WRITE && measure_writes) begin
+        packets_before = model.packets_checked;
+        model.tx_flit(tx_flit, write_done, plaintext);
+        header = model.packets_checked != packets_before;
+        if (header && kind == KIND_WRITE && measure_writes) begin
           if (write_headers == 0) write_first = core_cycle;
           write_headers++;
           write_last = core_cycle;
         end
-        model.tx_flit(tx_flit, write_done, plaintext);
+        if (header && measure_requests) begin
+          if (request_headers == 0) request_first = core_cycle;
+          request_headers++;
+          request_last = core_cycle;
+        end
         if (write_done) memory[model.last_write_address] = plaintext;
         credit_returns.push_back(core_cycle + credit_delay);
       end

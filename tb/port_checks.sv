@@ -38,10 +38,10 @@ module port_checks (
       report_error($sformatf("core output not low after an edge in reset: fab_req_ready %b fab_rsp_valid %b link_tx_valid %b link_rx_credit %b",
                              fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit));
 
-    // Check ready and credit in the first cycle after the reset
-    if (core_reset_seen && core_high_edges == 1 && {fab_req_ready, link_rx_credit} !== 2'b00)
-      report_error($sformatf("core output not low in the first cycle after the reset: fab_req_ready %b link_rx_credit %b",
-                             fab_req_ready, link_rx_credit));
+    // Check the outputs in the first cycle after the reset, which begins at the first edge with it high
+    if (core_reset_seen && core_high_edges == 1 && {fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit} !== 4'b0000)
+      report_error($sformatf("core output not low in the first cycle after the reset: fab_req_ready %b fab_rsp_valid %b link_tx_valid %b link_rx_credit %b",
+                             fab_req_ready, fab_rsp_valid, link_tx_valid, link_rx_credit));
 
     // No unknowns once the reset has acted
     if (core_reset_seen && !core_low_before) begin

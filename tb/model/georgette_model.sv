@@ -238,8 +238,11 @@ package georgette_model_pkg;
       return range(0, 99) < percent;
     endfunction
 
+    // Draw the halves in turn, since simulators evaluate the operands of a concatenation in different orders
     function block_t block();
-      return {next64(), next64()};
+      bit [63:0] upper;
+      upper = next64();
+      return {upper, next64()};
     endfunction
 
     function line_t line();
@@ -265,6 +268,10 @@ package georgette_model_pkg;
     bit [3:0] answer_status;
     block_t answer_data;
     longint answer_cycle;
+    int link_tag;
+
+    // Cycles from the first beat of the request before to this one's, or -1 for the master's setting
+    int spacing;
 
     function new(bit [3:0] opcode, bit [35:0] address);
       this.opcode = opcode;
@@ -281,6 +288,8 @@ package georgette_model_pkg;
       answer_status = 0;
       answer_data = '0;
       answer_cycle = -1;
+      link_tag = -1;
+      spacing = -1;
     endfunction
 
     function int beats();
@@ -567,6 +576,7 @@ package georgette_model_pkg;
     bit [15:0] next_sequence;
     int tx_credits;
     fabric_request tx_expect[$];
+    fabric_request carrier [TAGS];
     read_record pending [TAGS];
     read_record new_reads[$];
     read_expect active [bit [15:0]];
@@ -629,7 +639,10 @@ package georgette_model_pkg;
       next_sequence = 0;
       tx_credits = 0;
       tx_expect.delete();
-      for (int t = 0; t < TAGS; t++) pending[t] = null;
+      for (int t = 0; t < TAGS; t++) begin
+        pending[t] = null;
+        carrier[t] = null;
+      end
       new_reads.delete();
       active.delete();
       onebeat.delete();
@@ -1000,6 +1013,12 @@ package georgette_model_pkg;
         report_error($sformatf("link header sent with %0d transmit credits", tx_credits + 1));
       count_seen(kind == KIND_WRITE ? CNT_WRITES_SENT : CNT_READS_SENT, core_cycle);
       packets_checked++;
+      request.link_tag = tag;
+
+      // A tag stays with its request until the write packet has left or the read's last beat
+      if (carrier[tag] != null)
+        report_error($sformatf("tag %0d carried by two outstanding requests: %s and %s", tag, carrier[tag].describe(), request.describe()));
+      carrier[tag] = request;
 
       // Tag: one of the first two on the free list
       kept.delete();
@@ -1023,7 +1042,6 @@ package georgette_model_pkg;
       if (kind == KIND_READ) begin
         read_record read;
         read = new(request, tag, sequence_number, candidates[0].pads[tag]);
-        if (pending[tag] != null) report_error($sformatf("tag %0d sent while a read still holds it", tag));
         pending[tag] = read;
         new_reads.push_back(read);
       end else begin
@@ -1069,6 +1087,7 @@ package georgette_model_pkg;
           report_error($sformatf("write tag %0d tag flit %032h, expected %024h00000000", write_tag, flit, tag_value));
       end
       foreach (candidates[i]) candidates[i].release_tag(write_tag, fill_limit());
+      carrier[write_tag] = null;
       plaintext = write_request.data;
       last_write_address = write_request.address;
       return 1;
@@ -1207,6 +1226,7 @@ package georgette_model_pkg;
           read.in_response = 0;
         end else begin
           pending[read.tag] = null;
+          carrier[read.tag] = null;
           foreach (candidates[i]) candidates[i].release_tag(read.tag, fill_limit());
         end
         return;
