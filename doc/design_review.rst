@@ -196,12 +196,12 @@ A row whose cover is not yet built says so.
      - A read is sent in the cycle in which the read tag is handed to writes, so the read and the next write carry the same tag. The interface put the aged hand-over right after the 64th write, and the microarchitecture in the cycle of the next pop.
      - high
      - The RTL already blocks the hand-over in any cycle in which a read is sent. That read takes the read tag, and a tag popped in the same cycle goes to the write slot. After the 64th write the two cannot even meet, since that write's last three beats hold the head past the pop. The interface now gives the cycle of the pop, and both documents state the rule.
-     - not covered by a test: hand-overs occur in ``test=refill``, ``test=duplicates`` and ``test=protocol``, but no bench run sends a read in the cycle of one
+     - bench run ``test=refill``: a read sent in the cycle of the aged hand-over and of the ordinary one, with the tag of each request checked
    * - R37
      - The age restarts when the read tag is handed to writes, so with alternating runs of 64 writes and 64 reads a tag is held for about twice the 64 requests from which the limit was argued.
      - medium
-     - The restart is the interface's rule and stays. A held tag is passed over by at most 64 writes and one read as the read tag and 64 reads as the write tag, so it is carried by the 130th request after it left the free list at the latest, about half the 254 after which a stranded tag emptied the free list. The interface states the bound, and the microarchitecture adds that alternating runs of 64 writes and 65 reads, which reach it, kept at least 103 free tags in RTL simulation.
-     - not covered by a test: no bench run sends runs of both kinds or prints the free-list minimum
+     - The restart is the interface's rule and stays. A held tag is passed over by at most 64 writes and one read as the read tag and 64 reads as the write tag, so it is carried by the 130th request after it left the free list at the latest, about half of the tags that are not in flight. The interface states the bound.
+     - bench run ``test=refill``: alternating runs of 64 writes and 64 reads against a 200-cycle partner over three keystream rounds (``FIGURE alternating_interval_cycles`` 10.00, ``alternating_free_tags_lowest`` 128)
    * - R38
      - After an aged take of the write tag, the lookups of the taken tag and of the next write tag could both be in flight, and returned pads carry no tag, so the number of pad sets to drop was not fixed.
      - medium

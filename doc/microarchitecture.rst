@@ -362,16 +362,11 @@ If the free list is empty, the ordinary hand-over applies.
 An aged hand-over never starts a pop of its own, because the pop for the empty write slot would then land on the handed-over tag.
 
 The limit of 64 lies between two bounds.
-It must stay far below the number of requests after which a stranded tag has emptied the free list, which is most of the 256 tags (254 requests in that simulation, with about 25 reads in flight).
-Because the age restarts at the hand-over, a tag is carried by the 130th request after it left the free list at the latest (interface, Tags and pads).
-That is about half of those 254, and a read that carries it holds it for one partner round trip more.
+It must stay far below the number of requests after which a stranded tag has emptied the free list, which is most of the 256 tags less those in flight (about 25 reads at a 200-cycle round trip).
+Because the age restarts at the hand-over, a tag is carried by the 130th request after it left the free list at the latest (interface, Tags and pads), about half of that, and a read that carries it holds it for one partner round trip more.
 It must also be longer than the runs of one kind in a mixed stream, because each aged take of the write tag costs a pad lookup whose pads are dropped, and a write right behind it waits for a new prefetch.
 At 64, a read-only stream costs one extra lookup in 65 reads, and a mixed stream whose runs of one kind are at most 64 long costs none.
-In the same simulation the cluster reached a stranded tag 40 to 90 requests after it was taken.
-With the limit, a read-only stream kept the 10-cycle interval and the free list never fell below 168 tags, and in a write-only stream it never fell below 190.
-These are the one-sided streams of the bench run ``test=refill``, whose keystream sends sets in tag order.
-With alternating runs of 64 writes and 65 reads, which reach the 130 requests, the free list never fell below 103 tags.
-With runs of 100 reads between writes, the extra lookups were one a run and the interval stayed at 10 cycles.
+The bench run ``test=refill``, whose keystream sends sets in tag order, checks the result: read-only, write-only and alternating streams (runs of 64 writes and 64 reads) each keep one request every 10 cycles against a 200-cycle partner over three keystream rounds, and in the alternating one the free list never fell below 128 tags (``FIGURE alternating_free_tags_lowest``).
 
 Each write beat is XORed with its pad as it arrives and goes into the ciphertext buffer, which holds two packets (eight blocks).
 The request multiplier runs each write's eight steps in order, and its result plus ``L*H`` plus pad 4 gives the tag.
