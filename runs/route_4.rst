@@ -94,3 +94,45 @@ What stays open
 Most of the idle power is still the ungated part of the tree, which reaches the tag tracker's and the configuration's leaf gates.
 A root gate for those units would take it away, but it needs an enable that covers every fill, request, response and configuration write, and was not built.
 The ratio also depends on which parasitics the check reads: its own extraction gave about a fifth less full-load power than sign-off's, so the check should be run after the sign-off, as ``make signoff`` does.
+
+Whole sign-off from a clean checkout
+------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 0f375b2 with an empty build folder and an empty ``HOME``: synthesis, the layout to GDS, the ECO stage (no endpoint below its margins, so the routed layout passed through), the whole sign-off and the own checks.
+The sign-off's summary lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  grid         7 of 7 items passed, 116 s
+   PASS  macros       7 of 7 items passed, 233 s
+   PASS  crossings    6 of 6 items passed, 277 s
+   PASS  bench        16 of 16 items passed, 314 s
+   PASS  equiv        6 of 6 items passed, 322 s
+   PASS  coverage     3 of 3 items passed, 332 s
+   PASS  lvs          7 of 7 items passed, 558 s
+   PASS  electrical   13 of 13 items passed, 748 s
+   PASS  parasitics   3 of 3 items passed, 750 s
+   PASS  corners      11 of 11 items passed, 755 s
+   PASS  slack        36 of 36 items passed, 756 s
+   PASS  gatesim      24 of 24 items passed, 1366 s
+   PASS  drc          3 of 3 items passed, 1392 s
+   PASS  rtl          7 of 7 items passed, 1394 s
+   PASS  mutants      2 of 2 items passed, 1503 s
+   PASS  routing      6 of 6 items passed, 1553 s
+   PASS  power        4 of 4 items passed, 1558 s
+   PASS  ir           2 of 2 items passed, 1784 s
+   PASS  exceptions   3 of 3 items passed, 2215 s
+   PASS  clocks       16 of 16 items passed, 2216 s
+   PASS  constrained  19 of 19 items passed, 2216 s
+   PASS  sdc          23 of 23 items passed, 2217 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS georgette_ide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two mutants that survive are in rtl/tag_tracker.sv: a constant bit of the tag-state index behind ``tag_busy`` (line 216) and the stale-tag compare of ``pending_hit`` (line 163), whose input A0 ties off for stepping A1.
+Coverage was 99.55% of lines and 99.62% of branches.
+The own checks of that run are in the README's targets table.
