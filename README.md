@@ -11,49 +11,53 @@ The routed A0 layout: link pins south, fabric pins north, keystream west, clocks
 
 ## Targets
 
-The whole sign-off run (`signoff run signoff/georgette_ide.toml`) on the RTL and scripts of commit a0585fc gave **SIGNOFF PASS** for A0. The own checks (`make check-own`) passed on the same layout, `check-scan` after its chain trace was allowed deeper repeater trees (the trace, not the layout, had stopped short).
+One `make signoff` from a clean checkout of commit 0f375b2 (synthesis, layout to GDS, the ECO stage, the whole `signoff run signoff/georgette_ide.toml --record` and `make check-own`) gave **SIGNOFF PASS** for A0 (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check passed; the run took 67 minutes at 8 threads.
+Later commits change documents and records only.
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup slack, both modes, SS | at least 0 | +62.7 ps (func), +577 ps (shift) | sign-off slack |
-| hold slack, both modes, every corner | at least 0 | +7.5 ps (FF) | sign-off slack |
-| `clk_core` skew | at most 80 ps | 49.3 ps (sign-off: 36.2 ps) | `check-clock` |
-| `clk_core` insertion delay | at most 350 ps | 208.4 ps at nominal SS (sign-off mean arrival with derates and the port driver: 263.5 ps) | `check-clock` |
-| SLVT share of cells | at most 35% | 8.4% | `check-vt` |
-| standard-cell idle power against full load | at most 15% | 13.9% (5.46 against 39.38 mW) | `check-power` |
-| flops behind clock gates | at least 90% | 98.7% (18,382 of 18,631) | `check-gating` |
-| static IR drop per rail, 1.2 mW on each SRAM | at most 3% | VDD 1.39%, VSS 1.13% (estimate) | sign-off ir |
+| setup slack, both modes, SS | at least 0 | +41.7 ps (func), +446 ps (shift) | sign-off slack |
+| hold slack, both modes, every corner | at least 0 | +9.9 ps (FF) | sign-off slack |
+| `clk_core` skew | at most 80 ps | 32.2 ps (sign-off: 30.1 ps) | `check-clock` |
+| `clk_core` insertion delay | at most 350 ps | 299.1 ps at nominal SS (sign-off mean arrival with derates and the port driver: 269.4 ps) | `check-clock` |
+| SLVT share of cells | at most 35% | 5.89% | `check-vt` |
+| standard-cell idle power against full load | at most 15% | 12.60% (4.70 against 37.27 mW, sign-off's SS parasitics) | `check-power` |
+| flops behind clock gates | at least 90% | 98.49% | `check-gating` |
+| static IR drop per rail, 1.2 mW on each SRAM | at most 3% | VDD 1.47%, VSS 1.23% (estimate) | sign-off ir |
 | spare cells | 3% of cell area, every point within 40 um | 3.53%, 35.7 um | `check-spares` |
-| write interval | at most 10 cycles | 8.0 | bench `test=workload` |
-| read response interval | at most 10 cycles | 8.0 | bench `test=workload` |
+| write interval | at most 10 cycles | 8.0 (mixed), 10.0 (writes alone at one every 10 cycles) | bench `test=workload`, `test=refill` |
+| read response interval | at most 10 cycles | 8.0 (mixed), 10.0 (reads alone at one every 10 cycles, 200-cycle partner) | bench `test=workload`, `test=refill` |
 | response latency | at most 5 cycles | 5 | bench `test=workload` |
-| synthesized cells | at most 1.5 x 96,000 | 78,389 | sign-off size |
+| synthesized cells | at most 1.5 x 96,000 | 77,660 | sign-off size |
 | DRC, LVS, routing | clean | 0 violations, pass | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 100% with two listed exclusions (99.5% and 99.6% without) | sign-off coverage |
-| mutants | 85% and 70% caught | 100% and 95% | sign-off mutants |
+| coverage | 90% of lines and branches | 99.55% of lines, 99.62% of branches | sign-off coverage |
+| mutants | 85% and 70% caught | 96.7% (29 of 30) and 95% (19 of 20); the survivors are listed below | sign-off mutants |
 | scan chains | every chain shifts | 32 of 32 | `check-scan` |
 | control outputs after reset | none unknown | 0 in RTL and netlist | `check-reset-x` |
 
+The one-sided streams are offered at the required rate, not faster, because only then is a held tag passed over; 10.0 is therefore the best such a run can show.
+The idle power figure depends on the parasitics: with the check's own extraction, which it uses when no sign-off run has left newer ones, the full load reads about a fifth lower (runs/route_4.rst).
 The runs and their records are in runs/ (runs/README.rst has the table), and runs/signoff.csv holds the recorded sign-off figures.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 4194521.
+The RTL was frozen at commit 4194521 and changed once after that, at commit b2b517f, for two review findings that new bench checks showed failing on the frozen RTL (doc/design_review.rst, R32 and R34): held tags now have an age limit of 64 requests, so that a stream of reads alone or writes alone keeps its rate, and the four port handshake registers also reset from the pin, so that they fall at the first edge of `rst_core_n`.
 The outline is fixed: die 258.341 x 162.213 um, core 256.284 x 160.11 um (41,034 um2, 1.60:1), set outright in flow/config.mk.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
 ## What is closed and what is open
 
-Closed for A0: the specification and interface, the protocol models, the full RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing and GDS, and the whole sign-off with the own checks, all on the full-size design.
+Closed for A0: the specification and interface, the protocol models, the full RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS, the hand-off views, and the whole sign-off with the own checks from a clean checkout, all on the full-size design.
 
 Open:
 
 - Stepping A1 (stale-pad guard and keystream prefetch) is not built. A0 carries its hooks (the stale bit from a kept tie cell, the held sequences, the tied-off OR input of the pad store gate), and the review rows R7, R15 and R28 wait for it.
-- No ECO stage was written, because the routed A0 database had no violation left to fix.
-- The global route ends 6 to 7 tracks over the router's adjusted capacity on a few gcell edges by the macro pins, which detailed routing clears.
-- The idle power ratio has little margin (13.9% against 15%).
-- A last review of the changed plan found two faults that are not fixed: a read-only stream can strand the tag held for writes and slow reads to about 10.8 cycles with a slow partner (R32), and `fab_req_ready` falls one edge after the internal reset (R34). Both need RTL changes after the freeze.
+- The ECO stage had nothing to repair on A0 and passed the routed layout through; it was tried with raised margins on the earlier layout (doc/integration.rst).
+- Most of the idle power is the ungated part of the clock tree, which reaches the tag tracker's and the configuration's leaf gates; a root gate for those units was not built (runs/route_4.rst).
+- The global route ends a few tracks over the router's adjusted capacity on some gcell edges by the macro pins, which detailed routing clears.
+- The review rows that no test covers are listed as such in doc/design_review.rst.
+- Two mutants survive the bench: a constant bit of the tag-state index behind `tag_busy` (rtl/tag_tracker.sv line 216) and the compare of the stale tag in `pending_hit` (line 163), whose input A0 ties off for A1. No test has been written for them yet.
 - The locked planned size is 96,000 cells, where the requirements estimate about 48,000; the first synthesis counted 78,389, and the specification's planned size follows that count.
 
 ## Documents
@@ -68,6 +72,7 @@ Open:
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
 | checks/README.rst | the own checks, their limits and how each was seen to fail |
 | runs/ | run table and run records |
+| doc/integration.rst | the final layout, the ECO stage and the hand-off views |
 | tools/README.rst | the synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs |
 
 ## Tools needed
@@ -83,9 +88,11 @@ rumur is needed only for `make model`.
 | `make synth` | synthesis of the RTL |
 | `make place` | the flow through global placement, with its checks |
 | `make final` | the flow to GDS |
+| `make eco` | the ECO stage on the routed layout, whose output sign-off and the own checks read |
+| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC) in build/views |
 | `make equivalence` | equivalence of the last netlist with the RTL (`make equivalence-placed` for the placed netlist) |
 | `make check-own` | the own checks on the final layout |
-| `make signoff` | rebuilds to GDS from a clean build folder, then runs the whole sign-off and the own checks |
+| `make signoff` | rebuilds to GDS and through the ECO stage from a clean build folder, then runs the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make model` | the protocol models (not in CI) |
 
 ## Test command
