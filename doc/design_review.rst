@@ -196,7 +196,7 @@ A row whose cover is not yet built says so.
      - A read is sent in the cycle in which the read tag is handed to writes, so the read and the next write carry the same tag. The interface put the aged hand-over right after the 64th write, and the microarchitecture in the cycle of the next pop.
      - high
      - The RTL already blocks the hand-over in any cycle in which a read is sent. That read takes the read tag, and a tag popped in the same cycle goes to the write slot. After the 64th write the two cannot even meet, since that write's last three beats hold the head past the pop. The interface now gives the cycle of the pop, and both documents state the rule.
-     - bench run ``test=refill``: a read sent in the cycle of the aged hand-over and of the ordinary one, with the tag of each request checked
+     - bench run ``test=protocol``: a read sent right after the aged hand-over and in the cycle of the ordinary one, with the tag of each request checked
    * - R37
      - The age restarts when the read tag is handed to writes, so with alternating runs of 64 writes and 64 reads a tag is held for about twice the 64 requests from which the limit was argued.
      - medium

@@ -27,7 +27,7 @@ module fabric_master (
   bit ready_hold = 0;
   longint request_spacing = 0;
 
-  // Offer the first queued beat at this edge, even in reset; edges count from 1 as core_cycle does
+  // Offer the first queued beat at this edge, even in reset (edge n is the one after which core_cycle is n)
   longint offer_edge = -1;
 
   // Edge at which the last request's first beat was taken

@@ -930,6 +930,11 @@ module georgette_ide_tb;
   // then read them one at a time, so each second set waits at the FIFO head for its tag
   task automatic tag_sweep(int tag_bit, int half);
     int tags[$];
+    int taken[$];
+    int write_tag;
+    int read_tag;
+    int next;
+    int passes;
     int waited;
     $display("bench: tag sweep over bit %0d = %0d", tag_bit, half);
     tags.delete();
@@ -937,9 +942,28 @@ module georgette_ide_tb;
     foreach (tags[i]) keystream.push_set(8'(tags[i]));
     wait_keystream_drained();
 
-    // The oldest tag is held for writes, so reads take it last
-    for (int i = 1; i < tags.size(); i++) keystream.push_set(8'(tags[i]));
-    keystream.push_set(8'(tags[0]));
+    // Order the reads' tags: the oldest is held for writes and taken by the read that
+    // has passed over it 64 times, and the next off the list is then held for writes
+    taken.delete();
+    write_tag = tags[0];
+    read_tag = tags[1];
+    next = 2;
+    passes = 0;
+    for (int i = 1; i < tags.size(); i++) begin
+      if (passes == HELD_AGE_LIMIT) begin
+        taken.push_back(write_tag);
+        write_tag = tags[next++];
+        passes = 0;
+      end else begin
+        taken.push_back(read_tag);
+        if (next < tags.size()) read_tag = tags[next++];
+        passes++;
+      end
+    end
+
+    // Queue the second sets in that order, the tag left for writes last
+    foreach (taken[i]) keystream.push_set(8'(taken[i]));
+    keystream.push_set(8'(write_tag));
 
     for (int i = 1; i < tags.size(); i++) begin
       send(read_request());
@@ -955,7 +979,7 @@ module georgette_ide_tb;
       cycles(FILL_LATENCY);
     end
 
-    // A write frees the oldest tag, then writes use up the refilled ones
+    // A write frees the tag held for writes, then writes use up the refilled ones
     use_free_tags();
     wait_keystream_drained();
     use_free_tags();
@@ -1593,8 +1617,7 @@ module georgette_ide_tb;
   endtask
 
   // Runs of writes and reads in turn at the required rate, timed over the second half.
-  // Each run passes over the other kind's held tag 64 times, so the tag is handed on or
-  // taken just as the cluster comes round to it.
+  // A run of 64 passes over the other kind's held tag exactly as often as the age limit allows.
   task automatic alternating_stream(int run_length, int runs, output real interval, output int lowest_free);
     int count;
     int done_base;
@@ -1636,7 +1659,7 @@ module georgette_ide_tb;
 
     interval = partner.request_headers > 1 ? real'(partner.request_last - partner.request_first) / real'(partner.request_headers - 1) : 0.0;
     rounds = real'(keystream.accepted - accepted_base) / 3.0 / real'(TAGS);
-    $display("bench: %0d request headers timed, %0.2f keystream rounds, at least %0d tags on the free list with the held ones",
+    $display("bench: %0d request headers timed, %0.2f keystream rounds, lowest free-list count %0d with the held tags",
              partner.request_headers, rounds, lowest_free);
     if (rounds < 3.0) report_error($sformatf("alternating stream covered %0.2f keystream rounds, expected 3", rounds));
   endtask
@@ -1797,7 +1820,7 @@ module georgette_ide_tb;
     cycles(20);
     $display("bench: %0d link packets, %0d read responses and %0d one-beat responses checked in %0d cycles",
              model.packets_checked, model.responses_checked, model.onebeats_checked, core_cycle);
-    $display("bench: rst_core_n asserted %0d times, with fab_req_ready high %0d, link_rx_credit high %0d, a valid output high %0d, all three %0d",
+    $display("bench: rst_core_n asserted %0d times after power-up, with fab_req_ready high %0d, link_rx_credit high %0d, a valid output high %0d, all three %0d",
              checks.core_resets, checks.resets_request_ready, checks.resets_receive_credit, checks.resets_valid, checks.resets_all_high);
     if (error_count == 0 && model.packets_checked + model.onebeats_checked > 0) begin
       $display("BENCH PASS");

@@ -53,8 +53,9 @@ module port_checks (
         report_error("unknown value in a valid link flit");
     end
 
-    // Count the outputs high as the reset is asserted
-    if (!rst_core_n && !core_low_before) begin
+    // Count the outputs high as the reset is asserted. The power-up reset is left out,
+    // since the outputs hold no value before a reset has acted.
+    if (!rst_core_n && !core_low_before && core_reset_seen) begin
       core_resets++;
       if (fab_req_ready === 1'b1) resets_request_ready++;
       if (link_rx_credit === 1'b1) resets_receive_credit++;

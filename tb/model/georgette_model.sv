@@ -63,6 +63,7 @@ package georgette_model_pkg;
   localparam int RX_BUFFER_FLITS = 16;
   localparam int TX_CREDITS_MAX = 63;
   localparam int WAIT_LIMIT = 4096;
+  localparam int HELD_AGE_LIMIT = 64;
   localparam int KEY_SCHEDULE_CYCLES = 40;
   localparam int FILL_LATENCY = 32;
 
@@ -1015,7 +1016,7 @@ package georgette_model_pkg;
       packets_checked++;
       request.link_tag = tag;
 
-      // A tag stays with its request until the write packet has left or the read's last beat
+      // A tag belongs to its request until the write packet has left or the read's last beat is taken
       if (carrier[tag] != null)
         report_error($sformatf("tag %0d carried by two outstanding requests: %s and %s", tag, carrier[tag].describe(), request.describe()));
       carrier[tag] = request;

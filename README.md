@@ -12,7 +12,7 @@ The routed A0 layout: link pins south, fabric pins north, keystream west, clocks
 ## Targets
 
 One `make signoff` from a clean checkout of commit 0f375b2 (synthesis, layout to GDS, the ECO stage, the whole `signoff run signoff/georgette_ide.toml --record` and `make check-own`) gave **SIGNOFF PASS** for A0 (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check passed; the run took 67 minutes at 8 threads.
-Later commits change documents and records only.
+Later commits change documents and records, and the bench once more (its sweep of test=duplicates and the port check), which passed sign-off's bench, coverage, mutants (30 of 30, 19 of 20) and gatesim checks run alone, not a whole sign-off.
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | measured | from |
@@ -57,7 +57,7 @@ Open:
 - Most of the idle power is the ungated part of the clock tree, which reaches the tag tracker's and the configuration's leaf gates; a root gate for those units was not built (runs/route_4.rst).
 - The global route ends a few tracks over the router's adjusted capacity on some gcell edges by the macro pins, which detailed routing clears.
 - The review rows that no test covers are listed as such in doc/design_review.rst.
-- Two mutants survive the bench: a constant bit of the tag-state index behind `tag_busy` (rtl/tag_tracker.sv line 216) and the compare of the stale tag in `pending_hit` (line 163), whose input A0 ties off for A1. No test has been written for them yet.
+- In the clean run two mutants survived: a constant bit of the tag-state index behind `tag_busy` (rtl/tag_tracker.sv line 216), which the later bench catches in test=duplicates, and the compare of the stale tag in `pending_hit` (line 163), whose input A0 ties off for A1 and which no test catches yet.
 - The locked planned size is 96,000 cells, where the requirements estimate about 48,000; the first synthesis counted 78,389, and the specification's planned size follows that count.
 
 ## Documents
