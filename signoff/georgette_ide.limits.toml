@@ -91,3 +91,9 @@ max = 10.0
 [[goal]]
 figure = "bench_response_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 50% starting utilization of the first netlist, 1.6:1,
+# die 258.341 x 162.213 um
+[[goal]]
+figure = "die_area_um2"
+max = 41910
