@@ -54,3 +54,4 @@ signoff-run:
 -include tools/*.mk
 -include model/model.mk
 -include checks/*.mk
+-include eco/*.mk

@@ -109,6 +109,7 @@ check-reset-x: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
 # Both runs start from a random state and record the design's activity as VCD: the workload bench
 # over its whole run, as at sign-off, and the idle stimulus over its idle window.
 CHECK_POWER_DIR := $(CHECK_DIR)/power
+CHECK_IDLE_ARGS ?= +fill_tags
 CHECK_BENCH_FILES := $(shell sed -n '/"bench"/,/]/p' design.json 2>/dev/null | grep -o 'tb/[A-Za-z0-9_/]*\.sv')
 check_power_run = echo "Simulating the $(1) run on $(CHECK_LAYOUT_NETLIST), log in $(CHECK_POWER_DIR)/$(1).log" && \
 	rm -f $(CHECK_POWER_DIR)/$(1).vcd && \
@@ -123,7 +124,7 @@ check-power: $(CHECK_LAYOUT) $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
 	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) $(CHECK_BENCH_FILES) checks/activity_dump.sv > $(CHECK_POWER_DIR)/full.f
 	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) tb/idle_power_tb.sv > $(CHECK_POWER_DIR)/idle.f
 	@{ $(call check_power_run,full,georgette_ide_tb,+test=workload) && \
-	  $(call check_power_run,idle,idle_power_tb,) && \
+	  $(call check_power_run,idle,idle_power_tb,$(CHECK_IDLE_ARGS)) && \
 	  $(CHECK_STA_ENV) CHECK_FULL_ACTIVITY=$(CHECK_POWER_DIR)/full.vcd CHECK_IDLE_ACTIVITY=$(CHECK_POWER_DIR)/idle.vcd \
 	    CHECK_FULL_SCOPE=georgette_ide_tb/dut CHECK_IDLE_SCOPE=idle_power_tb/dut \
 	    openroad -exit -no_init checks/power.tcl; } 2>&1 | tee $(CHECK_DIR)/power.log

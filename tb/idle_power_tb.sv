@@ -6,6 +6,7 @@ module idle_power_tb;
   localparam real CORE_PERIOD_NS = 0.943;
   localparam real KEYSTREAM_PERIOD_NS = 1.111;
   localparam real IDLE_FROM_NS = 1000.0;
+  localparam real FILLED_IDLE_FROM_NS = 3000.0;
   localparam int  IDLE_CYCLES = 2000;
   localparam int  TRANSMIT_CREDITS = 16;
 
@@ -43,6 +44,43 @@ module idle_power_tb;
 
   int errors = 0;
 
+  // Fill every tag from the keystream before the window
+  // With +fill_tags the source sends each tag's set (positions 0, 2, 4) in tag order, as the
+  // keystream cluster does, and keeps offering the next round, so that the window starts with
+  // every tag FREE and the keystream FIFO holding pads that wait at its head.
+  localparam int TAGS = 256;
+  localparam int FILL_BEATS = 3 * TAGS;
+  bit  fill_tags = 1'b0;
+  int  beats_taken = 0;
+  int  ready_low_cycles = 0;
+
+  initial begin
+    int beat_tag;
+    int beat_index;
+    fill_tags = $test$plusargs("fill_tags");
+    beat_tag = 0;
+    beat_index = 0;
+    wait (rst_ks_n === 1'b1);
+    while (fill_tags) begin
+      @(negedge clk_ks);
+      ks_valid = 1'b1;
+      ks_tag = beat_tag[7:0];
+      ks_pos = 3'(2 * beat_index);
+      ks_data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      do @(posedge clk_ks); while (ks_ready !== 1'b1);
+      beats_taken++;
+      beat_index++;
+      if (beat_index == 3) begin
+        beat_index = 0;
+        beat_tag = (beat_tag + 1) % TAGS;
+      end
+    end
+  end
+
+  always @(posedge clk_ks) begin
+    ready_low_cycles <= (ks_ready === 1'b1) ? 0 : ready_low_cycles + 1;
+  end
+
   // Send a one-beat configuration packet and wait for its answer
   task automatic configure_register(input logic [3:0] opcode, input logic [7:0] register, input logic [127:0] value,
                                     output logic [127:0] answer);
@@ -78,6 +116,7 @@ module idle_power_tb;
     logic [127:0] answer;
     int waited;
     string activity_file;
+    real idle_from;
 
     // Reset both sides together
     $display("idle: both resets for 16 clk_ks cycles");
@@ -126,12 +165,23 @@ module idle_power_tb;
     end
 
     // Leave every input quiet with the clocks running
-    if ($realtime > IDLE_FROM_NS) begin
+    idle_from = fill_tags ? FILLED_IDLE_FROM_NS : IDLE_FROM_NS;
+    if ($realtime > idle_from) begin
       $error("configuration ended at %0t, after the idle window starts", $realtime);
       errors++;
     end
-    #(IDLE_FROM_NS - $realtime);
-    $display("FIGURE idle_from_ns %0.1f", IDLE_FROM_NS);
+    #(idle_from - $realtime);
+    $display("FIGURE idle_from_ns %0.1f", idle_from);
+
+    // Check that every tag was filled and the FIFO is full at the window
+    if (fill_tags) begin
+      $display("idle: %0d keystream beats taken, ks_ready low for %0d clk_ks cycles", beats_taken, ready_low_cycles);
+      if (beats_taken < FILL_BEATS || ready_low_cycles < 100) begin
+        $error("the keystream FIFO is not full at the window (%0d beats taken, ready low for %0d cycles)",
+               beats_taken, ready_low_cycles);
+        errors++;
+      end
+    end
 
     // Record the design's activity over the window when a file is named
     if ($value$plusargs("activity=%s", activity_file)) begin

@@ -1,0 +1,34 @@
+# Georgette-IDE stepping A1 sign-off configuration
+include = ["signoff/georgette_ide.limits.toml", "signoff/georgette_ide_common.toml"]
+name = "georgette_ide-a1"
+design = "build/a1/src/design.json"
+
+[files]
+# The patched RTL synthesized, and the A0 layout with its spare cells rewired
+synth = "build/a1/synth/georgette_ide.v"
+def = "build/flow/results/asap7/georgette_ide/a1/6_final.def"
+gds = "build/flow/results/asap7/georgette_ide/a1/6_final.gds"
+
+# Metal-only change of the routed A0
+[frozen]
+start = "build/flow/results/asap7/georgette_ide/eco/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "stepping A1 rewires spare cells of the routed A0 in M1 and above, and keeps every cell, the clock tree and the base layers"
+
+# Stepping targets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
