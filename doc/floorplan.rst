@@ -198,6 +198,7 @@ With the present flop counts this split is also the balanced one, so it needs no
 The chains are longer than the 400 flops first planned, because the netlist has 18,609 flops against the 11,000 estimated.
 
 A chain never ends on the first stage of a synchronizer (a flop that takes data from the other clock): such a flop is moved back into its chain.
+One register is left out of the chains, the stale flag's stand-in of stepping A1, because A1 drives its output net from spare gates; it holds a constant, as the unchained spare flops do.
 ``scan_en`` reaches its 21,659 loads through a buffer tree of 958 nets with at most 48 loads each.
 
 Spare cells
@@ -205,7 +206,7 @@ Spare cells
 
 Spare cells take 3% of the standard-cell area, in clusters of logic gates and scan flops, with every input tied low.
 Every point of the core lies within 40 um of a cluster.
-One cluster stands beside the tag state macros and one beside the pad store's root clock gate (``u_pad.u_root_gate``), for the two changes of stepping A1.
+One cluster stands beside the loads of the stale flag, with both stale guard sequence registers moved next to it, and one beside the pad store's root clock gate (``u_pad.u_root_gate``), for the two changes of stepping A1.
 The others stand along the middle of each band, and more are added wherever the reach would exceed 36 um, which leaves 4 um for legalization.
 Each cluster's flops hang on a clock gate of their own, whose enable is tied low and whose test enable is ``scan_en``.
 Gates and tie cells are ``dont_touch``, but the flops are not, because the tree builder stops on a ``dont_touch`` flop.
@@ -294,8 +295,8 @@ With the smaller reserve on the upper layers, 15 edges are one track over at the
 
 After detailed routing the flow inserts filler cells, writes ``6_final.def``, ``6_final.v`` and ``6_final.gds`` (merged with the cell GDS by KLayout) in ``build/flow/results/asap7/georgette_ide/base``.
 The ECO stage (``make eco``, described in the integration notes) then writes the files that the sign-off configuration and the own checks read into the ``eco`` folder beside it, unchanged when no endpoint is below its margins.
-Before it writes them, ``flow/final_checks.tcl`` checks that the two tie cells of stepping A1 are still tie-low cells under ``dont_touch`` on their own ``dont_touch`` nets, with no buffer, inverter or tie copy among their loads, and that all 32 stale guard sequence registers are there.
-It lists every load of both ties in the log, and stops the flow if any check fails.
+Before it writes them, ``flow/final_checks.tcl`` checks the two hooks of stepping A1: the prefetch tie is still a tie-low cell under ``dont_touch`` on its own ``dont_touch`` net, the stale stand-in register drives the stale flag from its inverted output on a ``dont_touch`` net, neither net reaches a buffer, inverter or tie copy, and all 32 stale guard sequence registers are there.
+It lists every load of both hooks in the log, and stops the flow if any check fails.
 
 Checking the floorplan
 ----------------------

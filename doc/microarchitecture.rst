@@ -33,13 +33,13 @@ Module list
      - 20 ``sram_128x64``, bank select, arbitration, fill write path, root clock gate with idle timer
    * - ``tag_tracker``
      - ``rtl/tag_tracker.sv``
-     - per-tag state, fill rules, free list, 2 ``sram_128x64`` of tag state
+     - per-tag state, fill rules, free list, 2 ``sram_128x64`` of tag state, root clock gate
    * - ``ks_ingress``
      - ``rtl/ks_ingress.sv``
      - keystream input register, asynchronous FIFO, reset crossings and the FIFO clear handshake
    * - ``config_regs``
      - ``rtl/config_regs.sv``
-     - registers, hash subkey and its powers, counters
+     - registers, hash subkey and its powers, counters, root clock gate
    * - ``sram_128x64``
      - ``rtl/sram_128x64.sv``
      - wrapper of one ``fakeram7_128x64``
@@ -196,8 +196,8 @@ A handshake is valid and ready in one cycle unless the table says otherwise.
      - req_encryptor
      - the one-beat response is taken into the output
    * - ``rsp_active``
-     - config_regs
-     - a response is in the receive buffer or the pipeline (for the HASH_KEY rule with ``tags_busy``)
+     - config_regs, tag_tracker
+     - a response is in the receive buffer or the pipeline (for the HASH_KEY rule with ``tags_busy``, and for the root gate of tag_tracker)
    * - ``cnt_rsp_ok``, ``cnt_rsp_poisoned``, ``cnt_rsp_dropped``
      - config_regs
      - count pulses
@@ -312,8 +312,8 @@ The per-tag state is in flip-flops: a state (EMPTY, FREE, RESERVED, PENDING, RES
 The free list is a first-in, first-out queue of 256 tag-IDs.
 The tag state memory is two ``sram_128x64`` selected by ``tag[0]``.
 A response read goes first; an allocation write waits a cycle, and ``reserve_read`` for that tag is then acted on a cycle later.
-In stepping A1 the stale check compares the response's sequence, registered beside the tag state macros, with the stored sequence.
-In A0 the stale flag into each check queue entry is driven by a ``tie_low`` cell beside the tag state macros, and the logic behind it is kept.
+In stepping A1 the stale check compares the response's sequence with the stored sequence, both registered in ``rsp_stale_guard``.
+In A0 the stale flag into each check queue entry is driven by the inverted output of ``stale_stand_in``, a register of ``rsp_stale_guard`` that loads 1 on every edge, so the flag is low from the first edge, and the logic behind it is kept and timed.
 
 Response decryptor
 ------------------
@@ -406,5 +406,40 @@ Clock gating
 
 Registers at the ports (valid, ready and credit registers) are never gated.
 An input data register is gated only by its own valid.
-Every other register with an enable is expected to be gated by synthesis (leaf gates), and the units with a root gate (pad store, request encryptor, response decryptor) use ``clock_gate``.
-``clock_gate`` has ports ``clk``, ``enable``, ``test_enable`` and ``gated_clk``; ``test_enable`` is ``scan_en``.
+Every other register with an enable is expected to be gated by synthesis (leaf gates).
+Every ``clk_core`` unit except ks_ingress also has a root gate, a ``clock_gate`` named ``u_root_gate``, which stands at the centre of the die above the unit's leaf gates.
+``clock_gate`` has ports ``clk``, ``enable``, ``test_enable`` and ``gated_clk``, and ``test_enable`` is ``scan_en``.
+
+A root gate's enable must be high in every cycle in which a register behind it can change, and it contains the internal reset.
+The gate sees the clock before the leaf flops do, so the enable is an OR of registered or early signals.
+
+.. list-table:: Root gates of tag_tracker and config_regs
+   :header-rows: 1
+
+   * - unit
+     - enable terms
+     - open after the last term
+     - left on ``clk_core``
+   * - tag_tracker
+     - ``alloc_take``, ``reserve_read``, ``reserve_write``, ``rsp_hdr_valid``, ``rsp_active``, ``head_valid`` unequal to ``head_parked``
+     - one cycle (``event_seen``)
+     - the two tag-state macros
+   * - config_regs
+     - ``cfg_valid``, the eight count pulses, ``schedule_running``
+     - one cycle (``event_seen``)
+     - nothing
+
+In tag_tracker, ``event_seen`` is also set by a queued write (``write_now``) and by a beat that is stored or discarded.
+The registered steps behind every event (the fill and accept updates, the busy count, the tag-state access and the second queued write) fall in the cycle that it keeps open.
+``head_parked`` registers ``fill_wait``, so a beat that waits for its tag opens the gate for one cycle and then leaves it closed.
+That is the normal state of an idle link once every tag is filled.
+Only an event of the unit can end the wait, and ``event_seen`` holds the gate open in the cycle after it.
+The stale and done events of the response path come only while ``rsp_active`` is high, so the stale comparison of stepping A1 stays off the enable.
+The tag-state macros stay on ``clk_core``, so the macro clock tree is unchanged, and their chip enables come from gated registers that hold them low while the gate is closed.
+
+In config_regs, an access is answered and written in the cycle after ``cfg_valid``, and a count pulse is counted in the cycle after it, both in the cycle that ``event_seen`` keeps open.
+A subkey write sets ``schedule_running``, which holds the gate open until the key schedule reports done.
+The schedule start falls, the powers are written and ``key_sched_done`` is taken in that time.
+
+Each of the two units has an assertion (``gate_open_for_change``) that a register's next value differs from its current value only while the enable is high.
+The four-state bench runs check it.

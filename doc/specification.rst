@@ -227,7 +227,7 @@ Clock tree
 ----------
 
 ``clk_core`` enters at the middle of the east edge.
-An ungated trunk on M6 and M7, at double width and double spacing, carries it to the centre of the die, where the root clock gates stand, one for each unit that has one.
+An ungated trunk on M6 and M7, at double width and double spacing, carries it to the centre of the die, where the root clock gates stand, one for each ``clk_core`` unit except the keystream ingress.
 Below them a balanced tree reaches the leaf gates, which synthesis infers from register enables and which sit in the last level.
 
 The furthest sink is about 330 um of wire from the pin, about 150 ps on the trunk layers.
@@ -238,6 +238,7 @@ The SRAM clock pins hang on the register tree, not on a tree of their own, so th
 With the link idle and the clocks running, only the port valid, ready and credit registers, the input data registers whose valid is high, the idle timers and the credit counters are clocked.
 That is under 700 of the 18,761 flops of the first synthesis, so at least 96% of the flops are gated, against the 90% target.
 The pad store's root gate closes after 16 idle cycles and opens one cycle ahead of any lookup or fill.
+The root gates of the tag tracker and the configuration registers close one cycle after their last event, and a keystream beat that waits at the FIFO head for its tag keeps neither open.
 
 ``clk_ks`` also enters on the east edge and clocks only the keystream input registers and the FIFO's write side at the west end.
 
@@ -347,12 +348,15 @@ Stepping A1
 A0 already carries what the two changes of A1 need, so that A1 rewires only spare cells in M1 and above.
 
 The stale-pad guard poisons a response whose sequence differs from its tag's stored sequence and returns the tag to PENDING instead of freeing it.
-In A0 each check queue entry has a stale bit that reaches the poison and tag-state logic, driven by a kept tie-low cell beside the tag-state macros.
-The response header's sequence and the stored sequence are both registered beside those macros.
-A1 replaces the tie with a 16-bit comparator of about 20 spare gates.
+In A0 each check queue entry has a stale bit that reaches the poison and tag-state logic, driven by a stand-in register that holds the flag low (``stale_stand_in``).
+A tie cell would do the same, but the layout tools take a tie for a constant and would leave the flag's loads untimed, and a dry run of A1 on such a layout missed setup by 110 ps.
+The layout instead gives the stand-in's output the arrival that A1's comparator will have, so the flag's loads are placed and repaired for it.
+The register is left out of the scan chains, because A1 drives its output net from the comparator instead.
+The response header's sequence and the stored sequence are both registered beside the flag's loads, with a spare cluster between them.
+A1 replaces the stand-in with a 16-bit comparator of about 30 spare gates.
 The tag returns to PENDING four cycles after the header, before another header for it can be decoded, so a matching response that follows closely is delivered, and the stale response's completion leaves the tag alone.
 
 The keystream prefetch keeps the pad store's root clock gate open while the keystream FIFO holds pads.
-The FIFO's non-empty flag already stands in the core domain beside that gate, and the gate's enable has a spare OR input tied low in A0, so A1 connects it.
+The gate's enable has an input that ANDs a tie-low cell with the FIFO's non-empty flag in A0, and A1 drives the tie's net high from a spare inverter.
 
-Spare clusters stand beside the tag-state macros and beside the pad store root gate, and elsewhere so that no point of the core is more than 40 um from one.
+Spare clusters stand beside the stale flag's loads and beside the pad store root gate, and elsewhere so that no point of the core is more than 40 um from one.

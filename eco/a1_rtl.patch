@@ -28,15 +28,15 @@ index 12f095c..d7510a5 100644
  
    clock_gate u_root_gate (
 diff --git a/rtl/rsp_stale_guard.sv b/rtl/rsp_stale_guard.sv
-index 7381eec..3c9cbc3 100644
+index b80b49d..1e04e6a 100644
 --- a/rtl/rsp_stale_guard.sv
 +++ b/rtl/rsp_stale_guard.sv
 @@ -8,12 +8,8 @@ module rsp_stale_guard (
  );
  
    // Hold both sequences for the comparator
--  // Stepping A1 compares these two registers in spare gates beside the tag state macros and
--  // drives the stale flag from the result instead of the tie cell, so both are kept.
+-  // Stepping A1 compares these two registers in spare gates beside the stale flag's loads and
+-  // drives the flag from the result instead of the stand-in register below, so both are kept.
 -  /* verilator lint_off UNUSEDSIGNAL */
    (* keep *) logic [15:0] stored_hold;
    (* keep *) logic [15:0] received_hold;
@@ -44,16 +44,23 @@ index 7381eec..3c9cbc3 100644
  
    // Take both in every cycle
    // Only the values taken in cycle 3 are compared, in cycle 4, so no enable is needed.
-@@ -22,9 +18,8 @@ module rsp_stale_guard (
+@@ -22,16 +18,8 @@ module rsp_stale_guard (
      received_hold <= received_sequence;
    end
  
--  // Tie the flag low in A0
--  tie_low u_stale_tie (
--    .low (stale)
--  );
+-  // Hold the flag low in A0
+-  // The flag comes from a register that holds 1 and drives the flag from its inverted output,
+-  // so that the layout can time the flag's loads from it as from the A1 comparator. A tie cell
+-  // would leave them untimed. A1 takes the flag off this register.
+-  logic stale_stand_in;
+-
+-  always_ff @(posedge clk) begin
+-    stale_stand_in <= 1'b1;
+-  end
+-
+-  assign stale = !stale_stand_in;
 +  // Flag a sequence mismatch
-+  // The comparator is built from spare gates beside the tag state macros.
++  // The comparator is built from spare gates beside the stale flag's loads.
 +  assign stale = stored_hold != received_hold;
  
  endmodule

@@ -3,6 +3,7 @@
 module config_regs (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_en,
 
   input  logic         cfg_valid,
   input  logic         cfg_write,
@@ -55,13 +56,45 @@ module config_regs (
   localparam logic [3:0] STATUS_BAD_REGISTER = 4'd4;
   localparam logic [3:0] STATUS_NO_KEY = 4'd5;
 
+  // Gate the unit clock
+  // An access or a count pulse keeps the gate open for one more cycle, which takes in the
+  // answer, the enable and subkey writes and the count itself. A subkey write sets
+  // schedule_running, which holds the gate open from the schedule start until the key
+  // schedule reports done, and the powers are written only in that time.
+  logic unit_clk;
+  logic count_any;
+  logic event_any;
+  logic event_seen;
+  logic schedule_running;
+  logic gate_enable;
+
+  assign count_any = cnt_writes_sent || cnt_reads_sent || cnt_rsp_ok || cnt_rsp_poisoned ||
+                     cnt_rsp_dropped || cnt_writes_dropped || cnt_reads_refused || cnt_pads_discarded;
+  assign event_any = cfg_valid || count_any;
+  assign gate_enable = !rst_core_n || event_any || event_seen || schedule_running;
+
+  clock_gate u_root_gate (
+    .clk         (clk_core),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_core_n) begin
+      event_seen <= 1'b0;
+    end else begin
+      event_seen <= event_any;
+    end
+  end
+
   // Register the access
   logic         access_valid;
   logic         access_write;
   logic [7:0]   access_addr;
   logic [127:0] access_data;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       access_valid <= 1'b0;
     end else begin
@@ -69,14 +102,14 @@ module config_regs (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (cfg_valid) begin
       access_write <= cfg_write;
       access_addr <= cfg_addr;
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (cfg_valid && cfg_write) begin
       access_data <= cfg_wdata;
     end
@@ -95,7 +128,6 @@ module config_regs (
 
   // Apply write rules
   logic enable_requested;
-  logic schedule_running;
   logic key_busy;
   logic control_accept;
   logic hash_key_accept;
@@ -130,7 +162,7 @@ module config_regs (
   logic [7:0]  count_event;
   logic [31:0] counter [8];
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       count_event <= '0;
     end else begin
@@ -142,7 +174,7 @@ module config_regs (
   // Count events
 
   for (genvar index = 0; index < 8; index++) begin : gen_counter
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_core_n) begin
         counter[index] <= '0;
       end else if (count_event[index]) begin
@@ -175,7 +207,7 @@ module config_regs (
   // Register the answer
   logic [31:0] answer_word;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       cfg_rsp_status <= STATUS_OK;
       answer_word <= '0;
@@ -188,7 +220,7 @@ module config_regs (
   assign cfg_rsp_rdata = {96'b0, answer_word};
 
   // Write the enables
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       req_enable <= 1'b0;
       rsp_enable <= 1'b0;
@@ -205,7 +237,7 @@ module config_regs (
     assign subkey_field[bit_index] = access_data[127 - bit_index];
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       hash_h <= '0;
     end else if (hash_key_accept) begin
@@ -217,7 +249,7 @@ module config_regs (
   logic [127:0] power [5];
 
   for (genvar index = 0; index < 5; index++) begin : gen_power
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_core_n) begin
         power[index] <= '0;
       end else if (key_power_we[index]) begin
@@ -233,7 +265,7 @@ module config_regs (
   assign hash_lh = power[4];
 
   // Start the key schedule
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       key_sched_start <= 1'b0;
     end else begin
@@ -242,7 +274,7 @@ module config_regs (
   end
 
   // Track the running schedule
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       schedule_running <= 1'b0;
     end else if (hash_key_accept) begin
@@ -253,7 +285,7 @@ module config_regs (
   end
 
   // Set key ready
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       key_ready <= 1'b0;
     end else if (hash_key_accept) begin
@@ -262,5 +294,20 @@ module config_regs (
       key_ready <= 1'b1;
     end
   end
+
+  // Check the root gate
+  // Each term holds when a register of the unit would take a new value on an ungated clock.
+  logic access_change;
+  logic count_change;
+  logic key_change;
+  logic register_change;
+
+  assign access_change = (cfg_valid !== access_valid) || cfg_valid || access_valid;
+  assign count_change = ({cnt_pads_discarded, cnt_reads_refused, cnt_writes_dropped, cnt_rsp_dropped,
+                          cnt_rsp_poisoned, cnt_rsp_ok, cnt_reads_sent, cnt_writes_sent} !== count_event) || (count_event != '0);
+  assign key_change = (key_power_we != '0) || (hash_key_accept !== key_sched_start) || hash_key_accept || (key_sched_done && schedule_running);
+  assign register_change = access_change || count_change || key_change || (event_any !== event_seen);
+
+  gate_open_for_change : assert property (@(posedge clk_core) disable iff (!rst_core_n) register_change |-> gate_enable);
 
 endmodule

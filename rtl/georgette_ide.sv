@@ -266,6 +266,7 @@ module georgette_ide #(
   tag_tracker u_tag (
     .clk_core           (clk_core),
     .rst_core_n         (core_reset_n),
+    .scan_en            (scan_en),
     .alloc_valid        (alloc_valid),
     .alloc_tag          (alloc_tag),
     .alloc_take         (alloc_take),
@@ -284,6 +285,7 @@ module georgette_ide #(
     .rsp_done_valid     (rsp_done_valid),
     .rsp_done_tag       (rsp_done_tag),
     .rsp_done_stale     (rsp_done_stale),
+    .rsp_active         (rsp_active),
     .head_valid         (head_valid),
     .head_tag           (head_tag),
     .head_pos           (head_pos),
@@ -320,6 +322,7 @@ module georgette_ide #(
   config_regs u_cfg (
     .clk_core           (clk_core),
     .rst_core_n         (core_reset_n),
+    .scan_en            (scan_en),
     .cfg_valid          (cfg_valid),
     .cfg_write          (cfg_write),
     .cfg_addr           (cfg_addr),

@@ -3,6 +3,7 @@
 module tag_tracker (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   output logic        alloc_valid,
   output logic [7:0]  alloc_tag,
@@ -24,6 +25,7 @@ module tag_tracker (
   input  logic        rsp_done_valid,
   input  logic [7:0]  rsp_done_tag,
   input  logic        rsp_done_stale,
+  input  logic        rsp_active,
 
   input  logic        head_valid,
   input  logic [7:0]  head_tag,
@@ -54,6 +56,27 @@ module tag_tracker (
 
   logic [2:0] tag_state [256];
 
+  // Gate the unit clock
+  // A keystream beat that waits for its tag can sit at the FIFO head for as long as the
+  // link is idle, so the head opens the gate only while head_valid differs from the
+  // registered wait flag. The stale and done events of the response path come only while
+  // rsp_active is high, which keeps the stale comparison of stepping A1 off the enable.
+  logic unit_clk;
+  logic event_any;
+  logic event_seen;
+  logic head_parked;
+  logic gate_enable;
+
+  assign event_any = alloc_take || reserve_read || reserve_write || rsp_hdr_valid || rsp_active;
+  assign gate_enable = !rst_core_n || event_any || event_seen || (head_valid != head_parked);
+
+  clock_gate u_root_gate (
+    .clk         (clk_core),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Queue allocation writes
   // An allocation write yields to every decoded header, accepted or not, because the
   // accept comes too late to steer the queue. Its tag becomes PENDING when it is issued.
@@ -79,7 +102,7 @@ module tag_tracker (
   assign load_slot[0] = queue_push && !shifted_valid[0];
   assign load_slot[1] = queue_push && shifted_valid[0];
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       queue_valid[0] <= 1'b0;
       queue_valid[1] <= 1'b0;
@@ -89,7 +112,7 @@ module tag_tracker (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (load_slot[0]) begin
       queue_tag[0] <= reserve_tag;
       queue_record[0] <= reserve_record[RECORD_BITS-1:0];
@@ -99,7 +122,7 @@ module tag_tracker (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (load_slot[1]) begin
       queue_tag[1] <= reserve_tag;
       queue_record[1] <= reserve_record[RECORD_BITS-1:0];
@@ -113,7 +136,7 @@ module tag_tracker (
   logic [7:0] fill_update_tag;
   logic [2:0] fill_code;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       fill_update <= 1'b0;
     end else begin
@@ -121,7 +144,7 @@ module tag_tracker (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (fill_grant) begin
       fill_update_tag <= head_tag;
       fill_code[2] <= head_pos[2];
@@ -136,7 +159,7 @@ module tag_tracker (
   logic       response_update;
   logic [7:0] response_update_tag;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       response_update <= 1'b0;
     end else begin
@@ -144,7 +167,7 @@ module tag_tracker (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (rsp_hdr_accept) begin
       response_update_tag <= rsp_hdr_tag;
     end
@@ -179,7 +202,7 @@ module tag_tracker (
     assign next_state[1] = (fill_hit[index] && fill_code[1]) || pending_hit[index] || response_hit[index];
     assign next_state[0] = (fill_hit[index] && fill_code[0]) || alloc_hit[index] || response_hit[index];
 
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_core_n) begin
         tag_state[index] <= STATE_EMPTY;
       end else if (change) begin
@@ -225,7 +248,21 @@ module tag_tracker (
   assign fill_discard = head_valid && !head_busy && !head_storable;
   assign fill_wait = head_valid && head_busy;
 
-  always_ff @(posedge clk_core) begin
+  // Hold the gate flags
+  // Every event keeps the gate open for one more cycle, which takes in the registered
+  // steps behind it (fill and accept updates, busy count, tag state access, the second
+  // queued write).
+  always_ff @(posedge unit_clk) begin
+    if (!rst_core_n) begin
+      event_seen <= 1'b0;
+      head_parked <= 1'b0;
+    end else begin
+      event_seen <= event_any || write_now || fill_store || fill_discard;
+      head_parked <= fill_wait;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       cnt_pads_discarded <= 1'b0;
     end else begin
@@ -235,7 +272,7 @@ module tag_tracker (
 
   // Keep the free list
   tag_free_list u_free_list (
-    .clk_core   (clk_core),
+    .clk_core   (unit_clk),
     .rst_core_n (rst_core_n),
     .push_valid (fill_update && fill_code[2]),
     .push_tag   (fill_update_tag),
@@ -253,7 +290,7 @@ module tag_tracker (
   logic [8:0] busy_up;
   logic [8:0] busy_down;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       busy_added <= 1'b0;
       busy_removed <= 1'b0;
@@ -266,7 +303,7 @@ module tag_tracker (
   assign busy_up = busy_count + 9'd1;
   assign busy_down = busy_count - 9'd1;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       busy_count <= '0;
     end else if (busy_added && !busy_removed) begin
@@ -288,7 +325,7 @@ module tag_tracker (
 
   assign access_tag = rsp_hdr_valid ? rsp_hdr_tag : write_tag;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_core_n) begin
       access_even <= 1'b0;
       access_odd <= 1'b0;
@@ -300,13 +337,13 @@ module tag_tracker (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (rsp_hdr_valid || write_now) begin
       access_address <= access_tag[7:1];
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (write_now) begin
       access_record <= write_record;
     end
@@ -316,13 +353,13 @@ module tag_tracker (
   logic read_parity;
   logic record_parity;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     if (rsp_hdr_valid) begin
       read_parity <= rsp_hdr_tag[0];
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge unit_clk) begin
     record_parity <= read_parity;
   end
 
@@ -359,6 +396,28 @@ module tag_tracker (
   logic unused_inputs;
 
   assign unused_inputs = alloc_is_read ^ (^reserve_record[63:RECORD_BITS]);
+
+  // Check the root gate
+  // Each term holds when a register of the unit would take a new value on an ungated clock.
+  // Case inequality keeps registers without a reset from reading as a change before their
+  // first load.
+  logic queue_change;
+  logic update_change;
+  logic state_change;
+  logic count_change;
+  logic access_change;
+  logic flag_change;
+  logic register_change;
+
+  assign queue_change = ((shifted_valid[0] || load_slot[0]) !== queue_valid[0]) || ((shifted_valid[1] || load_slot[1]) !== queue_valid[1]) || load_slot[0] || load_slot[1] || queue_pop;
+  assign update_change = (fill_grant !== fill_update) || (rsp_hdr_accept !== response_update) || fill_grant || rsp_hdr_accept;
+  assign state_change = fill_update || alloc_take || write_now || rsp_stale_valid || response_update || reserve_write || (rsp_done_valid && !rsp_done_stale);
+  assign count_change = (fill_discard !== cnt_pads_discarded) || (write_now !== busy_added) || ((rsp_done_valid && !rsp_done_stale) !== busy_removed) || (busy_added !== busy_removed) || (fill_update && fill_code[2]) || alloc_take;
+  assign access_change = (((rsp_hdr_accept || write_now) && !access_tag[0]) !== access_even) || (((rsp_hdr_accept || write_now) && access_tag[0]) !== access_odd) || (write_now !== access_write) || rsp_hdr_valid || write_now || (read_parity !== record_parity);
+  assign flag_change = ((event_any || write_now || fill_store || fill_discard) !== event_seen) || (fill_wait !== head_parked);
+  assign register_change = queue_change || update_change || state_change || count_change || access_change || flag_change;
+
+  gate_open_for_change : assert property (@(posedge clk_core) disable iff (!rst_core_n) register_change |-> gate_enable);
 
   // Check the callers
   take_needs_free : assert property (@(posedge clk_core) disable iff (!rst_core_n) alloc_take |-> tag_state[alloc_tag] == STATE_FREE);
