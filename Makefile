@@ -23,6 +23,10 @@ help:
 	@echo "make eco         timing ECO on the routed layout, to GDS"
 	@echo "make views       hand-off views of the layout after the ECO"
 	@echo "make equivalence equivalence of the last netlist with the RTL"
+	@echo "make a1-synth    synthesis of stepping A1's patched RTL"
+	@echo "make a1-eco      stepping A1, the metal change of the layout after the ECO stage"
+	@echo "make a1-equivalence  equivalence of the A1 layout's netlist with the patched RTL"
+	@echo "make check-own   own checks of A0 (a1-check-own for A1, check-xor for the layer XOR)"
 	@echo "make model       protocol model checks (not in CI)"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     the whole sign-off from a clean build"
@@ -35,20 +39,28 @@ early:
 ci:
 	bash .ci/run
 
-# Rebuild to GDS through the ECO stage, then run the whole sign-off and the own checks
+# Rebuild both steppings to GDS, then run the whole sign-off and the own checks on each
+# A1 is the metal change of the layout that the ECO stage leaves, so it is built after it.
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) eco
+	$(MAKE) a1-synth
+	$(MAKE) a1-eco
 	$(MAKE) signoff-run
 
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
 
+SIGNOFF_A1_CONFIG := signoff/$(DESIGN)_a1.toml
+
 signoff-run:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own || status=1; \
+	signoff run $(SIGNOFF_A1_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) a1-check-own || status=1; \
+	$(MAKE) check-xor || status=1; \
 	exit $$status
 
 -include tools/*.mk

@@ -51,7 +51,8 @@ check-spares: $(CHECK_LAYOUT)
 
 # Functional constraints, and the sign-off run's slow-corner parasitics where they are newer than the layout
 CHECK_SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).func_case.sdc
-CHECK_SPEF_FIND = find $(BUILD)/signoff/*/parasitics -name '*.spef' -newer $(CHECK_LAYOUT) 2>/dev/null | grep -Ei '(ss|slow)[^/]*$$' | head -1
+CHECK_SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN)
+CHECK_SPEF_FIND = find $(CHECK_SIGNOFF_DIR)/parasitics -name '*.spef' -newer $(CHECK_LAYOUT) 2>/dev/null | grep -Ei '(ss|slow)[^/]*$$' | head -1
 CHECK_STA_ENV = $(CHECK_ENV) CHECK_SDC="$(CHECK_SDC)" CHECK_SPEF=$$($(CHECK_SPEF_FIND))
 
 check-clock: $(CHECK_LAYOUT)

@@ -107,3 +107,18 @@ a1-equivalence: a1-synth
 	@echo "a1-equivalence: $(A1_NETLIST) against the RTL in $(A1_SOURCE_TREE)"
 	@rtl_files="$$($(A1_RTL_LIST))"; \
 	$(call a1_prove,$(A1_NETLIST),$(A1_EQUIVALENCE_DIR),$(A1_EQUIVALENCE_HINTS),$$rtl_files)
+
+# Run the own checks on the A1 layout
+# They read the A1 sources for the RTL and the bench, and sign-off's A1 parasitics.
+A1_CHECK_DIR := $(A1_DIR)/checks
+A1_BENCH_LIST = python3 -c 'import json, sys; \
+    print(" ".join(json.load(open(sys.argv[1] + "/design.json"))["bench"]["files"]))' \
+    $(A1_SOURCE_TREE)
+
+.PHONY: a1-check-own
+
+a1-check-own: a1-source
+	@rtl_files="$$($(A1_RTL_LIST))"; bench_files="$$($(A1_BENCH_LIST))"; \
+	$(MAKE) --no-print-directory check-own CHECK_DIR=$(A1_CHECK_DIR) \
+	    CHECK_RESULTS=$(FLOW_DIR)/results/asap7/$(DESIGN)/a1 CHECK_SIGNOFF_DIR=$(BUILD)/signoff/$(DESIGN)-a1 \
+	    RTL_FILES="$$rtl_files" CHECK_BENCH_FILES="$$bench_files"

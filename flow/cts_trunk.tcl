@@ -6,10 +6,9 @@ set die [$block getDieArea]
 
 # Swap the root clock gates to SLVT
 # They stand at the top of every gated branch, so their delay is in most insertion delays. The
-# leaf gates stay RVT: over a thousand of them hang on the ungated tree, and in SLVT their
-# leakage and clock-pin power were a fifth of the idle power.
+# leaf gates stay RVT: in SLVT their leakage and clock-pin power were a fifth of the idle power.
 set swapped 0
-foreach gate [get_cells {u_pad.u_root_gate.* u_req.u_root_gate.* u_rsp.u_root_gate.*}] {
+foreach gate [get_cells {u_pad.u_root_gate.* u_req.u_root_gate.* u_rsp.u_root_gate.* u_tag.u_root_gate.* u_cfg.u_root_gate.*}] {
   set inst [$block findInst [get_full_name $gate]]
   set master [[$inst getMaster] getName]
   if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} $master -> size]} {
@@ -20,9 +19,9 @@ foreach gate [get_cells {u_pad.u_root_gate.* u_req.u_root_gate.* u_rsp.u_root_ga
 puts "Swapped $swapped root clock gates to SLVT"
 
 # Check the root gates
-set root_gates [get_cells {u_pad.u_root_gate.* u_req.u_root_gate.* u_rsp.u_root_gate.*}]
-if {[llength $root_gates] != 3} {
-  error "expected the 3 root clock gates, found [llength $root_gates]"
+set root_gates [get_cells {u_pad.u_root_gate.* u_req.u_root_gate.* u_rsp.u_root_gate.* u_tag.u_root_gate.* u_cfg.u_root_gate.*}]
+if {[llength $root_gates] != 5} {
+  error "expected the 5 root clock gates, found [llength $root_gates]"
 }
 foreach gate $root_gates {
   lassign [[$block findInst [get_full_name $gate]] getLocation] x y

@@ -3,9 +3,9 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-set root_gates [get_cells {u_pad.u_root_gate.* u_req.u_root_gate.* u_rsp.u_root_gate.*}]
-if {[llength $root_gates] != 3} {
-  error "expected the 3 root clock gates, found [llength $root_gates]"
+set root_gates [get_cells {u_pad.u_root_gate.* u_req.u_root_gate.* u_rsp.u_root_gate.* u_tag.u_root_gate.* u_cfg.u_root_gate.*}]
+if {[llength $root_gates] != 5} {
+  error "expected the 5 root clock gates, found [llength $root_gates]"
 }
 
 # Find the row at the die centre

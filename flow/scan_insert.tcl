@@ -25,6 +25,14 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])Q(N?)x([0-9])_(ASAP7_75t_[A-Z]+)$} $master -> edge inverted drive suffix]} {
     continue
   }
+  # Leave the stale stand-in register out of scan
+  # Its output is the stale flag, which A1 drives from spare gates instead, so a chain through it
+  # would break in A1. It holds a constant, as the unchained spare flops do.
+  if {[string match u_rsp.u_stale_guard.stale_stand_in* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    puts "Left [$inst getName] out of scan"
+    continue
+  }
   set scan_master [$db findMaster SDF${edge}x[expr {min($drive, 4)}]_$suffix]
   if {$scan_master eq "NULL"} {
     error "no scan flop for $master"

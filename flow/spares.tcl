@@ -43,16 +43,53 @@ proc in_keepout {x y} {
   return 0
 }
 
-# Anchor a cluster beside the tag state macros
-set tag_boxes [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram7_128x64" u_tag.u_tag_state_*] {
-  [$block findInst [get_full_name $cell]] getBBox
-}]
-if {[llength $tag_boxes] != 2} {
-  error "expected 2 tag state macros"
+# Anchor a cluster beside the stale flag's loads
+# In A1 a comparator of spare gates between the two sequence registers drives the stale flag,
+# which reaches the tag state enables in the same cycle. In A0 the registers' outputs are unread,
+# so the placer leaves them where their inputs pull them (over 100 um from the flag's loads in the
+# first layout, which missed setup by 110 ps in A1). They are gathered beside the loads here,
+# and the cluster stands between them.
+set stand_in [$block findInst [get_full_name [lindex [get_cells u_rsp.u_stale_guard.stale_stand_in*] 0]]]
+set stale_x 0
+set stale_y 0
+set stale_loads 0
+foreach pin [[[$stand_in findITerm QN] getNet] getITerms] {
+  if {[$pin isInputSignal]} {
+    lassign [[$pin getInst] getLocation] x y
+    incr stale_x $x
+    incr stale_y $y
+    incr stale_loads
+  }
 }
-set tag_x [expr {([[lindex $tag_boxes 0] xMin] + [[lindex $tag_boxes 1] xMax]) / 2}]
-set tag_y [expr {min([[lindex $tag_boxes 0] yMin], [[lindex $tag_boxes 1] yMin]) - $halo - [um 3]}]
-set clusters [list [list $tag_x $tag_y]]
+if {$stale_loads == 0} {
+  error "the stale flag has no loads"
+}
+set stale_x [expr {$stale_x / $stale_loads}]
+set stale_y [expr {$stale_y / $stale_loads}]
+set clusters [list [list $stale_x $stale_y]]
+
+# Gather the sequence registers above the cluster, eight to a row
+set hold_regs {}
+foreach cell [lsort -dictionary [lmap cell [get_cells u_rsp.u_stale_guard.*_hold*] {get_full_name $cell}]] {
+  set inst [$block findInst $cell]
+  if {[string match *DF* [[$inst getMaster] getName]]} {
+    lappend hold_regs $inst
+  }
+}
+if {[llength $hold_regs] != 32} {
+  error "expected 32 sequence register bits in the stale guard, found [llength $hold_regs]"
+}
+set hold_width [[[lindex $hold_regs 0] getMaster] getWidth]
+set hold_x0 [expr {$stale_x - 4 * $hold_width}]
+set hold_y0 [expr {$stale_y + [um 5]}]
+set index 0
+foreach inst $hold_regs {
+  $inst setLocation [expr {$hold_x0 + ($index % 8) * $hold_width}] [expr {$hold_y0 + ($index / 8) * $row_height}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+puts [format "Stale guard: 32 sequence registers and a spare cluster at %.1f %.1f um, beside %d loads" \
+  [expr {$stale_x / double($dbu)}] [expr {$stale_y / double($dbu)}] $stale_loads]
 
 # Anchor a cluster beside the pad store root gate
 set clock_net [[$block findBTerm clk_core] getNet]
@@ -68,7 +105,7 @@ if {$root_gate eq ""} {
 }
 lassign [$root_gate getLocation] gate_x gate_y
 lappend clusters [list [expr {$gate_x + [um 3]}] $gate_y]
-puts "Spares beside [$root_gate getName] and the tag state macros"
+puts "Spares beside [$root_gate getName] and the stale flag's loads"
 
 # Add clusters along the bands
 set band_centres [list [expr {([$core yMin] + $row0_lly - $halo) / 2}] [expr {($channel_lly + $channel_ury) / 2}] \

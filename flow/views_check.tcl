@@ -11,7 +11,7 @@ proc read_text {path} {
 }
 
 # Check that every view is there and not empty
-foreach name [list $design.gds $design.lef $design.v $design.pg.v $design.sdc \
+foreach name [list $design.gds $design.lef $design.v $design.pg.v $design.func.sdc $design.shift.sdc \
     ${design}_slow.lib ${design}_fast.lib ${design}_slow.spef ${design}_fast.spef] {
   set path [file join $views $name]
   if {![file exists $path] || [file size $path] == 0} {
@@ -24,6 +24,17 @@ foreach name [list $design.gds $design.lef $design.v $design.pg.v $design.sdc \
 if {[llength $failures] > 0} {
   puts "FAIL: [join $failures {, }]"
   exit 1
+}
+
+# Check that each mode's SDC stands alone
+foreach mode {func shift} {
+  set text [read_text [file join $views $design.$mode.sdc]]
+  if {[regexp -line {^(\s*source\s.*|.*(at_mean_arrival|mean_clock_arrival).*)$} $text line]} {
+    lappend failures "$design.$mode.sdc does not stand alone ($line)"
+    puts "Views check: $design.$mode.sdc still needs a script: $line"
+  } else {
+    puts "Views check: $design.$mode.sdc sources nothing"
+  }
 }
 
 # List the top's ports from the netlist
