@@ -3,7 +3,8 @@
 LAYPNR ?= /usr/local/bin/laypnr
 FLOW_HOME ?= /opt/orfs/flow
 PNR_CONFIG := $(CURDIR)/flow/config.mk
-PNR_SDC ?= $(CURDIR)/constraints/$(DESIGN).func.sdc
+PNR_FUNC_SDC := $(CURDIR)/constraints/$(DESIGN).func.sdc
+PNR_SDC ?= $(CURDIR)/$(BUILD)/layout/$(DESIGN).layout.sdc
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_WORK := $(abspath $(FLOW_DIR))
 PNR_RESULTS := $(PNR_WORK)/results/asap7/$(DESIGN)/base
@@ -20,9 +21,14 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: floorplan place place-report cts route final eco views pnr-clean place-picture route-picture pnr-inputs
 
+# Add the stepping A1 budget to the functional constraints for the layout alone
+$(PNR_SDC): $(PNR_FUNC_SDC) constraints/$(DESIGN).a1_budget.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
+
 # Take a new netlist or SDC in and start the layout afresh
 # The netlist is no prerequisite, so that a layout run never starts synthesis in a shared checkout.
-pnr-inputs:
+pnr-inputs: $(PNR_SDC)
 	@test -f $(PNR_NETLIST) || { echo "pnr: no netlist at $(PNR_NETLIST), run make synth"; exit 1; }
 	@test -f $(PNR_SDC) || { echo "pnr: no SDC at $(PNR_SDC)"; exit 1; }
 	@mkdir -p $(PNR_RESULTS)
@@ -75,24 +81,58 @@ eco:
 	$(PNR_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
-# Hand-off views of the layout after the ECO stage
-# Each corner's timing model and SPEF come from a session with that corner alone, on
-# constraints without set_driving_cell.
-VIEWS_DIR ?= $(BUILD)/views
-VIEWS_SDC := $(PNR_WORK)/objects/asap7/$(DESIGN)/$(ECO_VARIANT)/views.sdc
+# Hand-off views of a revision's final layout
+# VIEWS_VARIANT names the flow variant, eco for A0 and a1 for A1. Each corner's timing model
+# and SPEF come from a session with that corner alone, on constraints without set_driving_cell.
+VIEWS_VARIANT ?= $(ECO_VARIANT)
+VIEWS_REVISION = $(if $(filter $(ECO_VARIANT),$(VIEWS_VARIANT)),a0,$(VIEWS_VARIANT))
+VIEWS_RESULTS = $(PNR_WORK)/results/asap7/$(DESIGN)/$(VIEWS_VARIANT)
+VIEWS_LOGS = $(PNR_WORK)/logs/asap7/$(DESIGN)/$(VIEWS_VARIANT)
+VIEWS_WORK = $(PNR_WORK)/objects/asap7/$(DESIGN)/$(VIEWS_VARIANT)
+VIEWS_DIR ?= $(BUILD)/views/$(VIEWS_REVISION)
+VIEWS_SDC = $(VIEWS_WORK)/views.sdc
+VIEWS_MODE_SDC_func := $(CURDIR)/constraints/$(DESIGN).func.sdc $(CURDIR)/constraints/$(DESIGN).func_case.sdc
+VIEWS_MODE_SDC_shift := $(CURDIR)/constraints/$(DESIGN).shift.sdc
+
+# Stand-alone SDC of each mode, from timer sessions outside the flow
+# The flow prints its Liberty lists for them, and each mode's SDC is read back in a fresh
+# session and its timing compared with that of the project's SDC.
+VIEWS_LIBRARIES = $(PNR_MAKE) print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed -n 's/^\([A-Z_]*\): \(.*\)/export \1="\2"/p'
+VIEWS_TIMER := sta -no_splash -exit
+views_sdc = VIEW_MODE=$(1) VIEW_MODE_SDC="$(VIEWS_MODE_SDC_$(1))" VIEW_FACTS=$(VIEWS_WORK)/views_sdc_$(1).txt \
+	$(VIEWS_TIMER) $(CURDIR)/flow/views_sdc.tcl > $(VIEWS_LOGS)/7_views_sdc_$(1).log 2>&1 && \
+	SDC_CHECK_FILE=$(abspath $(VIEWS_DIR))/$(DESIGN).$(1).sdc SDC_CHECK_FACTS=$(VIEWS_WORK)/views_sdc_$(1).txt \
+	$(VIEWS_TIMER) $(CURDIR)/flow/sdc_check.tcl > $(VIEWS_LOGS)/7_sdc_check_$(1).log 2>&1
 
 views:
-	@test -f $(ECO_RESULTS)/6_final.odb || { echo "views: no layout in $(ECO_RESULTS), run make eco"; exit 1; }
+	@test -f $(VIEWS_RESULTS)/6_final.odb -a -f $(VIEWS_RESULTS)/6_final.gds || { \
+	    echo "views: no final layout of $(VIEWS_REVISION) in $(VIEWS_RESULTS)"; \
+	    echo "views: $(if $(filter $(ECO_VARIANT),$(VIEWS_VARIANT)),run make eco,build the $(VIEWS_VARIANT) variant first)"; \
+	    exit 1; }
+	@echo "views: $(VIEWS_REVISION) from $(VIEWS_RESULTS) into $(VIEWS_DIR)"
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR) $(dir $(VIEWS_SDC))
-	grep -v '^[[:space:]]*set_driving_cell' $(PNR_SDC) > $(VIEWS_SDC)
-	@echo "views: $$(grep -c '^[[:space:]]*set_driving_cell' $(PNR_SDC)) set_driving_cell lines left out of $(VIEWS_SDC)"
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(VIEWS_LOGS)
+	grep -v '^[[:space:]]*set_driving_cell' $(PNR_FUNC_SDC) > $(VIEWS_SDC)
+	@echo "views: $$(grep -c '^[[:space:]]*set_driving_cell' $(PNR_FUNC_SDC)) set_driving_cell lines left out of $(VIEWS_SDC)"
 	for corner in slow fast; do \
-	    $(PNR_MAKE) FLOW_VARIANT=$(ECO_VARIANT) VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC=$(VIEWS_SDC) \
+	    $(PNR_MAKE) FLOW_VARIANT=$(VIEWS_VARIANT) VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC=$(VIEWS_SDC) \
 	        run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(PNR_SDC) $(VIEWS_DIR)/$(DESIGN).sdc
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	@echo "views: stand-alone SDC of func and shift, logs in $(VIEWS_LOGS)"
+	@rm -f $(VIEWS_LOGS)/7_views_sdc_*.log $(VIEWS_LOGS)/7_sdc_check_*.log $(VIEWS_WORK)/views_sdc_*.txt
+	@eval "$$($(VIEWS_LIBRARIES))"; \
+	export VIEWS_DIR=$(abspath $(VIEWS_DIR)) DESIGN_NAME=$(DESIGN); \
+	{ $(call views_sdc,func); } & func_job=$$!; \
+	{ $(call views_sdc,shift); } & shift_job=$$!; \
+	status=0; \
+	wait $$func_job || status=1; \
+	wait $$shift_job || status=1; \
+	for mode in func shift; do \
+	    if [ -f $(VIEWS_LOGS)/7_sdc_check_$$mode.log ]; then grep '^SDC check' $(VIEWS_LOGS)/7_sdc_check_$$mode.log; \
+	    else tail -5 $(VIEWS_LOGS)/7_views_sdc_$$mode.log; fi; \
+	done; \
+	exit $$status
 	tclsh flow/views_check.tcl $(VIEWS_DIR) $(DESIGN)
 
 pnr-clean:
