@@ -91,7 +91,7 @@ A row whose cover is not yet built says so.
      - In A1, a valid response five cycles behind a stale one for the same tag finds the tag in RESPONSE and is dropped; the tag later returns to PENDING with nothing to come, and the FIFO head blocks for good.
      - high
      - A stale response returns its tag to PENDING at cycle 4, before the next header is decoded, and its completion leaves the tag alone. The hook is in A0.
-     - not built yet: A1 bench with the two responses five cycles apart
+     - not built yet: A1 bench with the two responses five cycles apart. A mutant of the stale compare in ``pending_hit`` (``rtl/tag_tracker.sv`` line 186) survives every A0 bench run, because its input is held low in A0, and only the A1 bench can catch it
    * - R16
      - ``rst_ks_n`` falls one cycle before ``rst_core_n`` rises; only the write side sees both resets and clears its pointer, so the core reads 11 old entries as new pads.
      - high
@@ -206,12 +206,12 @@ A row whose cover is not yet built says so.
      - After an aged take of the write tag, the lookups of the taken tag and of the next write tag could both be in flight, and returned pads carry no tag, so the number of pad sets to drop was not fixed.
      - medium
      - The RTL already raises a request lookup only after the pads of the previous one have arrived, so at most one is outstanding and its single drop flag is enough. The microarchitecture now says so under ``req_lookup_valid``.
-     - bench runs ``test=random`` (two seeds), in which reads take write tags whose pads are still to come and every write's ciphertext and tag are checked. A take while the lookup still waits for its grant is not covered by a test
+     - bench runs ``test=random`` (two seeds), in which reads take write tags whose pads are still to come and every write's ciphertext and tag are checked, and ``test=protocol``, in which the 65th read takes the aged write tag and the 67th finds no read tag held and takes the next write tag while a response header of the same parity holds back its pad lookup. That run sweeps the header over eight cycles for two spacings of the 67th read and checks the write behind it. A fault that kept the pads of a lookup taken before its grant failed ``test=protocol`` (wrong ciphertext in that write) and passed both ``test=random`` runs. A take of the aged write tag while its own lookup waits cannot occur, because that lookup is granted within a few cycles of the tag entering the write slot and 64 reads take at least 64 cycles. An aged hand-over follows a write, whose pads were read before it was sent, so no lookup is outstanding then either
    * - R39
      - A 6-bit age count cannot reach 64, and a flag computed a cycle ahead leaves open whether the 64th or the 65th read takes the write tag.
      - low
      - The microarchitecture now sizes the counter from ``HELD_AGE_LIMIT`` and says that the 64th event sets the flag as the count wraps to 0, so the 65th read takes the write tag, as in the interface.
-     - not covered by a test: ``test=refill`` makes aged takes, but its model accepts either held tag in a header
+     - the reference model in every bench run, which now predicts the held tag of each request header from the slots and ages of the interface (Tags and pads) and allows either tag only where the order of a refill and a take is left open, and ``test=protocol``, which expects the 65th read on the write tag. An age limit of 65 failed ``test=refill`` in the model check at the first aged take and had passed it before. An aged take that ignored the limit failed ``test=refill`` and ``test=protocol`` in the model check
    * - R40
      - Three interface sentences no longer held with the age rules, which had the write tag as the one taken first, no request waiting while a tag is held, and requests waiting for a tag on the free list.
      - low
@@ -236,7 +236,7 @@ A row whose cover is not yet built says so.
      - Nothing was said to stop the fill path from popping the keystream FIFO during a core reset, so the beats that refill tags after the reset could differ from those that a reference model expects.
      - medium
      - The RTL already holds the FIFO head valid and the pop low while the internal reset is asserted, so nothing is stored, discarded or popped from the second edge. The microarchitecture now says so, and the interface that only the beat at the head at the first edge may still be used.
-     - bench run ``test=resets_alone`` (core reset at each cycle of a keystream transfer), whose model accepts any part of the FIFO as applied before the reset, so the one-beat limit is not checked
+     - bench run ``test=resets_alone``: core resets at each cycle of a keystream transfer, and core resets with five or six beats waiting behind a FREE tag at the FIFO head, so that none may be applied. The model lets a core reset apply only the beats that can have reached the FIFO head by its first edge, at least three ``clk_core`` edges after their handshake, and keeps every later beat for the refill. A fault that discarded beats at the FIFO head while the internal reset was asserted lost two beats there (``PADS_DISCARDED`` 0, expected 2) and had passed the run before
    * - R45
      - A fabric that is not reset with the block counts a beat at the first edge of a core reset, and every later request is misframed. Its response side waits for the rest of a read that the reset cleared.
      - medium
@@ -246,7 +246,7 @@ A row whose cover is not yet built says so.
      - After a joint reset ``ks_ready`` could stay low for a time that was not bounded, so a testbench could not tell a late rise from a hang.
      - low
      - The interface now bounds it with both synchronizers metastable. After a FIFO clear ``ks_ready`` is high by the 14th cycle after ``rst_ks_n`` rises when both resets were low together for the joint minimum, and by the 17th otherwise, whichever reset rises last. The specification derives both.
-     - not covered by a test: the port check in every run only fails ``ks_ready`` low for 200 cycles with room in the FIFO
+     - testbench port check in every run: after each keystream reset that can empty the FIFO (``rst_core_n`` low at a ``clk_ks`` edge during it or up to six edges before), ``ks_ready`` must be high by the 14th cycle after ``rst_ks_n`` rises when both resets were low at more than eight ``clk_ks`` edges, and by the 17th otherwise, unless the model holds four or more beats in the FIFO. Each run prints the latest rise it saw: cycle 8 or 9 after the power-up reset, and cycle 11 after the shorter meetings of ``test=resets_both``. A clear request held seven cycles longer failed ``test=resets_alone`` and ``test=workload`` (still low in cycle 14 after the power-up reset), while ``test=resets_alone`` and ``test=resets_both`` had passed it before
    * - R47
      - Resets that do not overlap can still empty the FIFO, because the ``clk_ks`` side sees the core reset late, while the interface promised that a reset alone keeps it.
      - low

@@ -109,6 +109,8 @@ module fabric_master (
         end
       end
 
+      model.port_partial = beat != 0;
+
       // Offer the next beat, held until taken, with first beats spaced
       if (req_valid && !req_ready) begin
         req_valid <= 1;

@@ -1197,6 +1197,37 @@ module georgette_ide_tb;
     traffic_on = 0;
     recover("keystream reset");
 
+    // Beats behind a free tag wait at the FIFO head through the first edge, so none may be lost
+    $display("bench: core reset with beats waiting behind a free tag at the keystream FIFO head");
+    keystream.auto_fill = 0;
+    wait_keystream_drained();
+    for (int round = 0; round < 2; round++) begin
+      int tags[$];
+      int spare;
+      use_free_tags();
+      wait_quiet();
+      fill_in_order(3, tags);
+      spare = -1;
+      for (int t = TAGS - 1; t >= 0; t--) if (model.tag_refillable(t)) spare = t;
+      if (round == 0) begin
+        keystream.push(8'(tags[2]), 2);
+        keystream.push(8'(tags[2]), 4);
+      end else begin
+        keystream.push_set(8'(tags[2]));
+      end
+      keystream.push_set(8'(spare));
+      while (keystream.queued() > 0) ks_cycles(1);
+      cycles(FILL_LATENCY);
+      core_reset(8, 0);
+      wait_quiet();
+      check_registers(1);
+      $display("bench: %s", model.describe_candidates());
+      configure();
+      use_free_tags();
+      wait_quiet();
+      check_registers(1);
+    end
+
     $display("bench: core reset at each cycle of a keystream transfer");
     keystream.auto_fill = 0;
     for (int delay = 0; delay < 12; delay++) begin
@@ -1474,6 +1505,51 @@ module georgette_ide_tb;
     wait_quiet();
   endtask
 
+  // The 65th read takes the aged write tag, and the 67th finds no read tag held and takes the
+  // next write tag while its pad lookup may still wait for its grant. A response header of the
+  // same parity, decoded offset cycles after the 65th read was taken at the port, holds the
+  // lookup back. The write behind them must not use the dropped pads.
+  task automatic aged_take_meets_lookup(int offset, int third_spacing);
+    int tags[$];
+    fabric_request reads[$];
+    fabric_request write;
+    read_record answered;
+    response_packet packet;
+    $display("bench: 67th read %0d cycles after the 66th, response header sent %0d cycles after the 65th read",
+             third_spacing, offset);
+    use_free_tags();
+    wait_quiet();
+    fill_in_order(68, tags);
+    partner.response_hold = 1;
+    for (int i = 0; i < 67; i++) begin
+      reads.push_back(spaced(read_request(), (i < 65) ? 5 : (i == 65) ? 1 : third_spacing));
+      send(reads[i]);
+    end
+    write = spaced(write_request(), 10);
+    send(write);
+
+    // Take an early read of the parity of the next write tag out of the partner's schedule
+    answered = null;
+    for (int i = 1; i < 32 && answered == null; i++) begin
+      if ((tags[i] % 2) != (tags[66] % 2)) continue;
+      expect_tag(reads[i - 1], tags[i], $sformatf("read %0d", i));
+      answered = partner.claim(8'(tags[i]));
+    end
+    if (answered == null) report_error("no outstanding read of the next write tag's parity");
+
+    // Send its response at the chosen cycle
+    while (reads[64].accept_cycle < 0) cycles(1);
+    while (core_cycle < reads[64].accept_cycle + offset) cycles(1);
+    if (answered != null) begin
+      packet = partner.make_response(answered, FAULT_NONE);
+      partner.queue_packet(packet);
+    end
+    expect_tag(reads[64], tags[0], "read 65, on the aged write tag");
+    expect_tag(reads[65], tags[65], "read 66");
+    partner.response_hold = 0;
+    wait_quiet();
+  endtask
+
   // Protocol model counterexamples, each with the rule that closed it
   task automatic test_protocol();
     fabric_request first;
@@ -1557,6 +1633,10 @@ module georgette_ide_tb;
     writes_then_read(63, 0, 0);
     for (int gap = 0; gap < 2; gap++) writes_then_read(3, gap, 1);
     for (int gap = 0; gap < 3; gap++) reads_then_read(gap);
+
+    $display("bench: a read takes the next write tag after an aged take, while its pad lookup waits");
+    for (int spacing = 2; spacing <= 3; spacing++)
+      for (int offset = 0; offset < 8; offset++) aged_take_meets_lookup(offset, spacing);
     use_free_tags();
     wait_quiet();
     check_registers(1);
@@ -1822,6 +1902,8 @@ module georgette_ide_tb;
              model.packets_checked, model.responses_checked, model.onebeats_checked, core_cycle);
     $display("bench: rst_core_n asserted %0d times after power-up, with fab_req_ready high %0d, link_rx_credit high %0d, a valid output high %0d, all three %0d",
              checks.core_resets, checks.resets_request_ready, checks.resets_receive_credit, checks.resets_valid, checks.resets_all_high);
+    $display("bench: ks_ready high after %0d keystream resets that may empty the FIFO, by cycle %0d of 14 after joint resets and %0d of 17 after shorter ones",
+             checks.ready_bounds_checked, checks.ready_rise_joint, checks.ready_rise_short);
     if (error_count == 0 && model.packets_checked + model.onebeats_checked > 0) begin
       $display("BENCH PASS");
     end else begin

@@ -24,6 +24,15 @@ module port_checks (
   bit ks_reset_seen = 0;
   int ks_ready_wait = 0;
 
+  // Keystream ready after a FIFO clear
+  int core_low_age = 1000;
+  bit clear_possible = 0;
+  int both_low_edges = 0;
+  int ready_bound = 0;
+  int ready_rise_joint = 0;
+  int ready_rise_short = 0;
+  int ready_bounds_checked = 0;
+
   // Core resets entered with outputs high, for the run summary
   int core_resets = 0;
   int resets_request_ready = 0;
@@ -90,6 +99,41 @@ module port_checks (
     end
     if (ks_reset_seen && (ks_low_edges >= 2 || ks_high_edges > 0) && $isunknown(ks_ready))
       report_error("unknown value on ks_ready");
+
+    // Note each keystream reset during or just after a core reset, which can empty the FIFO,
+    // and how many clk_ks edges both resets were low at. The clk_ks side sees the core reset
+    // for a few edges after rst_core_n rises, so a reset that ends six edges before still counts.
+    if (rst_core_n) begin
+      if (core_low_age < 1000) core_low_age++;
+    end else core_low_age = 0;
+    if (!rst_ks_n) begin
+      if (ks_low_edges == 1) begin
+        clear_possible = 0;
+        both_low_edges = 0;
+      end
+      if (core_low_age <= 6) clear_possible = 1;
+      if (!rst_core_n) both_low_edges++;
+      ready_bound = 0;
+    end else if (ks_high_edges == 1 && ks_reset_seen && clear_possible) begin
+      ready_bound = (both_low_edges > 8) ? 14 : 17;
+    end
+
+    // Check that ready is high by the bound, unless the FIFO may be full. At the k-th edge
+    // with rst_ks_n high this samples ks_ready in cycle k - 1.
+    if (ready_bound > 0 && rst_ks_n && ks_high_edges >= 2) begin
+      if (model.queued_beats() >= 4) begin
+        ready_bound = 0;
+      end else if (ks_ready === 1'b1) begin
+        if (ready_bound == 14 && ks_high_edges - 1 > ready_rise_joint) ready_rise_joint = ks_high_edges - 1;
+        if (ready_bound == 17 && ks_high_edges - 1 > ready_rise_short) ready_rise_short = ks_high_edges - 1;
+        ready_bounds_checked++;
+        ready_bound = 0;
+      end else if (ks_high_edges - 1 >= ready_bound) begin
+        report_error($sformatf("ks_ready still low in cycle %0d after rst_ks_n rose, after resets low together at %0d clk_ks edges",
+                               ks_high_edges - 1, both_low_edges));
+        ready_bound = 0;
+      end
+    end
 
     // Ready comes back while the FIFO has room
     if (rst_ks_n && rst_core_n && ks_reset_seen && ks_ready !== 1'b1 && model.queued_beats() < 4) ks_ready_wait++;

@@ -67,6 +67,14 @@ package georgette_model_pkg;
   localparam int KEY_SCHEDULE_CYCLES = 40;
   localparam int FILL_LATENCY = 32;
 
+  // Fewest clk_core edges from a keystream handshake to the fill of that beat, below the
+  // input register, the two synchronizer stages and the head register that it passes
+  localparam int HEAD_LATENCY = 3;
+
+  // Most clk_core cycles from a take, or from a tag joining the free list, to both held
+  // slots refilled, counted from the port, which leads the head of the request path
+  localparam int POP_LATENCY = 4;
+
   // Faults the link partner can put into a response
   typedef enum {FAULT_NONE, FAULT_TAG, FAULT_CIPHER, FAULT_LINK, FAULT_KIND, FAULT_SEQUENCE, FAULT_DUPLICATE} fault_e;
 
@@ -339,6 +347,14 @@ package georgette_model_pkg;
     int discarded;
     string history;
 
+    // Held tags, which are the first ones on free_list in the order taken, and their ages
+    int write_slot;
+    int read_slot;
+    int write_passes;
+    int read_passes;
+    longint write_empty_since;
+    longint joined [TAGS];
+
     function new(beat_log log);
       this.log = log;
       queue.delete();
@@ -351,9 +367,15 @@ package georgette_model_pkg;
         state[t] = FILL_EMPTY;
         stage[t] = 0;
         pads[t] = '0;
+        joined[t] = 0;
       end
       free_list.delete();
       discarded = 0;
+      write_slot = -1;
+      read_slot = -1;
+      write_passes = 0;
+      read_passes = 0;
+      write_empty_since = 0;
     endfunction
 
     function fill_state copy();
@@ -363,17 +385,25 @@ package georgette_model_pkg;
         other.state[t] = state[t];
         other.stage[t] = stage[t];
         other.pads[t] = pads[t];
+        other.joined[t] = joined[t];
       end
       other.free_list = free_list;
       other.queue = queue;
       other.discarded = discarded;
       other.history = history;
+      other.write_slot = write_slot;
+      other.read_slot = read_slot;
+      other.write_passes = write_passes;
+      other.read_passes = read_passes;
+      other.write_empty_since = write_empty_since;
       return other;
     endfunction
 
     function bit same(fill_state other);
       if (other.discarded != discarded) return 0;
       if (other.free_list.size() != free_list.size() || other.queue.size() != queue.size()) return 0;
+      if (other.write_slot != write_slot || other.read_slot != read_slot) return 0;
+      if (other.write_passes != write_passes || other.read_passes != read_passes) return 0;
       foreach (free_list[i]) if (other.free_list[i] != free_list[i]) return 0;
       foreach (queue[i]) if (other.queue[i] != queue[i]) return 0;
       for (int t = 0; t < TAGS; t++) begin
@@ -408,6 +438,7 @@ package georgette_model_pkg;
             pads[t][4] = beat.data[127:0];
             state[t] = FILL_FREE;
             free_list.push_back(t);
+            joined[t] = core_cycle;
           end else discarded++;
         end
         default: discarded++;
@@ -428,26 +459,118 @@ package georgette_model_pkg;
       end
     endfunction
 
-    // Position of a tag among the first two on the list, or -1
-    function int held_position(int t);
-      for (int i = 0; i < 2 && i < free_list.size(); i++) if (free_list[i] == t) return i;
-      return -1;
+    function int held_count();
+      return (write_slot >= 0) + (read_slot >= 0);
     endfunction
 
-    // Take one of the first two tags on the list, held for a write or a read.
-    // Newer beats are applied while the list is too short to hold the tag.
-    function bit take(int t);
-      int position;
-      position = held_position(t);
-      while (position < 0 && free_list.size() < 2 && queue.size() > 0) begin
-        if (head_waits()) break;
-        apply_head();
-        position = held_position(t);
+    // Next tag off the list, or -1. Beats the block may already have applied are applied
+    // here only when catch_up is set.
+    function int next_off_list(bit catch_up);
+      while (catch_up && free_list.size() <= held_count() && queue.size() > 0 && !head_waits()) apply_head();
+      return (free_list.size() > held_count()) ? free_list[held_count()] : -1;
+    endfunction
+
+    function void leave_list(int t);
+      foreach (free_list[i]) if (free_list[i] == t) begin
+        free_list.delete(i);
+        break;
       end
-      if (position < 0) return 0;
-      free_list.delete(position);
       state[t] = FILL_BUSY;
+    endfunction
+
+    // States after one more pop or hand-over, as the interface orders them
+    function void pop_options(ref fill_state options[$], input bit allow_catch_up = 1);
+      if (write_slot >= 0 && read_slot >= 0) return;
+      if (free_list.size() > held_count() || queue.size() == 0 || head_waits()) allow_catch_up = 0;
+      for (int catch_up = 0; catch_up < 1 + allow_catch_up; catch_up++) begin
+        fill_state after;
+        int next;
+        after = copy();
+        next = after.next_off_list(catch_up);
+        if (catch_up && next == next_off_list(0)) continue;
+        if (after.write_slot < 0 && after.read_slot >= 0 && after.read_passes >= HELD_AGE_LIMIT) begin
+          // The aged read tag goes to writes with the pop, which then fills the read slot
+          after.write_slot = after.read_slot;
+          after.write_passes = 0;
+          after.read_slot = next;
+          after.read_passes = 0;
+          options.push_back(after);
+          if (next >= 0 && after.joined[next] > after.write_empty_since) begin
+            fill_state handed;
+            handed = after.copy();
+            handed.read_slot = -1;
+            options.push_back(handed);
+          end
+        end else if (after.write_slot < 0) begin
+          if (next >= 0) begin
+            fill_state popped;
+            popped = after.copy();
+            popped.write_slot = next;
+            popped.write_passes = 0;
+            options.push_back(popped);
+          end
+
+          // The ordinary hand-over needs an empty list when the write slot emptied
+          if (after.read_slot >= 0 && (next < 0 || after.joined[next] > after.write_empty_since)) begin
+            after.write_slot = after.read_slot;
+            after.write_passes = 0;
+            after.read_slot = -1;
+            after.read_passes = 0;
+            options.push_back(after);
+          end
+        end else if (after.read_slot < 0 && next >= 0) begin
+          after.read_slot = next;
+          after.read_passes = 0;
+          options.push_back(after);
+        end
+      end
+    endfunction
+
+    // The block refills an empty slot within POP_LATENCY cycles once a tag is on the list, so a
+    // request taken at or after since, with the last take before last_take, finds it refilled
+    function bit pop_certain(longint since, longint last_take);
+      int next;
+      next = next_off_list(0);
+      if (since < last_take + POP_LATENCY) return 0;
+      if (next >= 0) return since >= joined[next] + POP_LATENCY;
+
+      // With nothing on the list only a hand-over is sure to have happened
+      return write_slot < 0 && read_slot >= 0;
+    endfunction
+
+    // Take tag t for a request sent on the link, or return 0 if the held tags rule it out.
+    // since is the earliest cycle in which the block can have taken it.
+    function bit take(int t, bit is_write, longint since);
+      if (is_write) begin
+        if (write_slot != t) return 0;
+        write_slot = -1;
+        write_passes = 0;
+        write_empty_since = since;
+        if (read_slot >= 0) read_passes++;
+      end else if (write_slot >= 0 && write_passes >= HELD_AGE_LIMIT) begin
+        if (write_slot != t) return 0;
+        write_slot = -1;
+        write_passes = 0;
+        write_empty_since = since;
+      end else if (read_slot >= 0) begin
+        if (read_slot != t) return 0;
+        read_slot = -1;
+        read_passes = 0;
+        if (write_slot >= 0) write_passes++;
+      end else begin
+        if (write_slot != t) return 0;
+        write_slot = -1;
+        write_passes = 0;
+        write_empty_since = since;
+      end
+      leave_list(t);
       return 1;
+    endfunction
+
+    function string describe_held();
+      return $sformatf("write tag %0d passed %0d times, read tag %0d passed %0d times, next %0d",
+                       write_slot, write_passes, read_slot, read_passes,
+                       (free_list.size() > held_count()) ? free_list[held_count()] : -1);
     endfunction
 
     function void release_tag(int t, longint limit_cycle);
@@ -588,6 +711,9 @@ package georgette_model_pkg;
     longint last_rx_flit;
     int responses_in_flight;
 
+    longint last_header_cycle;
+    bit port_partial;
+
     // Write packet being received
     bit write_open;
     int write_flit;
@@ -638,6 +764,7 @@ package georgette_model_pkg;
       response_enable_changes.delete();
       response_enable_settled.delete();
       next_sequence = 0;
+      last_header_cycle = 0;
       tx_credits = 0;
       tx_expect.delete();
       for (int t = 0; t < TAGS; t++) begin
@@ -700,16 +827,26 @@ package georgette_model_pkg;
     endfunction
 
     // Fill candidates
-    function void dedupe_candidates();
+    function void dedupe(ref fill_state states[$]);
       fill_state kept[$];
       kept.delete();
-      foreach (candidates[i]) begin
+      foreach (states[i]) begin
         bit duplicate;
         duplicate = 0;
-        foreach (kept[j]) if (kept[j].same(candidates[i])) duplicate = 1;
-        if (!duplicate) kept.push_back(candidates[i]);
+
+        // Merge the times that only widen the hand-over and refill options
+        foreach (kept[j]) if (!duplicate && kept[j].same(states[i])) begin
+          duplicate = 1;
+          if (states[i].write_empty_since < kept[j].write_empty_since) kept[j].write_empty_since = states[i].write_empty_since;
+          for (int t = 0; t < TAGS; t++) if (states[i].joined[t] > kept[j].joined[t]) kept[j].joined[t] = states[i].joined[t];
+        end
+        if (!duplicate) kept.push_back(states[i]);
       end
-      candidates = kept;
+      states = kept;
+    endfunction
+
+    function void dedupe_candidates();
+      dedupe(candidates);
     endfunction
 
     function void keystream_accepted(bit [7:0] tag, bit [2:0] position, bit [255:0] data);
@@ -729,24 +866,70 @@ package georgette_model_pkg;
       return core_cycle - FILL_LATENCY;
     endfunction
 
+    // Refill the held slots once the block has surely done so, when every take is known:
+    // no read or write waits for its header and no request is part-way through the port
+    function void settle_held();
+      bit changed;
+      foreach (tx_expect[i]) if (tx_expect[i].opcode == OP_READ || tx_expect[i].opcode == OP_WRITE) return;
+      if (port_partial || core_cycle < last_header_cycle + POP_LATENCY + 1) return;
+      changed = 0;
+      foreach (candidates[i]) begin
+        for (int step = 0; step < 2; step++) begin
+          fill_state moves[$];
+          if (candidates[i].write_slot >= 0 && candidates[i].read_slot >= 0) break;
+          if (candidates[i].next_off_list(0) < 0 || !candidates[i].pop_certain(core_cycle - 1, last_header_cycle)) break;
+          moves.delete();
+          candidates[i].pop_options(moves, 0);
+          if (moves.size() != 1) break;
+          candidates[i] = moves[0];
+          changed = 1;
+        end
+      end
+      if (changed && candidates.size() > 1) dedupe_candidates();
+    endfunction
+
     function void tick();
       foreach (candidates[i]) candidates[i].process(fill_limit());
+      settle_held();
       if (core_cycle % 64 == 0) fold_counts();
     endfunction
 
-    // The block may have applied any part of the queue before the reset
+    // A tag that the block may have emptied before the model saw it: a held tag that a write
+    // not yet on the link took, a write packet still being sent, or a response in progress
+    function bit release_open(fill_state fill, int t);
+      if (fill.free_list.size() > 0 && fill.free_list[0] == t) return 1;
+      if (fill.free_list.size() > 1 && fill.free_list[1] == t) return 1;
+      if (carrier[t] != null && carrier[t].opcode == OP_WRITE) return 1;
+      if (pending[t] != null && pending[t].in_response) return 1;
+      return 0;
+    endfunction
+
+    // Core reset: the block has applied the beats that reached the FIFO head before the first
+    // edge of the reset, and may apply the head at that edge. Every later beat stays in the FIFO.
     function void fork_core_reset();
       fill_state forked[$];
+      longint first_edge;
+      first_edge = core_cycle + 1;
       forked.delete();
       foreach (candidates[i]) begin
-        for (int split = 0; split <= candidates[i].queue.size(); split++) begin
+        fill_state work;
+        work = candidates[i].copy();
+        for (int applied = 0; ; applied++) begin
           fill_state after;
-          after = candidates[i].copy();
+          int t;
+          after = work.copy();
           after.clear();
-          after.queue.delete();
-          for (int q = split; q < candidates[i].queue.size(); q++) after.queue.push_back(candidates[i].queue[q]);
-          after.history = {candidates[i].history, $sformatf(" core%0d", split)};
+          after.history = {candidates[i].history, $sformatf(" core%0d", applied)};
           forked.push_back(after);
+          if (work.queue.size() == 0) break;
+          if (log.beats[work.queue[0]].cycle > first_edge - HEAD_LATENCY) break;
+          t = log.beats[work.queue[0]].tag;
+          if (work.head_waits()) begin
+            if (!release_open(work, t)) break;
+            work.state[t] = FILL_EMPTY;
+            work.stage[t] = 0;
+          end
+          work.apply_head();
         end
       end
       candidates = forked;
@@ -831,8 +1014,8 @@ package georgette_model_pkg;
     // Core reset
     function void core_reset();
       foreach (candidates[i]) trace_line($sformatf("core reset, candidate %0d queue %p free %p", i, candidates[i].queue, candidates[i].free_list));
-      reset_core_state();
       fork_core_reset();
+      reset_core_state();
 
       // Apply no beat until the reset ends, and let a FIFO clear fork on what was read before it
       core_release_cycle = 64'h7fff_ffff_ffff_ffff;
@@ -1021,24 +1204,68 @@ package georgette_model_pkg;
         report_error($sformatf("tag %0d carried by two outstanding requests: %s and %s", tag, carrier[tag].describe(), request.describe()));
       carrier[tag] = request;
 
-      // Tag: one of the first two on the free list
+      // Tag: the held tag that the interface gives, after up to two pops or hand-overs.
+      // A state that must have moved on before this request was taken is dropped.
       kept.delete();
-      foreach (candidates[i]) if (candidates[i].take(tag)) kept.push_back(candidates[i]);
-      if (kept.size() == 0) begin
-        string heads;
-        heads = "";
-        foreach (candidates[i])
-          heads = {heads, $sformatf(" %0d/%0d", candidates[i].free_list.size() > 0 ? candidates[i].free_list[0] : -1,
-                                    candidates[i].free_list.size() > 1 ? candidates[i].free_list[1] : -1)};
-        report_error($sformatf("link packet took tag %0d, first two on the free list:%s", tag, heads));
-        foreach (candidates[i]) begin
-          candidates[i].state[tag] = FILL_BUSY;
-          foreach (candidates[i].free_list[j]) if (candidates[i].free_list[j] == tag) begin
-            candidates[i].free_list.delete(j);
-            break;
+      foreach (candidates[i]) begin
+        fill_state options[$];
+        fill_state frontier[$];
+        fill_state taken_here[$];
+        taken_here.delete();
+        options.delete();
+        frontier.delete();
+        frontier.push_back(candidates[i]);
+        for (int step = 0; step < 3; step++) begin
+          fill_state next[$];
+          next.delete();
+          foreach (frontier[j]) begin
+            fill_state moves[$];
+            moves.delete();
+            if (step < 2) frontier[j].pop_options(moves);
+            if (moves.size() == 0 || !frontier[j].pop_certain(request.first_beat_cycle, last_header_cycle)) options.push_back(frontier[j]);
+            foreach (moves[k]) next.push_back(moves[k]);
           end
+          frontier = next;
         end
-      end else candidates = kept;
+        foreach (options[j]) begin
+          fill_state taken;
+          int next;
+
+          // A read that finds no read tag takes the write tag, and a tag leaving the list in that
+          // cycle still sees the write slot full and goes to the read slot
+          next = options[j].next_off_list(0);
+          if (kind == KIND_READ && options[j].read_slot < 0 && options[j].write_slot >= 0 && next >= 0) begin
+            taken = options[j].copy();
+            if (taken.take(tag, 0, request.first_beat_cycle)) begin
+              taken.read_slot = next;
+              taken.read_passes = 0;
+              taken_here.push_back(taken);
+            end
+          end
+          if (trace) trace_line($sformatf("%s tag %0d against %s", kind == KIND_WRITE ? "write" : "read", tag, options[j].describe_held()));
+          if (options[j].take(tag, kind == KIND_WRITE, request.first_beat_cycle)) taken_here.push_back(options[j]);
+        end
+
+        // Orders of pops and takes that end alike come from one candidate, so merge them there
+        dedupe(taken_here);
+        foreach (taken_here[j]) kept.push_back(taken_here[j]);
+      end
+      last_header_cycle = core_cycle;
+      if (kept.size() == 0) begin
+        string held;
+        held = "";
+        foreach (candidates[i]) held = {held, "; ", candidates[i].describe_held()};
+        report_error($sformatf("%s packet took tag %0d, not the held tag that the interface gives%s",
+                               kind == KIND_WRITE ? "write" : "read", tag, held));
+        foreach (candidates[i]) begin
+          candidates[i].leave_list(tag);
+          if (candidates[i].write_slot == tag) candidates[i].write_slot = -1;
+          if (candidates[i].read_slot == tag) candidates[i].read_slot = -1;
+        end
+      end else begin
+        candidates = kept;
+        dedupe_candidates();
+      end
 
       if (kind == KIND_READ) begin
         read_record read;
@@ -1375,8 +1602,9 @@ package georgette_model_pkg;
       string text;
       text = $sformatf("%0d fill candidates:", candidates.size());
       foreach (candidates[i])
-        text = {text, $sformatf(" [free %0d queued %0d discarded %0d%s]", candidates[i].free_list.size(),
-                                candidates[i].queue.size(), candidates[i].discarded, candidates[i].history)};
+        text = {text, $sformatf(" [free %0d queued %0d discarded %0d held %0d/%0d %0d/%0d%s]", candidates[i].free_list.size(),
+                                candidates[i].queue.size(), candidates[i].discarded, candidates[i].write_slot, candidates[i].write_passes,
+                                candidates[i].read_slot, candidates[i].read_passes, candidates[i].history)};
       return text;
     endfunction
   endclass
