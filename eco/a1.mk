@@ -119,6 +119,38 @@ A1_BENCH_LIST = python3 -c 'import json, sys; \
 
 a1-check-own: a1-source
 	@rtl_files="$$($(A1_RTL_LIST))"; bench_files="$$($(A1_BENCH_LIST))"; \
+	status=0; \
 	$(MAKE) --no-print-directory check-own CHECK_DIR=$(A1_CHECK_DIR) \
 	    CHECK_RESULTS=$(FLOW_DIR)/results/asap7/$(DESIGN)/a1 CHECK_SIGNOFF_DIR=$(BUILD)/signoff/$(DESIGN)-a1 \
-	    RTL_FILES="$$rtl_files" CHECK_BENCH_FILES="$$bench_files"
+	    RTL_FILES="$$rtl_files" CHECK_BENCH_FILES="$$bench_files" || status=1; \
+	echo "=== a1-probe"; \
+	$(MAKE) --no-print-directory a1-probe || status=1; \
+	echo "=== a1-frozen"; \
+	$(MAKE) --no-print-directory a1-frozen > $(A1_CHECK_DIR)/frozen.log 2>&1 || status=1; \
+	grep -E '^(A1 frozen: [0-9]+ (cells|clock)|A1 frozen: clock net|FAIL|A1 frozen check)' $(A1_CHECK_DIR)/frozen.log; \
+	exit $$status
+
+# Run every A1 bench run with the probe top
+# The probe bench reaches inside the design (the stale verdict's cycle and the pad store gate),
+# which sign-off's bench may not, so it runs here in four states.
+A1_PROBE_DIR := $(A1_DIR)/probe
+A1_PROBE_READ = python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); b = d["bench"]; $(1)' $(A1_SOURCE_TREE)
+
+.PHONY: a1-probe
+
+a1-probe: a1-source
+	@$(CHECK_SIM)mkdir -p $(A1_PROBE_DIR)
+	@{ $(call A1_PROBE_READ,print("\n".join(d["files"] + b["files"]))); \
+	   echo $(A1_SOURCE_TREE)/tb/a1_probe_tb.sv; ls $(A1_SOURCE_TREE)/tb/models/*.sv; } > $(A1_PROBE_DIR)/files.f
+	@$(call A1_PROBE_READ,print("\n".join(b["plusargs"]))) > $(A1_PROBE_DIR)/runs.txt
+	@period=$$($(call A1_PROBE_READ,print(d["clocks"][0]["period_ns"]))); status=0; \
+	while read -r words; do \
+	  name=$$(echo "$$words" | tr -d '+' | tr ' =' '_-'); log=$(A1_PROBE_DIR)/$$name.log; \
+	  if $(call sim_run,$(A1_PROBE_DIR)/files.f,georgette_ide_a1_probe_tb,$$log,--timescale 1ns/1ps $$words +period_ns=$$period) \
+	     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "a1-probe: $$words passed"; \
+	  else \
+	    echo "a1-probe: $$words FAILED, log in $$log"; status=1; \
+	  fi; \
+	done < $(A1_PROBE_DIR)/runs.txt; \
+	exit $$status

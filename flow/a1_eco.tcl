@@ -216,11 +216,20 @@ puts "A1: [dict size $touched] nets touched, wires of $destroyed destroyed"
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/a1_congestion.rpt
 set drc_report $::env(REPORTS_DIR)/a1_drc.rpt
+
+# Hold the clock nets where they are
+# The router moves routed wires to make way for new ones, and in one run it shifted a leaf
+# clock net by a jog. Nets routed first give way last.
+set clock_nets [lmap net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { $net getName } else { continue }
+}]
+puts "A1: [llength $clock_nets] clock nets routed first"
+
 # The router can stop with DRT-1231, a pin without access, on a net that was not touched.
 # The wires of the nets that the message names are then destroyed too and the route is run
 # again, up to three times.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $drc_report -verbose 1 -first_nets $clock_nets} message]} {
     break
   }
   set named [lsort -unique [lmap word [regexp -all -inline {[^\s'\"/(),]+} $message] {

@@ -103,6 +103,7 @@ set clock_changes 0
 dict for {name pins} [dict get $before clocks] {
   if {![dict exists $after clocks $name] || [dict get $after wiring $name] ne [dict get $before wiring $name]} {
     incr clock_changes
+    puts "A1 frozen: clock net $name changed"
   }
 }
 incr clock_changes [expr {[dict size [dict get $after clocks]] - [dict size [dict get $before clocks]]}]
