@@ -9,8 +9,8 @@ A1_CORES = 8
 
 # Rewire the spares of the routed A0 layout as a variant of its own, then report and stream it
 # The flow's final checks expect the A0 tie cells on their nets, so the variant's final report
-# runs the A1 checks instead. A layout that misses timing is still reported, streamed and
-# compared, so that it can be looked at, and the target then fails.
+# runs the A1 checks instead. A layout that misses timing is still reported and streamed, so
+# that it can be looked at, and the target then fails. a1-frozen compares it with A0.
 a1-eco:
 	@test -f $(A1_A0_LAYOUT)/6_final.odb || { echo "a1-eco: no routed A0 layout in $(A1_A0_LAYOUT), run make eco"; exit 1; }
 	rm -f $(A1_RESULTS)/6_*
@@ -22,7 +22,6 @@ a1-eco:
 	$(PNR_MAKE) NUM_CORES=$(A1_CORES) FLOW_VARIANT=$(A1_VARIANT) \
 	    PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/a1_checks.tcl do-6_report do-gds || exit 1; \
 	cp $(A1_RESULTS)/6_1_fill.sdc $(A1_RESULTS)/6_final.sdc; \
-	$(MAKE) --no-print-directory a1-frozen || exit 1; \
 	if [ $$status -ne 0 ]; then echo "a1-eco: the ECO stage failed, see 6_0_a1.log"; fi; \
 	exit $$status
 
