@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it.
 Each row gives the failing case, its severity, the change that followed (or the reason for none), and the test or run that covers it.
 R1 to R13 come from the first review of the plan, R14 to R19 from a second one, R20 to R31 from a review of the changed plan, and R32 to R35 from a review of the changes that followed (two held tags, reset timing, link restart), whose report ended after four findings, so its remaining cases are not known.
-R36 to R49 come from a review of the held-tag age limit and the reset timing.
+R36 to R49 come from a review of the held-tag age limit and the reset timing, and R50 to R61 from a review of the root gates of the tag tracker and the configuration registers and of the stale flag's stand-in register.
 The bench runs named here are the twelve runs of the top-level testbench, and the own checks are the targets of ``make check-own``.
 A row whose cover is not yet built says so.
 
@@ -262,3 +262,63 @@ A row whose cover is not yet built says so.
      - low
      - The Pad store section now lists the internal reset. The RTL already had it (as R27).
      - own check ``check-reset-x``
+   * - R50
+     - The stand-in register has a constant D input and no keep attribute, so synthesis could make it a constant and fold the stale logic away, leaving nothing for A1 to rewire.
+     - high
+     - Synthesis keeps every register (its register policy), and the netlist holds ``u_rsp.u_stale_guard.stale_stand_in`` (18,649 registers). The layout keeps its output net ``dont_touch``.
+     - ``flow/final_checks.tcl`` (the stand-in must drive the flag from QN, with no buffer or inverter), and ``make equivalence`` of the synthesized netlist (passed)
+   * - R51
+     - The net and polarity that A1 rewires are left to synthesis, which could move the inversion into the loads, so an inequality comparator on that net would make every A1 response stale.
+     - medium
+     - The stand-in loads 1 and the flag is its inverted output, which is QN of the ASAP7 flop, so the flag net is QN itself. The final checks stop the flow if that changes.
+     - ``flow/a1_checks.tcl`` evaluates the A1 flag through the spare gates on 296 words against ``stored_hold != received_hold`` (seen to fail with one XOR miswired), and ``make a1-equivalence``
+   * - R52
+     - If the layout's arrival for the flag counted from the ideal clock edge, it would leave out the sequence registers' clock latency, and the A1 path could miss again.
+     - medium
+     - The arrival is set with ``-reference_pin`` at the clock pin of a sequence register, 300 ps after it.
+     - the A1 metal change times the new paths at SS and FF and fails on any miss (``make a1-eco``)
+   * - R53
+     - The A1 stale event had not been simulated with the new gates, and the late completion of a stale response on a quiet link was not covered.
+     - medium
+     - None needed in the RTL.
+     - A1 bench runs ``test=duplicates +then=stale`` and the probe runs of ``make a1-probe`` on the RTL with both root gates, with ``gate_open_for_change`` in both units
+   * - R54
+     - The change had not been taken through layout, so its gain on idle power and its cost in insertion delay were not measured.
+     - medium
+     - A0 and A1 were laid out again and measured (see the run records).
+     - own checks ``check-power`` and ``check-clock`` on A0 and A1
+   * - R55
+     - The enable slack at the new root gates came from synthesis with ideal clocks, while each root gate sees the clock earlier than the leaf flops.
+     - low
+     - None needed in the RTL.
+     - sign-off slack at SS and FF, which times every clock gate enable with propagated clocks
+   * - R56
+     - The new gate flags load the fill-rule tag select, the worst path in synthesis.
+     - low
+     - No change: the routed layout meets setup at SS with margin, and the synthesis figure is an estimate.
+     - sign-off slack
+   * - R57
+     - Two mutants of the tag tracker's enable survive: dropping ``write_now`` from ``event_seen`` (which ``rsp_active`` covers, so the mutant looks equivalent) and writing the head term as valid and not parked (which fails only if a beat parks between the end of a core reset and a late FIFO clear).
+     - low
+     - No change.
+     - not covered by a test: the first cannot be reached, and the directed case for the second is not built
+   * - R58
+     - The tag-state macros stay on the ungated clock while their access registers moved behind the root gate, so skew and hold at the macro pins change.
+     - low
+     - None needed: the tree builder balances the macro pins with the registers as before.
+     - sign-off slack at SS and FF on the macro pins (estimates: the macro has a typical view only)
+   * - R59
+     - The specification and the microarchitecture still described the tie cell beside the tag-state macros.
+     - medium
+     - Both now describe the stand-in register, its placement beside the flag's loads and the A1 step that replaces it.
+     - none needed, a document change
+   * - R60
+     - The stand-in has no reset and is outside the scan chains, but the documents did not say so.
+     - low
+     - The microarchitecture (Tag tracker) and the interface (Scan) now state both.
+     - own check ``check-scan`` counts scan flops only, so the stand-in is not counted; the four-state reset check ``check-reset-x``
+   * - R61
+     - The specification gave neither the comparator's arrival budget nor the A1 idle power figure.
+     - low
+     - Both are in the specification's budget table.
+     - none needed, a document change

@@ -692,5 +692,5 @@ Scan
 In shift mode ``scan_en`` is 1, both clocks run at 10 ns and every clock gate is held open.
 There are 32 chains: chains 0 to 27 hold ``clk_core`` flops and chains 28 to 31 hold ``clk_ks`` flops, about 400 flops each.
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer.
-The SRAM macros are not in the chains.
+The SRAM macros are not in the chains, and neither is the register that holds the stale flag low in A0 (``u_rsp.u_stale_guard.stale_stand_in``), whose output net stepping A1 drives from spare gates.
 In functional mode ``scan_en`` must be 0.

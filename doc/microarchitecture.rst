@@ -314,6 +314,7 @@ The tag state memory is two ``sram_128x64`` selected by ``tag[0]``.
 A response read goes first; an allocation write waits a cycle, and ``reserve_read`` for that tag is then acted on a cycle later.
 In stepping A1 the stale check compares the response's sequence with the stored sequence, both registered in ``rsp_stale_guard``.
 In A0 the stale flag into each check queue entry is driven by the inverted output of ``stale_stand_in``, a register of ``rsp_stale_guard`` that loads 1 on every edge, so the flag is low from the first edge, and the logic behind it is kept and timed.
+The stand-in has no reset, is unknown until the first edge of the decryptor's gated clock, and is left out of the scan chains, because A1 drives its output net from spare gates.
 
 Response decryptor
 ------------------
