@@ -318,6 +318,12 @@ Budgets
    * - flops clocked with the link idle
      - under 700
      - 10% of flops
+   * - standard-cell idle power with every tag filled and the keystream FIFO holding pads
+     - A0 6.48%, A1 8.01% of full load (run record Route 5, sign-off's SS parasitics)
+     - 15%
+   * - A1 stale flag, from the sequence registers' clock through the spare comparator
+     - 300 ps, the arrival that the layout gives the stand-in's output
+     - the flag's loads close in the same cycle
    * - write interval at D = 64
      - 8 multiplier cycles, 6 link flits
      - 10 cycles

@@ -1,0 +1,160 @@
+Route 5: A0 settled for the metal-only stepping A1
+===================================================
+
+This record covers the runs that settled A0 before it became the frozen start of stepping A1: the idle power of A1's prefetch, a dry run of both A1 changes on the A0 layout, and the changes to A0 that followed.
+Every layout was built with ``make final`` and ``make eco`` at 8 threads, and A1 with ``make a1-eco`` on the ECO stage's output.
+
+Idle power with the prefetch
+----------------------------
+
+The idle stimulus now fills every tag from the keystream before its window (``+fill_tags``), so that the window starts with every tag FREE and the keystream FIFO holding pads that wait at its head.
+That is where an idle link ends up once the keystream cluster has filled the tags, and it is the state in which A1's prefetch keeps the pad store's root gate open.
+On the layout of the signed-off RTL (rebuilt from commit a6041d8, which gave the same sign-off slack as the clean run of 0f375b2, +41.7 ps and +9.9 ps), with sign-off's SS parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - idle (mW, cells)
+     - full load (mW, cells)
+     - ratio
+   * - A0 as built
+     - 4.697
+     - 37.267
+     - 12.60%
+   * - A0 with the prefetch tie driving 1 (the A1 function)
+     - 5.326
+     - 37.267
+     - 14.29%
+
+14.29% lies within one point of the 15% limit, so A0 was changed at the cause.
+runs/route_4.rst put most of the idle power in the ungated tree above the leaf gates of the tag tracker and the configuration registers, and both units now have a root gate (RTL change after the freeze, commit d1a988c).
+Note also that the open pad store gate clocks the twenty pad macros, whose power rose from 8.5 mW to 65.5 mW in that state; the limit counts standard cells only.
+
+Dry run of A1 on that layout
+----------------------------
+
+The first A1 scripts rewired spares on that layout and timed the new paths with the A0 parasitics.
+The prefetch met timing, but the stale flag missed setup at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparator in
+     - spares
+     - setup through the flag's AND2, SS
+     - endpoints below 0
+   * - the cluster beside the tag-state macros (the plan)
+     - 30
+     - -302.9 ps
+     - 768
+   * - the cluster beside the flag's loads, stored bits buffered
+     - 46
+     - -110.4 ps
+     - 281
+
+The flag qualifies ``rsp_stale_valid``, which reaches the tag tracker's per-tag clock gate enables in the same cycle:
+
+.. code-block:: text
+
+   648.62 ^ spare_0_13/Y (NAND3x1_ASAP7_75t_R)
+   747.86 ^ _109666_/Y (AND2x2_ASAP7_75t_R)
+   861.46 ^ rebuffer1082/Y (BUFx3_ASAP7_75t_R)
+   990.38 ^ _129884_/Y (AND2x2_ASAP7_75t_R)
+  1107.07 ^ _134309_/Y (AO32x1_ASAP7_75t_R)
+  1150.18 ^ _134310_/Y (OR5x1_ASAP7_75t_R)
+   -72.41   slack (VIOLATED)
+
+Two causes were found.
+The tie cell made the flag a constant, so no step of the flow had timed or repaired the 500 ps of logic behind it.
+And the sequence registers stood where their inputs pulled them, ``received_hold`` in the south band over 100 um from the loads, because nothing in A0 reads them.
+
+Changes and trials
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - A1 setup through the AND2, SS
+   * - 1
+     - sequence registers and the stale spare cluster gathered beside the flag's loads (``flow/spares.tcl``)
+     - -72.4 ps (stored bits still buffered)
+   * - 2
+     - as 1, with the tie made don't-care and given the comparator's arrival in a layout-only SDC
+     - no change: the layout was identical, because the router's timer keeps a tie cell constant whatever ``set_logic_dc`` says
+   * - 3
+     - as 1, with a register that holds the flag low in place of the tie (``stale_stand_in``), out of scan, and the comparator's arrival set on its output 300 ps after the sequence registers' clock (``-reference_pin``, ``constraints/georgette_ide.a1_budget.sdc``, layout only)
+     - +54.1 ps, 31 spares, no buffers
+
+Trial 3 is kept.
+The stand-in is an RTL change after the freeze with no effect at the ports, since the flag is 0 from the first edge as before.
+Both RTL changes were reviewed (R50 to R61 of the review table).
+
+Final A0 and A1
+---------------
+
+The layout of commit 005b092 (the same as 006151e), built in the main checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 before (0f375b2)
+     - A0 now
+     - A1 now
+   * - sign-off setup slack, func SS
+     - +41.7 ps
+     - +65.4 ps
+     - +66.8 ps
+   * - sign-off hold slack, FF
+     - +9.9 ps
+     - +8.5 ps
+     - +8.5 ps
+   * - idle / full load, cells, every tag filled
+     - 12.60%
+     - 6.48% (2.424 / 37.419 mW)
+     - 8.01% (2.999 / 37.422 mW)
+   * - global route overflow
+     - 1 track on 58 edges
+     - 1 track on 21 edges
+     - no new congestion
+   * - design area
+     - 24,160 um2
+     - 24,183 um2
+     - unchanged
+
+The A1 paths on that layout, from ``make a1-eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - sequence registers to the stale flops
+     - +494.6 ps
+     - +170.3 ps
+     - +713.6 ps
+     - +80.6 ps
+   * - sequence registers through the AND2 to the tag state enables
+     - +43.7 ps
+     - +275.9 ps
+     - +492.9 ps
+     - +133.4 ps
+   * - ``fifo_nonempty`` to the pad store root gate enable
+     - +78.7 ps
+     - +443.9 ps
+     - +488.5 ps
+     - +242.6 ps
+
+The sign-off figures for A0 and A1 above are ``signoff run --only slack,electrical`` on each; the whole sign-off of both is in runs/signoff.csv.
+
+Not met or not checked
+----------------------
+
+- The own frozen comparison of A1 with A0 fails: the router moved one leaf clock net (``clknet_leaf_113__020058_``, six sinks) by a 0.3 um jog in M2 and M3 to make way for a comparator net. Its cells, places and sinks are unchanged, which is what sign-off's frozen clock_tree judges. Routing the clock nets first (``-first_nets``) did not prevent it.
+- The prefetch takes its inverter from the cluster nearest the pad store gate's AND input (cluster 7, 9.3 um away), not from the cluster beside the root gate (99.4 um away), because synthesis put that input beside the FIFO.
