@@ -63,7 +63,9 @@ A hold margin of 15 ps would put 1,359 endpoints below it.
 Views
 -----
 
-``make views`` writes these files from the ``eco`` variant into ``build/views/`` (set ``VIEWS_DIR`` for another folder), in about half a minute.
+Each revision has views of its own.
+``make views`` writes A0's from the ``eco`` variant into ``build/views/a0/``, and ``make views VIEWS_VARIANT=a1`` writes A1's from the ``a1`` variant into ``build/views/a1/`` (set ``VIEWS_DIR`` for another folder).
+The target stops before it writes anything if the variant has no ``6_final.odb`` or ``6_final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +91,9 @@ Views
    * - ``georgette_ide_slow.spef``, ``georgette_ide_fast.spef``
      - resistance and capacitance of the routed wires, with coupling
      - ``extract_parasitics`` in each corner's session
-   * - ``georgette_ide.sdc``
-     - the functional constraints
-     - copy of ``constraints/georgette_ide.func.sdc``
+   * - ``georgette_ide.func.sdc``, ``georgette_ide.shift.sdc``
+     - stand-alone constraints of the functional and the scan shift mode (see below)
+     - ``write_sdc`` in a timer session of its own (``flow/views_sdc.tcl``)
 
 Each corner is written in a session of its own, which reads that corner's Liberty files alone, the final layout, and the functional SDC without its ``set_driving_cell`` line, with the clocks propagated.
 The session extracts the routed wires, writes the SPEF, reads it back and writes the timing model.
@@ -146,3 +148,287 @@ On the A0 layout it gave:
    Views check passed
 
 The check fails if the slow model's clock-to-output is not above the fast one's, which is what a fast model would show with the slow corner's figures in it.
+
+Stand-alone constraints
+-----------------------
+
+The project's SDC files set every port budget with sign-off's SDC procedures (``/opt/signoff/sdc.tcl``), which measure the mean clock arrival on the routed layout.
+A tool without those procedures can't read them, so the views carry one SDC file for each mode in which every command has been resolved.
+These replace the former ``georgette_ide.sdc``, a copy of the functional SDC that only a session with those procedures could read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - view
+     - made from
+     - ``scan_en``
+   * - func
+     - ``georgette_ide.func.sdc``
+     - ``constraints/georgette_ide.func.sdc`` and ``constraints/georgette_ide.func_case.sdc``
+     - held at 0
+   * - shift
+     - ``georgette_ide.shift.sdc``
+     - ``constraints/georgette_ide.shift.sdc``
+     - held at 1
+
+Each file holds the two clocks with their uncertainty, propagated, the derates, the ``BUFx2_ASAP7_75t_R`` driver on every input and the output loads, the case analysis on ``scan_en``, and the keystream FIFO's crossing exceptions, with every pin and cell named in full.
+Each port delay is a number in ps against ``clk_core`` or ``clk_ks``, counted from the clock pin of the register nearest the mean clock arrival (``-reference_pin``).
+On the A0 layout of commit 005b092 these are the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - reference pin
+   * - func
+     - ``clk_core``
+     - ``u_rsp.u_receive_buffer.storage[4][12]$_DFFE_PP_/CLK``
+   * - func
+     - ``clk_ks``
+     - ``u_ks.storage[7].word[121]$_DFF_P_/CLK``
+   * - shift
+     - ``clk_core``
+     - ``u_req.fab_req_ready$_SDFF_PP0_/CLK``
+   * - shift
+     - ``clk_ks``
+     - ``u_ks.u_core_reset_sync.second_stage$_DFF_P_/CLK``
+
+The reference pin moves whenever the clock tree changes, so always take the SDC files of the revision whose netlist you time.
+A fixed number in place of the reference pin would hold at one corner only, because the tree's latency differs between SS and FF.
+
+``flow/views_sdc.tcl`` writes each file in an OpenSTA session that reads the Liberty files of both corners, the views' netlist and both SPEF files, sets ``::clock_tree_built``, reads the mode's SDC files and writes them out with ``write_sdc``.
+The pin nearest the mean arrival is therefore chosen over SS and FF together.
+The same session records the worst setup and hold slack at each corner and the counts of constrained endpoints and ports.
+
+``flow/sdc_check.tcl`` then reads each file in a fresh OpenSTA session with nothing but the Liberty files and the netlist loaded.
+It fails if the file sources a script or calls sign-off's procedures, if a port delay lacks a number or a named clock, or if reading it gives any error or warning.
+It then reads the SPEF files and fails unless every recorded figure is exactly the same as with the project's SDC.
+Ports that case analysis holds constant are counted apart, because OpenSTA gives ``scan_en`` a finite slack once its input delay comes ahead of the case analysis, which is the order that ``write_sdc`` uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure on A0 (commit 005b092)
+     - func
+     - shift
+   * - worst setup slack, SS
+     - +62.762 ps
+     - +706.932 ps
+   * - worst hold slack, SS
+     - +31.807 ps
+     - +55.494 ps
+   * - worst setup slack, FF
+     - +235.797 ps
+     - +837.759 ps
+   * - worst hold slack, FF
+     - +8.977 ps
+     - +18.541 ps
+   * - constrained endpoints, setup and hold
+     - 42,055 and 42,044
+     - 244 and 241
+   * - timed inputs and outputs
+     - 628 and 289
+     - 17 and 5
+   * - ports held constant
+     - 69
+     - 37
+   * - port delays in the file
+     - 1,968
+     - 1,968
+
+Both files gave these figures with the project's SDC and alone.
+Shift mode times few ports and endpoints because OpenSTA passes no clock edge through an ICG whose SE is held at 1.
+These slacks come from OpenSTA with both corners loaded, so they can differ from sign-off's, which times one corner in each session.
+
+The check was run on two bad copies of an earlier A0 func file, and both failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - reported
+   * - ``source /opt/signoff/sdc.tcl`` added as the first line
+     - still needs a script
+   * - the ``-max`` input delay of ``fab_req_data[0]`` left out
+     - 42,054 constrained setup endpoints against 42,055, and 627 timed inputs against 628
+
+Stepping A1
+-----------
+
+Stepping A1 is a metal-only change of the routed A0 with the two changes of the specification's section "Stepping A1": the stale-pad guard and the keystream prefetch.
+Only spare cells get new connections, and no cell is added, moved, resized or removed, fill included.
+The ECO stage's ``6_final.odb`` and ``6_final.def`` in ``build/flow/results/asap7/georgette_ide/eco/`` are A1's frozen start, and A1's sign-off configuration (``signoff/georgette_ide_a1.toml``) compares A1 with that DEF.
+
+Building A1
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make a1-source``
+     - copies the RTL, the testbench, design.json and the files it names into ``build/a1/src`` and applies ``eco/a1_rtl.patch`` and ``eco/a1_bench.patch``; the copy's design.json names its files from the project's root
+   * - ``make a1-synth``
+     - synthesizes the patched RTL into ``build/a1/synth/georgette_ide.v``, the netlist that A1's sign-off proves the layout against
+   * - ``make a1-eco``
+     - runs ``flow/a1_eco.tcl`` on A0's ``6_final.odb`` as the flow variant ``a1``, then the flow's final report (with ``flow/a1_checks.tcl`` in place of A0's final checks) and GDS merge
+   * - ``make a1-equivalence``
+     - proves A1's ``6_final.v`` equal to the patched RTL
+   * - ``make a1-check-own``
+     - every own check on A1, the probe runs of the A1 bench (``make a1-probe``) and the comparison with A0 (``make a1-frozen``)
+
+``flow/a1_eco.tcl`` finds both hooks by query, rewires the spares (``flow/a1_stale_guard.tcl``, ``flow/a1_prefetch.tcl``), destroys the wires of every net whose pins changed, and routes those nets again with an incremental global route and the detailed router.
+It then extracts the wires, times the new paths at SS and FF, and fails if the router leaves a violation or any new path misses.
+``flow/a1_checks.tcl`` evaluates the new stale flag through the spare gates on 296 words against ``stored_hold != received_hold`` and checks that a spare holds the prefetch input at 1.
+``flow/a1_frozen.tcl`` compares the outline, rows, pins, supply wiring, every cell with fill, and the pins and wires of every clock net with A0.
+
+The changes
+~~~~~~~~~~~
+
+In A0 the stale flag is the inverted output of the stand-in register ``u_rsp.u_stale_guard.stale_stand_in``, which holds it low, and it drives the four stale flops of the check queue and one AND2 towards the tag state enables.
+A1 takes the net off that register and drives it from a 16-bit comparator of spare gates between ``stored_hold`` and ``received_hold``: XOR2 for bits 0 to 7, XNOR2 for bits 8 to 15 (both registers give QN, so the inversions cancel), then NOR2 and NAND2 levels and a final NAND3.
+The A0 layout gathers both sequence registers and spare cluster 0 beside the flag's loads, and it times those loads as if the flag arrived 300 ps after the sequence registers' clock, the comparator's output time (``constraints/georgette_ide.a1_budget.sdc``, read by the layout only).
+
+The prefetch tie ``u_pad.u_prefetch_tie.u_cell`` is ANDed with ``fifo_nonempty`` into the pad store's root gate enable.
+A1 takes its net off the tie and drives it from a spare inverter whose input stays on its own tie net, so the enable takes ``fifo_nonempty``.
+The inverter is the free one nearest the gate that the tie drives.
+
+Spares, distances and slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are from ``make a1-eco`` on the A0 layout of commit 005b092.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stale-pad guard
+     - keystream prefetch
+   * - spare cells used
+     - 30 of cluster 0: 8 XOR2x1, 8 XNOR2x1, 7 NOR2x1, 6 NAND2x1, 1 NAND3x1
+     - 1 INVx1 of cluster 7 (``spare_7_4``)
+   * - spares left in that cluster of those masters
+     - 1 XOR2x1, 1 XNOR2x1, 11 NOR2x1, 12 NAND2x1, 7 NAND3x1
+     - 8 INVx1
+   * - distances
+     - ``stored_hold`` to the comparator 5.8 to 15.8 um, ``received_hold`` 4.6 to 14.2 um, comparator to the flag's loads 3.2 to 4.8 um
+     - 9.3 um from the gate that the tie drives (the cluster beside the root gate is 99.4 um away)
+   * - routed wire
+     - 119.9 um in the comparator's 29 nets (longest 8.4 um), 5.7 um on the flag, 691 um in all 69 logic nets including the register outputs (longest 62.9 um)
+     - 9.4 um
+   * - setup at SS, through the AND2 to the tag state enables
+     - +43.7 ps
+     - +78.7 ps to the root gate enable
+   * - setup at SS, to the stale flops
+     - +494.6 ps
+     -
+   * - hold at FF
+     - +80.6 ps to the stale flops, +133.4 ps through the AND2
+     - +242.6 ps
+
+Every other spare of the 29 clusters is still free, among them the spare flops of every cluster.
+The whole A1 layout reads +43.7 ps of setup at SS and +9.0 ps of hold at FF in this timing, and sign-off's own timing of it gave +66.8 ps and +8.5 ps.
+
+Routing room
+~~~~~~~~~~~~
+
+The script counts the routed M2 to M4 tracks in use within 10 um of the cells of each cluster that it takes spares from, and of cluster 1 beside the root gates, before it routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - M2
+     - M3
+     - M4
+   * - whole die
+     - 10%
+     - 16%
+     - 22%
+   * - cluster 0 (stale guard)
+     - 17%, fullest gcell 61%
+     - 22%, fullest 85%
+     - 41%, fullest 98%, 9 gcells at 90% or more
+   * - cluster 7 (prefetch)
+     - 21%, fullest 63%
+     - 35%, fullest 82%
+     - 45%, fullest 100%, 16 gcells at 90% or more
+   * - cluster 1 (beside the root gates)
+     - 22%, fullest 64%
+     - 23%, fullest 89%
+     - 54%, fullest 101%, 117 gcells at 90% or more
+
+The new nets have room at clusters 0 and 7: they routed with no violation and no new congestion.
+Cluster 1 beside the root gates is the crowded one, because the five root gates' enable logic and the clock trunk meet there.
+
+Comparison with A0
+~~~~~~~~~~~~~~~~~~
+
+``make a1-frozen`` found 214,429 cells with none added, removed, moved or resized, and 93 nets with new pins, all of them the spares' and the hooks' nets.
+It fails on one more net: the router moved the leaf clock net ``clknet_leaf_113__020058_`` (six sinks of the check queue) by a 0.3 um jog in M2 and M3 to make way for a comparator net.
+The clock tree's cells, places and sinks are unchanged, which is what sign-off's frozen check judges, but its wires are not exactly A0's.
+
+Layer XOR of A0 and A1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Because A1 may differ from A0 on the metal layers only, the two GDS files are compared layer by layer before A1 is handed on.
+You run it with ``make check-xor`` once both layouts exist.
+It reads ``6_final.gds`` of the ``eco`` variant as A0 and of the ``a1`` variant as A1, flattens both, and prints for each layer the area and the number of shapes of their XOR and the number of labels that differ.
+Layers are named from the platform's KLayout layer properties.
+The check fails if any layer below M1 differs, or if nothing differs on M1 to M9 and V1 to V9, since a metal-only change must change some metal.
+Pins and labels of a metal count with that metal.
+Every other layer (wells, fins, gates, gate cuts, active, implants, LIG, LISD, V0, Vt layers and cell boundaries) counts as a cell layer.
+The summary goes to ``build/checks/xor.log``, and the target stops with a message if either GDS is missing.
+
+The XOR runs in tiles of 25 um on four threads (``XOR_THREADS``), and the labels are compared afterwards by text and position.
+On an earlier A0 layout (141 MB of GDS, 42 layers) one comparison took 2 to 2.3 minutes, of which the XOR took 81 to 91 s and the labels 34 to 45 s.
+
+``make check-xor-selftest`` runs three cases on A0 and expects each verdict, writing its copies and logs to ``build/checks/xor_selftest/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected
+     - result on the earlier A0
+   * - A0 against itself
+     - fail, nothing differs on the metal
+     - failed, nothing differs on M1 to M9 or V1 to V9
+   * - one ``AND2x2_ASAP7_75t_R`` moved by 0.108 um
+     - fail, cell layers differ
+     - failed on 14 cell layers, with M1 and its pin labels differing as well
+   * - one M3 wire added at the die's lower left corner
+     - pass
+     - passed, 0.018 um2 of M3 in one shape
+
+On the layouts of commit 005b092 the check passed in 118 s: twelve metal layers differ and no cell layer, and M1 is among the unchanged layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - area of the XOR (um2)
+     - shapes
+   * - M2, V1, V2
+     - 1.919, 0.044, 0.097
+     - 203, 137, 299
+   * - M3, V3
+     - 4.520, 0.060
+     - 219, 139
+   * - M4, V4
+     - 3.123, 0.025
+     - 91, 44
+   * - M5, V5
+     - 5.085, 0.014
+     - 31, 18
+   * - M6, V6, M7
+     - 0.114, 0.002, 0.166
+     - 10, 2, 1
+   * - every other layer, labels included
+     - 0
+     - 0
+
+The whole summary is kept in runs/layer_xor.txt.

@@ -81,9 +81,17 @@ Hold before the clock tree shows only that no path is short by construction.
      - 1 track at most, on 58 edges, at the end of global route
      - 0
      - 24,160
+   * - `route_5 <route_5.rst>`_
+     - GDS after the ECO stage, and A1 after the metal change, SIGNOFF_STATUS
+     - +65.4 (A1 +66.8)
+     - 0
+     - +8.5 (A1 +8.5)
+     - 1 track at most, on 21 edges, at the end of global route
+     - 0
+     - 24,183
 
 Area is ``report_design_area`` of the placed or routed block: cells, macros, taps and spares, without filler cells.
 Overflow is the global placer's final overflow for a placement, and for a routed run the tracks over the global router's adjusted capacity at its first route.
 For routed runs, WNS and hold WNS are the sign-off figures on the routed layout with propagated clocks, setup at the slow corner and hold at the fast one, and DRC count is the detailed router's.
-``placed.png`` is the placement of place_4, drawn by ``make place-picture``, and ``routed.png`` the layout of route_4 after the ECO stage, drawn by ``make route-picture``; ``layout_small.png`` is the same layout at 0.6 um a pixel, for the README.
+``placed.png`` is the placement of place_4, drawn by ``make place-picture``, and ``routed.png`` the A0 layout of route_5 after the ECO stage, drawn by ``make route-picture``; ``layout_small.png`` is the same layout at 0.6 um a pixel, for the README.
 The route_3 row is from its last whole sign-off run; its overflow is the figure at the end of global routing, since this router's first-route figure counts a different pass.

@@ -153,6 +153,40 @@ The A1 paths on that layout, from ``make a1-eco``:
 
 The sign-off figures for A0 and A1 above are ``signoff run --only slack,electrical`` on each; the whole sign-off of both is in runs/signoff.csv.
 
+Worst paths of the final A0
+---------------------------
+
+From sign-off's timing of the final A0 layout (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``).
+
+The worst setup path at SS runs from the input ``fab_rsp_ready`` to ``u_rsp.fab_rsp_valid``, with +65.4 ps.
+The port budget dominates: the input arrives 500 ps after the mean clock arrival (the reference register's clock at 297.5 ps), and the input buffer and six gates behind it take 282 ps, wires included, of which the OA33 and OA211 near the flop take 146 ps.
+The capture flop's clock arrives at 257.1 ps, 40 ps before the reference register's, which the path also pays.
+
+.. code-block:: text
+
+     0.5000    0.7975 v input external delay
+     0.0182    0.8202 v input331/Y (BUFx3_ASAP7_75t_SL)
+     0.0245    0.8446 v remap12720/Y (OR2x2_ASAP7_75t_SL)
+     0.0884    1.0200 v _137451_/Y (OA33x2_ASAP7_75t_R)
+     0.0577    1.0777 v _138151_/Y (OA211x2_ASAP7_75t_SL)
+               1.2001 ^ u_rsp.fab_rsp_valid$_SDFFE_PP0P_/CLK
+     0.0654   slack (MET)
+
+The next thing to try there is to place ``u_rsp.fab_rsp_valid`` on a later leaf of the tree, or to move the OA33 term that does not depend on ``fab_rsp_ready`` ahead of the port's OR.
+
+The worst hold path at FF is a scan path, ``u_ks.head_word[170]`` QN straight to the SI pin of ``u_pad.fill_low[102]``, with +8.5 ps.
+Clock skew dominates: the capture clock arrives 26 ps after the launch clock, through the pad store's root gate, against 39 ps of clock-to-output and no logic.
+
+.. code-block:: text
+
+               0.1681 ^ u_ks.head_word[170]$_DFFE_PP_/CLK
+     0.0385    0.2066 v u_ks.head_word[170]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+               0.1939 ^ u_pad.fill_low[102]$_DFFE_PP_/CLK
+     0.0042    0.1985   library hold time
+     0.0085   slack (MET)
+
+The next thing to try there is a hold margin of a few picoseconds more in the flow (``HOLD_SLACK_MARGIN``), or stitching that chain so that it does not cross from the keystream head register's branch into the pad store's.
+
 Not met or not checked
 ----------------------
 
