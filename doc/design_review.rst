@@ -50,8 +50,8 @@ A row whose cover is not yet built says so.
    * - R7
      - The A1 guard kept its result in one spare flop, but a second response can start before the first check ends, so the stale response used the next one's result.
      - high
-     - A0 carries a stale bit in each check queue entry, driven by a kept tie cell beside the tag-state macros.
-     - not built yet: A1 bench with a stale response followed at once by a valid one, A1 equivalence and sign-off
+     - A0 carries a stale bit in each check queue entry, driven by a register that holds the flag low (first a kept tie cell), and A1 drives it from spare gates.
+     - A1 bench run ``test=duplicates +stepping=a1 +then=stale`` (a stale response with the matching one five cycles behind, for each of the 16 sequence bits and every tag), ``make a1-equivalence`` and A1's sign-off
    * - R8
      - A duplicate of a response arrives while the first one's check runs; the tag is still pending, so the duplicate is forwarded and frees the tag twice.
      - high
@@ -91,7 +91,7 @@ A row whose cover is not yet built says so.
      - In A1, a valid response five cycles behind a stale one for the same tag finds the tag in RESPONSE and is dropped; the tag later returns to PENDING with nothing to come, and the FIFO head blocks for good.
      - high
      - A stale response returns its tag to PENDING at cycle 4, before the next header is decoded, and its completion leaves the tag alone. The hook is in A0.
-     - not built yet: A1 bench with the two responses five cycles apart. A mutant of the stale compare in ``pending_hit`` (``rtl/tag_tracker.sv`` line 186) survives every A0 bench run, because its input is held low in A0, and only the A1 bench can catch it
+     - A1 bench run ``test=duplicates +stepping=a1 +then=stale`` and the probe runs of ``make a1-probe`` (the tag reads PENDING from the edge after cycle 4). A mutant of the stale compare in ``pending_hit`` (``rtl/tag_tracker.sv`` line 186) survives every A0 bench run, because its input is held low in A0, and the A1 bench catches it (A1 mutants 30 of 30)
    * - R16
      - ``rst_ks_n`` falls one cycle before ``rst_core_n`` rises; only the write side sees both resets and clears its pointer, so the core reads 11 old entries as new pads.
      - high
@@ -155,8 +155,8 @@ A row whose cover is not yet built says so.
    * - R28
      - With the A1 prefetch, an idle link leaves the FIFO full and the pad store gate open for the whole idle time, which the A0 idle figure does not cover.
      - low
-     - The idle-power ratio is measured on A1 separately against the same limit.
-     - not built yet: A1 idle-power run
+     - The idle-power ratio is measured with every tag filled and the FIFO holding pads, on A0 and on A1. It read 14.29% on the first A1 layout, which led to root gates for the tag tracker and the configuration registers (RTL change after the freeze).
+     - own check ``check-power`` on A0 and A1 (``make a1-check-own``): 6.48% and 8.01% on the layouts of commit 005b092
    * - R29
      - The interface allowed ready in the first cycle after a reset, though the internal core reset follows the pin by one cycle, and a core reset alone from a random power-up state hands random FIFO words out as pads.
      - low

@@ -329,7 +329,7 @@ These figures are from ``make a1-eco`` on the A0 layout of commit 005b092.
      - +80.6 ps to the stale flops, +133.4 ps through the AND2
      - +242.6 ps
 
-Every other spare of the 29 clusters is still free, among them the spare flops of every cluster.
+Every other spare of the 28 clusters is still free, among them the spare flops of every cluster.
 The whole A1 layout reads +43.7 ps of setup at SS and +9.0 ps of hold at FF in this timing, and sign-off's own timing of it gave +66.8 ps and +8.5 ps.
 
 Routing room
