@@ -13,8 +13,10 @@ gds = "build/flow/results/asap7/georgette_ide/a1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/georgette_ide/eco/6_final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "stepping A1 rewires spare cells of the routed A0 in M1 and above, and keeps every cell, the clock tree and the base layers"
+# The listed layers must be unchanged: the power grid's upper layers, above the signal routing.
+# M1 to M7 and their vias carry the rewired nets, and base_layers holds everything below M1.
+layers = ["V7", "M8", "V8", "M9"]
+reason = "stepping A1 rewires spare cells of the routed A0 in M1 to M7, and keeps every cell, the clock tree, the base layers and the grid above M7"
 
 # Stepping targets
 [[goal]]
