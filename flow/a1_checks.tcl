@@ -25,6 +25,7 @@ proc driver_pin {net} {
 }
 
 # Evaluate a net from given net values through spare gates and tie cells alone
+# The prefetch tie of A0 counts, since A1 feeds a spare inverter from it.
 proc evaluate {net values} {
   if {[dict exists $values [$net getName]]} {
     return [dict get $values [$net getName]]
@@ -35,7 +36,8 @@ proc evaluate {net values} {
   }
   set inst [$driver getInst]
   set master [string map {_ASAP7_75t_R {}} [[$inst getMaster] getName]]
-  if {![string match spare_* [$inst getName]] || ![dict exists $::spare_logic $master]} {
+  set hook_tie [expr {[$inst getName] eq "u_pad.u_prefetch_tie.u_cell"}]
+  if {!([string match spare_* [$inst getName]] || $hook_tie) || ![dict exists $::spare_logic $master]} {
     error "net [$net getName] is driven by [$inst getName] ($master), not by a spare gate"
   }
   foreach pin [$inst getITerms] {
@@ -46,12 +48,18 @@ proc evaluate {net values} {
   return [expr [dict get $::spare_logic $master]]
 }
 
-# Check that the prefetch tie and the stale stand-in register are off their nets
+# Check that the prefetch tie drives only its spare inverter and the stale stand-in register is off its net
 set tie [$block findInst u_pad.u_prefetch_tie.u_cell]
 if {$tie eq "NULL"} {
   lappend failures "tie cell u_pad.u_prefetch_tie.u_cell is missing"
-} elseif {[[$tie findITerm L] getNet] ne "NULL"} {
-  lappend failures "tie cell u_pad.u_prefetch_tie.u_cell still drives [[[$tie findITerm L] getNet] getName]"
+} else {
+  set tie_net [[$tie findITerm L] getNet]
+  set tie_loads [expr {$tie_net eq "NULL" ? {} : [lmap pin [$tie_net getITerms] {
+    if {[$pin isInputSignal]} { [$pin getInst] getName } else { continue }
+  }]}]
+  if {[llength $tie_loads] != 1 || ![string match spare_* [lindex $tie_loads 0]]} {
+    lappend failures "tie cell u_pad.u_prefetch_tie.u_cell should drive one spare inverter alone, not [join $tie_loads {, }]"
+  }
 }
 set stand_in [lindex [get_cells u_rsp.u_stale_guard.stale_stand_in*] 0]
 if {$stand_in eq ""} {

@@ -55,7 +55,8 @@ puts "A1 prefetch: [$prefetch_net getName] drives [pin_name $prefetch_pin], whic
   [$root_gate getName]/ENA through [$gate_output getName]"
 
 # Take the spare inverter nearest the gate
-# Its input stays on its own tie net, so it drives 1.
+# It drives the gate's input high from the old tie, which moves onto the inverter's input.
+# A tie left with no pin connected counts as a removed cell at sign-off.
 set gate_box [$prefetch_gate getBBox]
 set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
 set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
@@ -64,6 +65,9 @@ set root_cluster [nearest_cluster {*}[lrange [$root_gate getLocation] 0 1]]
 reconnect [$prefetch_tie findITerm L] NULL
 set inverter [take_spare $inverter_cluster INVx1]
 reconnect [$inverter findITerm Y] $prefetch_net
+set tie_net [odb::dbNet_create $block u_pad.a1_prefetch_low]
+reconnect [$inverter findITerm A] $tie_net
+reconnect [$prefetch_tie findITerm L] $tie_net
 lassign [cluster_centre $root_cluster] root_x root_y
 puts [format "A1 prefetch: spare inverter %s of cluster %s, %.1f um from %s;\
   cluster %s beside the root gate is %.1f um away" [$inverter getName] $inverter_cluster \
