@@ -293,13 +293,14 @@ A1 takes the net off that register and drives it from a 16-bit comparator of spa
 The A0 layout gathers both sequence registers and spare cluster 0 beside the flag's loads, and it times those loads as if the flag arrived 300 ps after the sequence registers' clock, the comparator's output time (``constraints/georgette_ide.a1_budget.sdc``, read by the layout only).
 
 The prefetch tie ``u_pad.u_prefetch_tie.u_cell`` is ANDed with ``fifo_nonempty`` into the pad store's root gate enable.
-A1 takes its net off the tie and drives it from a spare inverter whose input stays on its own tie net, so the enable takes ``fifo_nonempty``.
+A1 takes its net off the tie and drives it from a spare inverter, whose input then comes from the old tie, so the enable takes ``fifo_nonempty``.
+The tie is kept on a net because a cell with no pin connected counts as removed at sign-off.
 The inverter is the free one nearest the gate that the tie drives.
 
 Spares, distances and slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures are from ``make a1-eco`` on the A0 layout of commit 005b092.
+These figures are from ``make a1-eco`` of commit bfdfe10 on the A0 layout of commit 005b092, in the clean clone whose sign-off figures the README gives.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +318,8 @@ These figures are from ``make a1-eco`` on the A0 layout of commit 005b092.
      - ``stored_hold`` to the comparator 5.8 to 15.8 um, ``received_hold`` 4.6 to 14.2 um, comparator to the flag's loads 3.2 to 4.8 um
      - 9.3 um from the gate that the tie drives (the cluster beside the root gate is 99.4 um away)
    * - routed wire
-     - 119.9 um in the comparator's 29 nets (longest 8.4 um), 5.7 um on the flag, 691 um in all 69 logic nets including the register outputs (longest 62.9 um)
-     - 9.4 um
+     - 5.7 um on the flag; the script counts 128.7 um in the 30 nets that the changes create (longest 8.9 um) and 691.4 um in all 69 rerouted logic nets, with the sequence registers' outputs (longest 62.9 um)
+     - 9.5 um to the gate, 8.9 um from the old tie to the inverter
    * - setup at SS, through the AND2 to the tag state enables
      - +43.7 ps
      - +78.7 ps to the root gate enable
@@ -326,7 +327,7 @@ These figures are from ``make a1-eco`` on the A0 layout of commit 005b092.
      - +494.6 ps
      -
    * - hold at FF
-     - +80.6 ps to the stale flops, +133.4 ps through the AND2
+     - +80.8 ps to the stale flops, +133.6 ps through the AND2
      - +242.6 ps
 
 Every other spare of the 28 clusters is still free, among them the spare flops of every cluster.
@@ -367,7 +368,7 @@ Cluster 1 beside the root gates is the crowded one, because the five root gates'
 Comparison with A0
 ~~~~~~~~~~~~~~~~~~
 
-``make a1-frozen`` found 214,429 cells with none added, removed, moved or resized, and 93 nets with new pins, all of them the spares' and the hooks' nets.
+``make a1-frozen`` found 214,429 cells with none added, removed, moved or resized, and only the spares' and the hooks' nets with new pins.
 It fails on one more net: the router moved the leaf clock net ``clknet_leaf_113__020058_`` (six sinks of the check queue) by a 0.3 um jog in M2 and M3 to make way for a comparator net.
 The clock tree's cells, places and sinks are unchanged, which is what sign-off's frozen check judges, but its wires are not exactly A0's.
 
@@ -404,7 +405,7 @@ On an earlier A0 layout (141 MB of GDS, 42 layers) one comparison took 2 to 2.3 
      - pass
      - passed, 0.018 um2 of M3 in one shape
 
-On the layouts of commit 005b092 the check passed in 118 s: twelve metal layers differ and no cell layer, and M1 is among the unchanged layers.
+On A0 of commit 005b092 and A1 of commit bfdfe10 the check passed in 126 s: twelve metal layers differ and no cell layer, and M1 is among the unchanged layers.
 
 .. list-table::
    :header-rows: 1
@@ -413,20 +414,20 @@ On the layouts of commit 005b092 the check passed in 118 s: twelve metal layers 
      - area of the XOR (um2)
      - shapes
    * - M2, V1, V2
-     - 1.919, 0.044, 0.097
-     - 203, 137, 299
+     - 1.850, 0.047, 0.095
+     - 202, 145, 292
    * - M3, V3
-     - 4.520, 0.060
-     - 219, 139
+     - 4.415, 0.063
+     - 219, 145
    * - M4, V4
-     - 3.123, 0.025
-     - 91, 44
+     - 3.286, 0.029
+     - 97, 50
    * - M5, V5
-     - 5.085, 0.014
-     - 31, 18
+     - 5.229, 0.017
+     - 36, 22
    * - M6, V6, M7
-     - 0.114, 0.002, 0.166
-     - 10, 2, 1
+     - 0.166, 0.002, 0.166
+     - 12, 2, 1
    * - every other layer, labels included
      - 0
      - 0

@@ -187,6 +187,14 @@ Clock skew dominates: the capture clock arrives 26 ps after the launch clock, th
 
 The next thing to try there is a hold margin of a few picoseconds more in the flow (``HOLD_SLACK_MARGIN``), or stitching that chain so that it does not cross from the keystream head register's branch into the pad store's.
 
+Whole sign-off of A1
+--------------------
+
+The first whole sign-off of A1 failed on its configuration and then on the layout, each fixed in turn:
+
+- frozen, with ``layers`` listing M1 to M7 and their vias: the check holds the listed layers unchanged, so every rewired net failed it (77 changes on M1 and V1, 95 on M2, down to 1 on M7). The configuration now lists the grid layers above M7 (V7, M8, V8, M9), which must stay unchanged, and ``base_layers`` keeps what lies below M1.
+- goals, ``cells_removed`` 1 against 0: the prefetch tie, taken off its net, had no pin connected, which counts as a removed cell. The spare inverter now takes its input from that tie, and ``cells_removed`` read 0.
+
 Not met or not checked
 ----------------------
 
