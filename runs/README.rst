@@ -82,7 +82,7 @@ Hold before the clock tree shows only that no path is short by construction.
      - 0
      - 24,160
    * - `route_5 <route_5.rst>`_
-     - GDS after the ECO stage, and A1 after the metal change, SIGNOFF_STATUS
+     - GDS after the ECO stage, and A1 after the metal change, SIGNOFF PASS for both
      - +65.4 (A1 +66.8)
      - 0
      - +8.5 (A1 +8.5)

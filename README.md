@@ -3,82 +3,103 @@
 Georgette-IDE is the encrypted memory-link bridge of an HBM-attached accelerator chiplet.
 It encrypts fabric writes in counter mode with a truncated 96-bit GCM tag, sends reads and writes over a credit-based die-to-die link, and decrypts and checks read responses that return out of order.
 It is one flat block on ASAP7 with 22 SRAM macros (20 for the pad store, 2 for tag state), closed at 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C with 5% OCV.
-A metal-only change (stepping A1) is planned on top of this revision (A0), and A0 carries its hooks.
+Two revisions ship: A0, and A1, a metal-only change of the routed A0 that adds the stale-pad guard and the keystream prefetch with spare cells.
 
 ![Routed layout](runs/layout_small.png)
 
 The routed A0 layout: link pins south, fabric pins north, keystream west, clocks, resets and scan east, and the pad store in two rows of ten macros with the tag-state pair above them.
+A1 differs from it in M2 to M7 and V1 to V6 only (runs/layer_xor.txt).
 
 ## Targets
 
-One `make signoff` from a clean checkout of commit 0f375b2 (synthesis, layout to GDS, the ECO stage, the whole `signoff run signoff/georgette_ide.toml --record` and `make check-own`) gave **SIGNOFF PASS** for A0 (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check passed; the run took 67 minutes at 8 threads.
-Later commits change documents and records, and the bench once more (its sweep of test=duplicates and the port check), which passed sign-off's bench, coverage, mutants (30 of 30, 19 of 20) and gatesim checks run alone, not a whole sign-off.
+The figures come from a fresh clone with an empty build folder.
+There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on commit 005b092 ran synthesis, layout to GDS, the ECO stage, A1's synthesis and metal change, the whole `signoff run` of `signoff/georgette_ide.toml` and the own checks of A0, in about 46 minutes; A0 gave **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed.
+The run was cut short in A1's sign-off when the machine's disk filled, and A1's part was run again in the same clone updated to commit bfdfe10, which changes A1's sign-off configuration and its prefetch script (runs/route_5.rst): `make a1-eco`, `signoff run signoff/georgette_ide_a1.toml --record`, `make a1-check-own` and `make check-xor`, in 56 minutes; A1's sign-off passed, and every own check passed but the comparison with A0 (see Open).
+A1 gave **SIGNOFF PASS** (29 passed, frozen included; antenna, rebuilt, levels, faults and record not applicable).
+Later commits change documents and records only.
+CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit bfdfe10: 9 steps, 17 minutes.
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| setup slack, both modes, SS | at least 0 | +41.7 ps (func), +446 ps (shift) | sign-off slack |
-| hold slack, both modes, every corner | at least 0 | +9.9 ps (FF) | sign-off slack |
-| `clk_core` skew | at most 80 ps | 32.2 ps (sign-off: 30.1 ps) | `check-clock` |
-| `clk_core` insertion delay | at most 350 ps | 299.1 ps at nominal SS (sign-off mean arrival with derates and the port driver: 269.4 ps) | `check-clock` |
-| SLVT share of cells | at most 35% | 5.89% | `check-vt` |
-| standard-cell idle power against full load | at most 15% | 12.60% (4.70 against 37.27 mW, sign-off's SS parasitics) | `check-power` |
-| flops behind clock gates | at least 90% | 98.49% | `check-gating` |
-| static IR drop per rail, 1.2 mW on each SRAM | at most 3% | VDD 1.47%, VSS 1.23% (estimate) | sign-off ir |
-| spare cells | 3% of cell area, every point within 40 um | 3.53%, 35.7 um | `check-spares` |
-| write interval | at most 10 cycles | 8.0 (mixed), 10.0 (writes alone at one every 10 cycles) | bench `test=workload`, `test=refill` |
-| read response interval | at most 10 cycles | 8.0 (mixed), 10.0 (reads alone at one every 10 cycles, 200-cycle partner) | bench `test=workload`, `test=refill` |
-| response latency | at most 5 cycles | 5 | bench `test=workload` |
-| synthesized cells | at most 1.5 x 96,000 | 77,660 | sign-off size |
-| DRC, LVS, routing | clean | 0 violations, pass | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 99.55% of lines, 99.62% of branches | sign-off coverage |
-| mutants | 85% and 70% caught | 96.7% (29 of 30) and 95% (19 of 20); the survivors are listed below | sign-off mutants |
-| scan chains | every chain shifts | 32 of 32 | `check-scan` |
-| control outputs after reset | none unknown | 0 in RTL and netlist | `check-reset-x` |
+| target | limit | A0 | A1 | from |
+|---|---|---|---|---|
+| setup slack, SS | at least 0 | +65.4 ps (func), +605.5 ps (shift) | +66.8 ps (func), +605.5 ps (shift) | sign-off slack |
+| hold slack, every corner | at least 0 | +8.5 ps (FF) | +8.5 ps (FF) | sign-off slack |
+| `clk_core` skew | at most 80 ps | 33.4 ps (sign-off: 30.1 ps) | 33.4 ps (sign-off: 30.1 ps) | `check-clock` |
+| `clk_core` insertion delay | at most 350 ps | 302.0 ps at nominal SS (sign-off mean arrival with derates and the port driver: 273.0 ps) | 302.0 ps (sign-off: 273.0 ps) | `check-clock` |
+| SLVT share of cells | at most 35% | 6.51% | 6.51% | `check-vt` |
+| standard-cell idle power against full load, every tag filled | at most 15% | 6.48% (2.42 against 37.42 mW, sign-off's SS parasitics) | 8.01% (3.00 against 37.42 mW) | `check-power` |
+| flops behind clock gates | at least 90% | 99.71% | 99.71% | `check-gating` |
+| static IR drop, 1.2 mW on each SRAM | at most 3% | VDD 1.48%, VSS 1.23% (estimate) | VDD 1.48%, VSS 1.23% (estimate) | sign-off ir |
+| spare cells | 3% of cell area, every point within 40 um | 3.51%, 36.0 um | 3.51%, 36.0 um (31 of them now used) | `check-spares` |
+| write interval | at most 10 cycles | 8.0 (mixed), 10.0 (writes alone at one every 10 cycles) | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
+| read response interval | at most 10 cycles | 8.0 (mixed), 10.0 (reads alone at one every 10 cycles, 200-cycle partner) | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
+| response latency | at most 5 cycles | 5 | 5 | bench `test=workload` |
+| die area (outline fixed at the freeze) | at most 41,910 um2 | 41,906 um2 | same outline and pins (sign-off frozen) | sign-off goals |
+| synthesized cells | at most 1.5 x 96,000 | 77,787 | 77,889 (the patched RTL synthesized) | sign-off size |
+| DRC, LVS, routing | clean | 0 violations, pass | 0 violations, pass | sign-off drc, lvs, routing |
+| coverage | 90% of lines and branches | 99.56% of lines, 99.62% of branches | 99.73% of lines, 99.81% of branches | sign-off coverage |
+| mutants | 85% and 70% caught | 100% (30 of 30) and 100% (20 of 20) | 100% (30 of 30) and 100% (20 of 20), the stale compare in `pending_hit` caught | sign-off mutants |
+| scan chains | every chain shifts | 32 of 32 | 32 of 32 | `check-scan` |
+| control outputs after reset | none unknown | 0 in RTL and netlist | 0 in RTL and netlist | `check-reset-x` |
+| A1: cells added, moved, removed, resized | 0 each | | 0, 0, 0, 0; 97 nets rerouted; placement, base layers, clock tree, pins, outline and V7 to M9 unchanged | sign-off frozen and goals |
 
 The one-sided streams are offered at the required rate, not faster, because only then is a held tag passed over; 10.0 is therefore the best such a run can show.
-The idle power figure depends on the parasitics: with the check's own extraction, which it uses when no sign-off run has left newer ones, the full load reads about a fifth lower (runs/route_4.rst).
-The runs and their records are in runs/ (runs/README.rst has the table), and runs/signoff.csv holds the recorded sign-off figures.
+Idle power is measured with every tag filled from the keystream and the keystream FIFO holding pads, the state an idle link reaches in use and the one in which A1's prefetch keeps the pad store gate open; it reads sign-off's SS parasitics (runs/route_5.rst).
+The runs and their records are in runs/ (runs/README.rst has the table), and runs/signoff.csv holds the recorded sign-off figures of both revisions.
+
+## Release 1.0
+
+Release 1.0 is A0 as built from commit 005b092 and A1 as built from commit bfdfe10, which changes only A1's metal-change script and sign-off configuration: for each, the GDS, netlists, LEF, Liberty at SS and FF, SPEF and the stand-alone SDC of both modes from `make views` (A1 with `VIEWS_VARIANT=a1`), and the sign-off configurations `signoff/georgette_ide.toml` and `signoff/georgette_ide_a1.toml`.
+doc/integration.rst tells how to use them.
+`signoff run signoff/georgette_ide.toml --release` passed in the clean clone at commit bfdfe10: **SIGNOFF PASS**, 29 passed, the recorded figures compared.
+`signoff run signoff/georgette_ide_a1.toml --release` was started in the same clone; its result is not recorded here.
+What keeps the release from being closed is listed under Open: A1's own comparison with A0 fails on one clock wire, and the two revisions were signed off in one clone but not by one uninterrupted `make signoff`.
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit 4194521 and changed once after that, at commit b2b517f, for two review findings that new bench checks showed failing on the frozen RTL (doc/design_review.rst, R32 and R34): held tags now have an age limit of 64 requests, so that a stream of reads alone or writes alone keeps its rate, and the four port handshake registers also reset from the pin, so that they fall at the first edge of `rst_core_n`.
+The RTL was frozen at commit 4194521 and changed after that at two commits, each for a reason written in it and in its run record:
+
+- b2b517f, for review findings R32 and R34: held tags have an age limit of 64 requests, and the four port handshake registers also reset from the pin.
+- d1a988c, for stepping A1: root clock gates for the tag tracker and the configuration registers, because A1's prefetch put idle power at 14.29% of full load, and a register that holds the stale flag low in place of a tie cell, because a tie left the flag's loads untimed and the A1 change missed setup by 110 ps (runs/route_5.rst, review rows R50 to R61).
+
 The outline is fixed: die 258.341 x 162.213 um, core 256.284 x 160.11 um (41,034 um2, 1.60:1), set outright in flow/config.mk.
-After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
+A1's RTL and bench changes are patches (eco/a1_rtl.patch, eco/a1_bench.patch) that make applies to a copy, so make still rebuilds A0 from the repository.
 
 ## What is closed and what is open
 
-Closed for A0: the specification and interface, the protocol models, the full RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS, the hand-off views, and the whole sign-off with the own checks from a clean checkout, all on the full-size design.
+Closed: the specification and interface, the protocol models, the RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS of A0; A1's patches, bench, metal change, equivalence and layer XOR; the hand-off views of both revisions with stand-alone SDC; and the whole sign-off of both, SIGNOFF PASS, with the own checks from a clean clone (A1's comparison with A0 aside, below), all on the full-size design.
 
 Open:
 
-- Stepping A1 (stale-pad guard and keystream prefetch) is not built. A0 carries its hooks (the stale bit from a kept tie cell, the held sequences, the tied-off OR input of the pad store gate), and the review rows R7, R15 and R28 wait for it.
-- The ECO stage had nothing to repair on A0 and passed the routed layout through; it was tried with raised margins on the earlier layout (doc/integration.rst).
-- Most of the idle power is the ungated part of the clock tree, which reaches the tag tracker's and the configuration's leaf gates; a root gate for those units was not built (runs/route_4.rst).
-- The global route ends a few tracks over the router's adjusted capacity on some gcell edges by the macro pins, which detailed routing clears.
-- The review rows that no test covers are listed as such in doc/design_review.rst.
-- In the clean run two mutants survived: a constant bit of the tag-state index behind `tag_busy` (rtl/tag_tracker.sv line 216), which the later bench catches in test=duplicates, and the compare of the stale tag in `pending_hit` (line 163), whose input A0 ties off for A1 and which no test catches yet.
+- A1's own comparison with A0 (`make a1-frozen`) fails on one net: the router moved the leaf clock net `clknet_leaf_113__020058_` (six sinks) by a 0.3 um jog in M2 and M3 to make way for a comparator net. Its cells, places and sinks are unchanged, which sign-off's frozen check judges and passes, but its wires are not exactly A0's. Routing the clock nets first did not prevent it.
+- A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
+- The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
+- Both revisions were signed off in one clean clone, but not by one uninterrupted `make signoff`: the run of commit 005b092 passed A0 and its own checks and was cut short in A1's sign-off when the disk filled; A1 was then run in that clone at commit bfdfe10, after two fixes to A1's sign-off configuration and prefetch script (runs/route_5.rst).
+- Two planted faults in the tag tracker's new gate enable (review row R57) are caught by no bench run: one cannot be reached, and the directed case for the other is not built. Other review rows that no test covers are marked so in doc/design_review.rst.
+- The A1 prefetch takes its spare inverter from cluster 7 beside the gate that the tie drives, not from the cluster beside the pad store root gate, because synthesis put that gate beside the FIFO.
+- The bench model's timing bounds for a fill (3 edges after a keystream handshake) and a held-slot refill (4 cycles) are the bench's own, not rules of the interface.
+- Idle power is a standard-cell figure; with A1's prefetch the open pad store gate clocks the pad macros, whose power in that state is 65.5 mW against 8.5 mW in A0 (runs/route_5.rst), which no limit covers.
 - The locked planned size is 96,000 cells, where the requirements estimate about 48,000; the first synthesis counted 78,389, and the specification's planned size follows that count.
 
 ## Documents
 
 | document | contents |
 |---|---|
-| doc/specification.rst | the plan: data flow, arithmetic, memories, clocking, floorplan, power, budgets |
+| doc/specification.rst | the plan: data flow, arithmetic, memories, clocking, floorplan, power, budgets, stepping A1 |
 | doc/interface.rst | ports, formats, registers, outcomes and resets, enough to verify from |
 | doc/microarchitecture.rst | units and the signals between them |
 | doc/floorplan.rst | outline, bands, macros, pins, grid, scan, spares and clock tree, with their derivations |
 | doc/protocol_model.rst | the Murphi models of the tag protocol and pipeline, and what they found |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
+| doc/integration.rst | the final layout, the ECO stage, stepping A1, the hand-off views, the stand-alone SDC and the layer XOR |
 | checks/README.rst | the own checks, their limits and how each was seen to fail |
 | runs/ | run table and run records |
-| doc/integration.rst | the final layout, the ECO stage and the hand-off views |
 | tools/README.rst | the synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs |
 
 ## Tools needed
 
 The sign-off command `signoff` judges the design; only its SIGNOFF PASS is signed off.
-The flow uses OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Verilator, Yosys, OpenROAD and KLayout, and the four tools listed in tools/README.rst.
+The flow uses OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Verilator, Yosys, OpenROAD, OpenSTA and KLayout, and the four tools listed in tools/README.rst.
 rumur is needed only for `make model`.
 
 ## Building
@@ -88,11 +109,12 @@ rumur is needed only for `make model`.
 | `make synth` | synthesis of the RTL |
 | `make place` | the flow through global placement, with its checks |
 | `make final` | the flow to GDS |
-| `make eco` | the ECO stage on the routed layout, whose output sign-off and the own checks read |
-| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC) in build/views |
-| `make equivalence` | equivalence of the last netlist with the RTL (`make equivalence-placed` for the placed netlist) |
-| `make check-own` | the own checks on the final layout |
-| `make signoff` | rebuilds to GDS and through the ECO stage from a clean build folder, then runs the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make eco` | the ECO stage on the routed layout; its output is A0 and A1's frozen start |
+| `make a1-synth`, `make a1-eco` | A1's patched RTL synthesized, and the metal change on A0's layout |
+| `make views` | A0's hand-off views in build/views/a0 (`VIEWS_VARIANT=a1` for A1's in build/views/a1) |
+| `make equivalence`, `make a1-equivalence` | equivalence of the last netlist with the RTL, and of A1's layout netlist with the patched RTL |
+| `make check-own`, `make a1-check-own`, `make check-xor` | the own checks of A0, of A1 (with the A1 probe runs and the comparison with A0), and the layer XOR |
+| `make signoff` | rebuilds both revisions from a clean build folder, then runs the whole sign-off and the own checks of each (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make model` | the protocol models (not in CI) |
 
 ## Test command
@@ -101,5 +123,5 @@ rumur is needed only for `make model`.
 signoff run signoff/georgette_ide.toml --only lock,design,bench
 ```
 
-`.ci/run` runs it with mutants, together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist (scan chains included) and the early sign-off on the placed DEF.
+`.ci/run` runs it with mutants, the same for A1 (`signoff/georgette_ide_a1.toml`, after `make a1-source`), together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist (scan chains included) and the early sign-off on the placed DEF.
 The whole sign-off proves the final netlist against the RTL in its own equiv and rtl checks.
