@@ -52,7 +52,8 @@ The runs and their records are in runs/ (runs/README.rst has the table), and run
 Release 1.0 is A0 as built from commit 005b092 and A1 as built from commit bfdfe10, which changes only A1's metal-change script and sign-off configuration: for each, the GDS, netlists, LEF, Liberty at SS and FF, SPEF and the stand-alone SDC of both modes from `make views` (A1 with `VIEWS_VARIANT=a1`), and the sign-off configurations `signoff/georgette_ide.toml` and `signoff/georgette_ide_a1.toml`.
 doc/integration.rst tells how to use them.
 `signoff run signoff/georgette_ide.toml --release` passed in the clean clone at commit bfdfe10: **SIGNOFF PASS**, 29 passed, the recorded figures compared.
-`signoff run signoff/georgette_ide_a1.toml --release` was started in the same clone; its result is not recorded here.
+`signoff run signoff/georgette_ide_a1.toml --release` passed in the same clone: **SIGNOFF PASS**, 30 passed, frozen and the recorded figures included.
+The views of both revisions were built with `make views` and passed their check, A1's on the layout of commit bfdfe10.
 What keeps the release from being closed is listed under Open: A1's own comparison with A0 fails on one clock wire, and the two revisions were signed off in one clone but not by one uninterrupted `make signoff`.
 
 ## RTL freeze and outline
