@@ -218,18 +218,20 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/a1_con
 set drc_report $::env(REPORTS_DIR)/a1_drc.rpt
 
 # Hold the clock nets where they are
-# The router moves routed wires to make way for new ones, and in one run it shifted a leaf
-# clock net by a jog. Nets routed first give way last.
+# The router moves routed wires to make way for new ones; the clock nets' wires are held as
+# fixed shapes for the route and restored after it (a1_hold_clocks.tcl).
+source [file join [file dirname [info script]] a1_hold_clocks.tcl]
 set clock_nets [lmap net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} { $net getName } else { continue }
+  if {[$net getSigType] eq "CLOCK"} { set net } else { continue }
 }]
-puts "A1: [llength $clock_nets] clock nets routed first"
+puts "A1: [llength $clock_nets] clock nets"
+set held [hold_net_wires $clock_nets]
 
 # The router can stop with DRT-1231, a pin without access, on a net that was not touched.
 # The wires of the nets that the message names are then destroyed too and the route is run
 # again, up to three times.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -verbose 1 -first_nets $clock_nets} message]} {
+  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
     break
   }
   set named [lsort -unique [lmap word [regexp -all -inline {[^\s'\"/(),]+} $message] {
@@ -241,6 +243,10 @@ for {set attempt 1} {1} {incr attempt} {
   puts "A1: detailed route stopped on [join $named {, }], their wires are destroyed and routed again"
   destroy_wires $named
 }
+release_net_wires $held
+
+# Count the violations again with the clock wires back in place
+drt::check_drc -output_file $drc_report
 set report [open $drc_report]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
