@@ -136,6 +136,7 @@ module georgette_ide_tb;
   realtime core_rise_time;
   realtime ks_fall_time;
   realtime ks_rise_time;
+  realtime clk_ks_fall_time;
 
   initial begin
     clk_core = 0;
@@ -193,6 +194,7 @@ module georgette_ide_tb;
   always @(posedge rst_core_n) core_rise_time = $realtime;
   always @(negedge rst_ks_n) ks_fall_time = $realtime;
   always @(posedge rst_ks_n) ks_rise_time = $realtime;
+  always @(negedge clk_ks) clk_ks_fall_time = $realtime;
 
   function automatic real reset_overlap_ns();
     realtime fall;
@@ -1109,6 +1111,77 @@ module georgette_ide_tb;
     check_registers(1);
   endtask
 
+  // Wait for a falling clk_core edge from which core_reset(length), one more cycle and ks_reset
+  // have rst_ks_n first sampled low 350 to 600 ps after the third clk_core edge at which
+  // rst_core_n is high. ks_reset requests at the next clk_ks fall, and the keystream source
+  // drives rst_ks_n low at the rise after it, which is 1667 ps before the first low sample.
+  task automatic wait_late_clear_phase(int length);
+    longint period;
+    longint released;
+    longint last_fall;
+    longint request;
+    longint offset;
+    period = longint'(core_low_ps + core_high_ps);
+    do begin
+      cycles(1);
+      released = longint'($realtime / 1ps) + longint'(length + 1) * period;
+      last_fall = longint'(clk_ks_fall_time / 1ps);
+      request = last_fall + 1111 * ((released + period - last_fall) / 1111 + 1);
+      offset = request + 1667 - (released + longint'(core_low_ps) + 2 * period);
+    end while (offset < 350 || offset > 600);
+  endtask
+
+  // Complete a set in the first cycles after a core reset, with the first beat of its tag's next
+  // set behind it, and empty the FIFO by a keystream reset that falls just after the release.
+  // The clear then reaches the core side in the cycle after that beat parks at the head, while the
+  // link is idle. A cycle earlier the beat is still in the FIFO, and a cycle later the tag's move
+  // to the request path opens the tag tracker's clock gate anyway.
+  task automatic late_fifo_clear();
+    int tags[$];
+    int tag;
+    fabric_request first;
+    real period;
+    real offset;
+
+    // Queue a set and one more beat behind the held tag
+    fill_in_order(1, tags);
+    tag = tags[0];
+    keystream.push_set(8'(tag));
+    keystream.push(8'(tag), 0);
+    while (keystream.queued() > 0) ks_cycles(1);
+    cycles(FILL_LATENCY);
+
+    // Reset the core, then the keystream side
+    wait_late_clear_phase(8);
+    core_reset(8, 0);
+    cycles(1);
+    ks_reset(8, 2);
+
+    // Check the phase and the state after the resets
+    period = real'(core_low_ps + core_high_ps);
+    offset = (ks_fall_time + 1111ps - core_rise_time) / 1ps - real'(core_low_ps) - 2.0 * period;
+    $display("bench: rst_ks_n first sampled low %0.0f ps after the third clk_core edge with rst_core_n high", offset);
+    if (offset <= 0.0 || offset >= period)
+      report_error($sformatf("rst_ks_n first sampled low %0.0f ps after the third clk_core edge with rst_core_n high, expected within a cycle", offset));
+    wait_answers();
+    wait_quiet();
+    check_registers(1);
+
+    // Check that the set reached its tag and that the clear dropped the beat behind it
+    configure();
+    first = write_request();
+    send(first);
+    expect_tag(first, tag, "first write after the FIFO clear");
+    wait_quiet();
+    keystream.push(8'(tag), 2);
+    keystream.push(8'(tag), 4);
+    wait_keystream_drained();
+    wait_quiet();
+    check_registers(1);
+    $display("bench: after the late FIFO clear, %s", model.describe_candidates());
+    if (model.free_count_high() > 0) report_error("the FIFO clear did not drop the beat that waited behind the set");
+  endtask
+
   task automatic test_resets_alone();
     int pointer;
     keystream.auto_fill = 0;
@@ -1258,6 +1331,15 @@ module georgette_ide_tb;
     end
     keystream.auto_fill = 1;
     recover("keystream resets");
+
+    $display("bench: keystream reset just after a core reset, with a beat waiting at the keystream FIFO head");
+    keystream.auto_fill = 0;
+    wait_keystream_drained();
+    use_free_tags();
+    wait_quiet();
+    late_fifo_clear();
+    keystream.auto_fill = 1;
+    recover("a keystream reset just after a core reset");
 
     $display("bench: %0d core resets asserted with fab_req_ready, link_rx_credit and a valid output high", checks.resets_all_high);
     if (checks.resets_all_high == 0) report_error("no core reset was asserted with fab_req_ready, link_rx_credit and a valid output high");
