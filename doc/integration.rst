@@ -174,7 +174,7 @@ These replace the former ``georgette_ide.sdc``, a copy of the functional SDC tha
 
 Each file holds the two clocks with their uncertainty, propagated, the derates, the ``BUFx2_ASAP7_75t_R`` driver on every input and the output loads, the case analysis on ``scan_en``, and the keystream FIFO's crossing exceptions, with every pin and cell named in full.
 Each port delay is a number in ps against ``clk_core`` or ``clk_ks``, counted from the clock pin of the register nearest the mean clock arrival (``-reference_pin``).
-On the A0 layout of commit 005b092 these are the pins.
+On the A0 layout of commit 005b092, which the clean build of commit a3879cc gave again byte for byte, these are the pins.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +281,7 @@ Building A1
      - every own check on A1, the probe runs of the A1 bench (``make a1-probe``) and the comparison with A0 (``make a1-frozen``)
 
 ``flow/a1_eco.tcl`` finds both hooks by query, rewires the spares (``flow/a1_stale_guard.tcl``, ``flow/a1_prefetch.tcl``), destroys the wires of every net whose pins changed, and routes those nets again with an incremental global route and the detailed router.
+During the detailed route every clock net's wire is held as fixed special wiring and attached again afterwards (``flow/a1_hold_clocks.tcl``), and the whole die is then checked for rule violations.
 It then extracts the wires, times the new paths at SS and FF, and fails if the router leaves a violation or any new path misses.
 ``flow/a1_checks.tcl`` evaluates the new stale flag through the spare gates on 296 words against ``stored_hold != received_hold`` and checks that a spare holds the prefetch input at 1.
 ``flow/a1_frozen.tcl`` compares the outline, rows, pins, supply wiring, every cell with fill, and the pins and wires of every clock net with A0.
@@ -300,7 +301,7 @@ The inverter is the free one nearest the gate that the tie drives.
 Spares, distances and slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures are from ``make a1-eco`` of commit bfdfe10 on the A0 layout of commit 005b092, in the clean clone whose sign-off figures the README gives.
+These figures are from ``make a1-eco`` in the clean build of commit a3879cc whose sign-off figures the README gives.
 
 .. list-table::
    :header-rows: 1
@@ -318,20 +319,20 @@ These figures are from ``make a1-eco`` of commit bfdfe10 on the A0 layout of com
      - ``stored_hold`` to the comparator 5.8 to 15.8 um, ``received_hold`` 4.6 to 14.2 um, comparator to the flag's loads 3.2 to 4.8 um
      - 9.3 um from the gate that the tie drives (the cluster beside the root gate is 99.4 um away)
    * - routed wire
-     - 5.7 um on the flag; the script counts 128.7 um in the 30 nets that the changes create (longest 8.9 um) and 691.4 um in all 69 rerouted logic nets, with the sequence registers' outputs (longest 62.9 um)
+     - 5.7 um on the flag; the script counts 128.5 um in the 30 nets that the changes create (longest 8.9 um) and 594 um in all 64 rewired logic nets, with the sequence registers' outputs (longest 61.9 um)
      - 9.5 um to the gate, 8.9 um from the old tie to the inverter
    * - setup at SS, through the AND2 to the tag state enables
-     - +43.7 ps
+     - +59.8 ps
      - +78.7 ps to the root gate enable
    * - setup at SS, to the stale flops
-     - +494.6 ps
+     - +511.1 ps
      -
    * - hold at FF
-     - +80.8 ps to the stale flops, +133.6 ps through the AND2
+     - +80.3 ps to the stale flops, +133.1 ps through the AND2
      - +242.6 ps
 
 Every other spare of the 28 clusters is still free, among them the spare flops of every cluster.
-The whole A1 layout reads +43.7 ps of setup at SS and +9.0 ps of hold at FF in this timing, and sign-off's own timing of it gave +66.8 ps and +8.5 ps.
+The whole A1 layout reads +59.8 ps of setup at SS and +9.0 ps of hold at FF in this timing, and sign-off's own timing of it gave +66.1 ps and +8.5 ps.
 
 Routing room
 ~~~~~~~~~~~~
@@ -368,9 +369,12 @@ Cluster 1 beside the root gates is the crowded one, because the five root gates'
 Comparison with A0
 ~~~~~~~~~~~~~~~~~~
 
-``make a1-frozen`` found 214,429 cells with none added, removed, moved or resized, and only the spares' and the hooks' nets with new pins.
-It fails on one more net: the router moved the leaf clock net ``clknet_leaf_113__020058_`` (six sinks of the check queue) by a 0.3 um jog in M2 and M3 to make way for a comparator net.
-The clock tree's cells, places and sinks are unchanged, which is what sign-off's frozen check judges, but its wires are not exactly A0's.
+``make a1-frozen`` finds 214,429 cells with none added, removed, moved or resized, 5,582 clock nets with the same pins and wires as in A0, and 97 nets with new wires, 95 of them with new pins (the spares' tie nets, the comparator's nets, the flag and the prefetch input).
+
+The router moves routed wires to make way for new ones, and in an earlier run it moved the leaf clock net ``clknet_leaf_113__020058_`` by a 0.3 um jog in M2 and M3 for a comparator net, even with the clock nets routed first.
+The metal change now holds every clock net's wire as fixed special wiring during the route and attaches the original wire again afterwards (``flow/a1_hold_clocks.tcl``).
+The whole die is then checked for rule violations with the clock wires back in place.
+That check found 3 violations when a short across a clock wire was planted, and 0 on the A1 layout.
 
 Layer XOR of A0 and A1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -405,7 +409,7 @@ On an earlier A0 layout (141 MB of GDS, 42 layers) one comparison took 2 to 2.3 
      - pass
      - passed, 0.018 um2 of M3 in one shape
 
-On A0 of commit 005b092 and A1 of commit bfdfe10 the check passed in 126 s: twelve metal layers differ and no cell layer, and M1 is among the unchanged layers.
+In the clean build of commit a3879cc the check passed in 102 s: twelve metal layers differ and no cell layer, and M1 is among the unchanged layers.
 
 .. list-table::
    :header-rows: 1
@@ -414,20 +418,20 @@ On A0 of commit 005b092 and A1 of commit bfdfe10 the check passed in 126 s: twel
      - area of the XOR (um2)
      - shapes
    * - M2, V1, V2
-     - 1.850, 0.047, 0.095
-     - 202, 145, 292
+     - 1.519, 0.045, 0.094
+     - 204, 140, 290
    * - M3, V3
-     - 4.415, 0.063
-     - 219, 145
+     - 4.632, 0.063
+     - 220, 146
    * - M4, V4
-     - 3.286, 0.029
-     - 97, 50
+     - 3.509, 0.026
+     - 94, 45
    * - M5, V5
-     - 5.229, 0.017
-     - 36, 22
+     - 4.105, 0.016
+     - 33, 21
    * - M6, V6, M7
-     - 0.166, 0.002, 0.166
-     - 12, 2, 1
+     - 0.500, 0.003, 0.671
+     - 12, 3, 1
    * - every other layer, labels included
      - 0
      - 0

@@ -89,6 +89,14 @@ Hold before the clock tree shows only that no path is short by construction.
      - 1 track at most, on 21 edges, at the end of global route
      - 0
      - 24,183
+   * - `route_6 <route_6.rst>`_
+     - A0 rebuilt unchanged, A1 with its clock wires held, both from one clean build, SIGNOFF PASS for both
+     - +65.4 (A1 +66.1)
+     - 0
+     - +8.5 (A1 +8.5)
+     - as route_5
+     - 0
+     - 24,183
 
 Area is ``report_design_area`` of the placed or routed block: cells, macros, taps and spares, without filler cells.
 Overflow is the global placer's final overflow for a placement, and for a routed run the tracks over the global router's adjusted capacity at its first route.

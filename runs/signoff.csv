@@ -35,7 +35,7 @@ georgette_ide-a1,hold_slack_ns,0.008455
 georgette_ide-a1,max_delays_ns,1.413
 georgette_ide-a1,period_ns,0.943
 georgette_ide-a1,power_mw,127.69
-georgette_ide-a1,setup_slack_ns,0.066764
+georgette_ide-a1,setup_slack_ns,0.066073
 georgette_ide-a1,synth_cells,77889
 georgette_ide-a1,timed_endpoints,84142
-georgette_ide-a1,wire_length_um,852814
+georgette_ide-a1,wire_length_um,852811
