@@ -74,7 +74,56 @@ In a fresh clone of commit a3879cc with an empty build folder and an empty HOME,
      - PASS, M2 to M7 and V1 to V6 differ, no cell layer and not M1 (runs/layer_xor.txt)
 
 A0's DEF is byte for byte the one of route_5, and its sign-off and own figures are the same: setup +65.4 ps at SS, hold +8.5 ps at FF, idle 6.48% of full load.
+A1's sign-off in that run, check by check (the log of ``make signoff``):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  placement    4 of 4 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  design       14 of 14 items passed, 184 s
+   PASS  macros       7 of 7 items passed, 241 s
+   PASS  equiv        6 of 6 items passed, 280 s
+   PASS  bench        16 of 16 items passed, 287 s
+   PASS  crossings    6 of 6 items passed, 302 s
+   PASS  coverage     3 of 3 items passed, 308 s
+   PASS  frozen       10 of 10 items passed, 441 s
+   PASS  electrical   13 of 13 items passed, 454 s
+   PASS  parasitics   3 of 3 items passed, 454 s
+   PASS  slack        36 of 36 items passed, 465 s
+   PASS  corners      11 of 11 items passed, 479 s
+   PASS  lvs          7 of 7 items passed, 748 s
+   PASS  power        4 of 4 items passed, 1069 s
+   PASS  gatesim      24 of 24 items passed, 1124 s
+   PASS  drc          3 of 3 items passed, 1165 s
+   PASS  mutants      2 of 2 items passed, 1181 s
+   PASS  rtl          7 of 7 items passed, 1212 s
+   PASS  routing      6 of 6 items passed, 1234 s
+   PASS  ir           2 of 2 items passed, 1238 s
+   PASS  constrained  19 of 19 items passed, 1525 s
+   PASS  exceptions   3 of 3 items passed, 1525 s
+   PASS  clocks       16 of 16 items passed, 1525 s
+   PASS  sdc          23 of 23 items passed, 1526 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS georgette_ide-a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A0's ended with ``SIGNOFF PASS georgette_ide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
+
 A1's sign-off setup at SS is +66.1 ps (route_5: +66.8 ps) and its hold at FF +8.5 ps; the A1 column of runs/signoff.csv was recorded by this run.
+
+Views and release runs
+----------------------
+
+In the same clone after the build, ``make views`` and ``make views VIEWS_VARIANT=a1`` wrote the hand-off views of both revisions, and each stand-alone SDC passed its read-back check.
+``signoff run signoff/georgette_ide.toml --release`` then gave ``SIGNOFF PASS georgette_ide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and ``signoff run signoff/georgette_ide_a1.toml --release`` gave ``SIGNOFF PASS georgette_ide-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with the record check comparing the figures that the build had written (22 of 22 items for A1).
+The views and both release runs took 73 minutes.
 
 Not met or not checked
 ----------------------

@@ -12,17 +12,18 @@ A1 differs from it in M2 to M7 and V1 to V6 only (runs/layer_xor.txt).
 
 ## Targets
 
-The figures come from a fresh clone with an empty build folder.
-There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on commit 005b092 ran synthesis, layout to GDS, the ECO stage, A1's synthesis and metal change, the whole `signoff run` of `signoff/georgette_ide.toml` and the own checks of A0, in about 46 minutes; A0 gave **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) and every own check passed.
-The run was cut short in A1's sign-off when the machine's disk filled, and A1's part was run again in the same clone updated to commit bfdfe10, which changes A1's sign-off configuration and its prefetch script (runs/route_5.rst): `make a1-eco`, `signoff run signoff/georgette_ide_a1.toml --record`, `make a1-check-own` and `make check-xor`, in 56 minutes; A1's sign-off passed, and every own check passed but the comparison with A0 (see Open).
-A1 gave **SIGNOFF PASS** (29 passed, frozen included; antenna, rebuilt, levels, faults and record not applicable).
+The figures come from one fresh clone of commit a3879cc with an empty build folder and an empty HOME.
+There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to GDS, the ECO stage, A1's synthesis and metal change, the whole `signoff run` and the own checks of A0, the whole `signoff run` and the own checks of A1, and the layer XOR, in 101 minutes with status 0 (runs/route_6.rst).
+A0 gave **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and A1 gave **SIGNOFF PASS** (29 passed, frozen included; antenna, rebuilt, levels, faults and record not applicable).
+Every own check of both passed, A1's comparison with A0 included, and the layer XOR passed.
 Later commits change documents and records only.
-CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit bfdfe10: 9 steps, 17 minutes.
+A0's layout is byte for byte the one first signed off at commit 005b092.
+CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit 38bfc4b: 9 steps, 0 failed, 14 minutes.
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | A0 | A1 | from |
 |---|---|---|---|---|
-| setup slack, SS | at least 0 | +65.4 ps (func), +605.5 ps (shift) | +66.8 ps (func), +605.5 ps (shift) | sign-off slack |
+| setup slack, SS | at least 0 | +65.4 ps (func), +605.5 ps (shift) | +66.1 ps (func), +605.5 ps (shift) | sign-off slack |
 | hold slack, every corner | at least 0 | +8.5 ps (FF) | +8.5 ps (FF) | sign-off slack |
 | `clk_core` skew | at most 80 ps | 33.4 ps (sign-off: 30.1 ps) | 33.4 ps (sign-off: 30.1 ps) | `check-clock` |
 | `clk_core` insertion delay | at most 350 ps | 302.0 ps at nominal SS (sign-off mean arrival with derates and the port driver: 273.0 ps) | 302.0 ps (sign-off: 273.0 ps) | `check-clock` |
@@ -41,7 +42,7 @@ Figures marked as estimates rest on the SRAM's typical-only timing view and its 
 | mutants | 85% and 70% caught | 100% (30 of 30) and 100% (20 of 20) | 100% (30 of 30) and 100% (20 of 20), the stale compare in `pending_hit` caught | sign-off mutants |
 | scan chains | every chain shifts | 32 of 32 | 32 of 32 | `check-scan` |
 | control outputs after reset | none unknown | 0 in RTL and netlist | 0 in RTL and netlist | `check-reset-x` |
-| A1: cells added, moved, removed, resized | 0 each | | 0, 0, 0, 0; 97 nets rerouted; placement, base layers, clock tree, pins, outline and V7 to M9 unchanged | sign-off frozen and goals |
+| A1: cells added, moved, removed, resized | 0 each | | 0, 0, 0, 0; 96 nets rerouted; placement, base layers, clock tree, pins, outline and V7 to M9 unchanged; 0 of 5,582 clock nets with other pins or wires | sign-off frozen and goals, `make a1-frozen` |
 
 The one-sided streams are offered at the required rate, not faster, because only then is a held tag passed over; 10.0 is therefore the best such a run can show.
 Idle power is measured with every tag filled from the keystream and the keystream FIFO holding pads, the state an idle link reaches in use and the one in which A1's prefetch keeps the pad store gate open; it reads sign-off's SS parasitics (runs/route_5.rst).
@@ -49,12 +50,11 @@ The runs and their records are in runs/ (runs/README.rst has the table), and run
 
 ## Release 1.0
 
-Release 1.0 is A0 as built from commit 005b092 and A1 as built from commit bfdfe10, which changes only A1's metal-change script and sign-off configuration: for each, the GDS, netlists, LEF, Liberty at SS and FF, SPEF and the stand-alone SDC of both modes from `make views` (A1 with `VIEWS_VARIANT=a1`), and the sign-off configurations `signoff/georgette_ide.toml` and `signoff/georgette_ide_a1.toml`.
+Release 1.0 is A0 and A1 as built from commit a3879cc: for each, the GDS, netlists, LEF, Liberty at SS and FF, SPEF and the stand-alone SDC of both modes from `make views` (A1 with `VIEWS_VARIANT=a1`), and the sign-off configurations `signoff/georgette_ide.toml` and `signoff/georgette_ide_a1.toml`.
 doc/integration.rst tells how to use them.
-`signoff run signoff/georgette_ide.toml --release` passed in the clean clone at commit bfdfe10: **SIGNOFF PASS**, 29 passed, the recorded figures compared.
-`signoff run signoff/georgette_ide_a1.toml --release` passed in the same clone: **SIGNOFF PASS**, 30 passed, frozen and the recorded figures included.
-The views of both revisions were built with `make views` and passed their check, A1's on the layout of commit bfdfe10.
-What keeps the release from being closed is listed under Open: A1's own comparison with A0 fails on one clock wire, and the two revisions were signed off in one clone but not by one uninterrupted `make signoff`.
+In the clean clone, after `make signoff`, the views of both revisions were built and passed their check: each stand-alone SDC, read back alone, gave the same slack and endpoint counts at both corners.
+`signoff run signoff/georgette_ide.toml --release` gave **SIGNOFF PASS** (29 passed), and `signoff run signoff/georgette_ide_a1.toml --release` gave **SIGNOFF PASS** (30 passed, frozen included), each comparing the figures that the build had just recorded (record passed).
+Release 1.0 is closed.
 
 ## RTL freeze and outline
 
@@ -68,18 +68,18 @@ A1's RTL and bench changes are patches (eco/a1_rtl.patch, eco/a1_bench.patch) th
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models, the RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS of A0; A1's patches, bench, metal change, equivalence and layer XOR; the hand-off views of both revisions with stand-alone SDC; and the whole sign-off of both, SIGNOFF PASS, with the own checks from a clean clone (A1's comparison with A0 aside, below), all on the full-size design.
+Closed: the specification and interface, the protocol models, the RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS of A0; A1's patches, bench, metal change, equivalence and layer XOR; the hand-off views of both revisions with stand-alone SDC; and the whole sign-off of both, SIGNOFF PASS, with every own check, from one clean-checkout `make signoff`, all on the full-size design.
+A1's metal change holds every clock net's wire fixed while it routes, so A1's clock nets have exactly A0's pins and wires (runs/route_6.rst).
 
-Open:
+Open, or taken differently from the plan:
 
-- A1's own comparison with A0 (`make a1-frozen`) fails on one net: the router moved the leaf clock net `clknet_leaf_113__020058_` (six sinks) by a 0.3 um jog in M2 and M3 to make way for a comparator net. Its cells, places and sinks are unchanged, which sign-off's frozen check judges and passes, but its wires are not exactly A0's. Routing the clock nets first did not prevent it.
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
-- Both revisions were signed off in one clean clone, but not by one uninterrupted `make signoff`: the run of commit 005b092 passed A0 and its own checks and was cut short in A1's sign-off when the disk filled; A1 was then run in that clone at commit bfdfe10, after two fixes to A1's sign-off configuration and prefetch script (runs/route_5.rst).
-- Two planted faults in the tag tracker's new gate enable (review row R57) are caught by no bench run: one cannot be reached, and the directed case for the other is not built. Other review rows that no test covers are marked so in doc/design_review.rst.
+- Of the two planted faults in the tag tracker's gate enable that no run caught (review row R57), the second is now caught by the gate assertion in the bench's late FIFO clear case. The first (`write_now` dropped from `event_seen`) cannot be reached, is caught by no test and was not proved equivalent. Other review rows that no test covers are marked so in doc/design_review.rst.
+- While A1's clock wires are held, the router may keep new wires at the LEF's spacing from the clock root nets rather than at their non-default rule's; a one-off query found the rewired nets at least 1.376 um from any root net wire, but the flow does not check it.
 - The A1 prefetch takes its spare inverter from cluster 7 beside the gate that the tie drives, not from the cluster beside the pad store root gate, because synthesis put that gate beside the FIFO.
 - The bench model's timing bounds for a fill (3 edges after a keystream handshake) and a held-slot refill (4 cycles) are the bench's own, not rules of the interface.
-- Idle power is a standard-cell figure; with A1's prefetch the open pad store gate clocks the pad macros, whose power in that state is 65.5 mW against 8.5 mW in A0 (runs/route_5.rst), which no limit covers.
+- Idle power is a standard-cell figure; with A1's prefetch the open pad store gate clocks the pad macros, whose power in that state is 65.5 mW against 8.5 mW in A0 (runs/route_5.rst, and 65.5 mW again in the clean build's A1 check), which no limit covers.
 - The locked planned size is 96,000 cells, where the requirements estimate about 48,000; the first synthesis counted 78,389, and the specification's planned size follows that count.
 
 ## Documents
