@@ -4,10 +4,23 @@ DESIGN := georgette_ide
 BUILD := build
 NUM_CORES ?= 8
 
+# Speed grade: empty for the 1.06 GHz grade (A0 and A1), 1200 for the 1.2 GHz grade, which is
+# built from the same RTL in a folder of its own, with clk_core's period exported to the
+# constraints, and signed off with a configuration of its own.
+GRADE ?=
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+ifeq ($(GRADE),1200)
+BUILD := build/g1200
+export CORE_PERIOD_PS := 833
+SIGNOFF_CONFIG := signoff/$(DESIGN)_1200.toml
+CHECK_SIGNOFF_DIR := build/signoff/$(DESIGN)_1200
+else ifneq ($(GRADE),)
+$(error GRADE is empty or 1200, not $(GRADE))
+endif
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_DIR := $(BUILD)/flow
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 RTL_FILES := $(shell sed -n '/"files"/,/]/p' design.json 2>/dev/null | head -200 | grep -o 'rtl/[A-Za-z0-9_]*\.sv' | awk '!seen[$$0]++')
 

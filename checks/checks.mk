@@ -12,6 +12,9 @@ check-floorplan:
 
 # Own sign-off checks
 CHECK_DIR := $(BUILD)/checks
+
+# clk_core period of the grade in ns, for the simulations
+CHECK_PERIOD_NS := $(if $(CORE_PERIOD_PS),$(shell echo $(CORE_PERIOD_PS) | awk '{printf "%.3f", $$1 / 1000}'),0.943)
 CHECK_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
@@ -94,7 +97,7 @@ check-scan: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
 # Control outputs known after reset, in the RTL and in the netlist
 CHECK_RESET_DIR := $(CHECK_DIR)/reset_x
 check_reset_run = echo "Simulating the $(1) from X, log in $(CHECK_RESET_DIR)/$(1).log" && \
-	{ $(call sim_run,$(CHECK_RESET_DIR)/$(1).f,reset_x_tb,$(CHECK_RESET_DIR)/$(1).log,+label=$(1)); status=$$?; \
+	{ $(call sim_run,$(CHECK_RESET_DIR)/$(1).f,reset_x_tb,$(CHECK_RESET_DIR)/$(1).log,+label=$(1) +period_ns=$(CHECK_PERIOD_NS)); status=$$?; \
 	  grep -E '^(  |FIGURE|RESET|ERROR)' $(CHECK_RESET_DIR)/$(1).log; \
 	  grep -q '^RESET X PASS' $(CHECK_RESET_DIR)/$(1).log && test $$status -eq 0; }
 
@@ -109,6 +112,8 @@ check-reset-x: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
 # Idle and full-load power of the standard cells
 # Both runs start from a random state and record the design's activity as VCD: the workload bench
 # over its whole run, as at sign-off, and the idle stimulus over its idle window.
+# Both run at the grade's clk_core period. The idle stimulus fixes its period in the source, so
+# a copy with the grade's period is simulated.
 CHECK_POWER_DIR := $(CHECK_DIR)/power
 CHECK_IDLE_ARGS ?= +fill_tags
 CHECK_BENCH_FILES := $(shell sed -n '/"bench"/,/]/p' design.json 2>/dev/null | grep -o 'tb/[A-Za-z0-9_/]*\.sv')
@@ -123,8 +128,11 @@ check-power: $(CHECK_LAYOUT) $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
 	@$(CHECK_SIM)mkdir -p $(CHECK_POWER_DIR)
 	@test -n "$(CHECK_BENCH_FILES)" || { echo "check-power: design.json lists no bench"; exit 1; }
 	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) $(CHECK_BENCH_FILES) checks/activity_dump.sv > $(CHECK_POWER_DIR)/full.f
-	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) tb/idle_power_tb.sv > $(CHECK_POWER_DIR)/idle.f
-	@{ $(call check_power_run,full,georgette_ide_tb,+test=workload) && \
+	@sed 's/^\(  localparam real CORE_PERIOD_NS = \)0\.943;/\1$(CHECK_PERIOD_NS);/' tb/idle_power_tb.sv > $(CHECK_POWER_DIR)/idle_power_tb.sv
+	@grep -q '^  localparam real CORE_PERIOD_NS = $(CHECK_PERIOD_NS);' $(CHECK_POWER_DIR)/idle_power_tb.sv || \
+	    { echo "check-power: the idle stimulus' clk_core period could not be set to $(CHECK_PERIOD_NS) ns"; exit 1; }
+	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(CHECK_LAYOUT_NETLIST) $(CHECK_POWER_DIR)/idle_power_tb.sv > $(CHECK_POWER_DIR)/idle.f
+	@{ $(call check_power_run,full,georgette_ide_tb,+test=workload +period_ns=$(CHECK_PERIOD_NS)) && \
 	  $(call check_power_run,idle,idle_power_tb,$(CHECK_IDLE_ARGS)) && \
 	  $(CHECK_STA_ENV) CHECK_FULL_ACTIVITY=$(CHECK_POWER_DIR)/full.vcd CHECK_IDLE_ACTIVITY=$(CHECK_POWER_DIR)/idle.vcd \
 	    CHECK_FULL_SCOPE=georgette_ide_tb/dut CHECK_IDLE_SCOPE=idle_power_tb/dut \

@@ -3,7 +3,6 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD_NS = 0.943;
   localparam real KEYSTREAM_PERIOD_NS = 1.111;
   localparam int  RESET_CYCLES = 16;
   localparam int  CHECKED_CYCLES = 200;
@@ -37,7 +36,11 @@ module reset_x_tb;
 
   georgette_ide dut (.*);
 
-  always #(CORE_PERIOD_NS / 2) clk_core = ~clk_core;
+  // Take the grade's clk_core period from +period_ns
+  real core_period_ns = 0.943;
+  initial void'($value$plusargs("period_ns=%f", core_period_ns));
+
+  always #(core_period_ns / 2) clk_core = ~clk_core;
   always #(KEYSTREAM_PERIOD_NS / 2) clk_ks = ~clk_ks;
 
   logic checking = 1'b0;

@@ -1,7 +1,17 @@
 # Georgette-IDE functional constraints
 
+# clk_core period in ps: 943 for the 1.06 GHz grade, or CORE_PERIOD_PS from the
+# environment (833 for the 1.2 GHz grade), which the flow exports and sign-off sets per mode
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 943
+}
+# Half a core period, rounded down to 10 ps, for the Gray pointer bits
+set core_half_period [expr {int($core_period / 20) * 10}]
+
 # Clocks
-create_clock -name clk_core -period 943 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ks -period 1111 [get_ports clk_ks]
 set_clock_uncertainty -setup 28 [get_clocks {clk_core clk_ks}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_ks}]
@@ -107,27 +117,27 @@ set write_pointer_bits [get_pins u_ks.*u_write_gray_sync.first_stage*/D]
 set fifo_storage [get_cells u_ks.storage*word*]
 
 # Bound the core reset view and clear acknowledge into clk_ks
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to $keystream_levels
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $keystream_levels
 # Drop hold on the same two, which end on synchronizers
 set_false_path -hold -from [get_clocks clk_core] -to $keystream_levels
 
 # Bound the read pointer bits into clk_ks at half a core period, so that their spread
-# stays well under the 943 ps between two changes of the pointer
-set_max_delay 470 -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_bits
+# stays well under the core period between two changes of the pointer
+set_max_delay $core_half_period -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_bits
 # Drop hold on the pointer bits, which end on synchronizers
 set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_bits
 
 # Bound the clear request into clk_core
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_ks] -to $core_levels
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ks] -to $core_levels
 # Drop hold on the clear request, which ends on a synchronizer
 set_false_path -hold -from [get_clocks clk_ks] -to $core_levels
 
 # Bound the write pointer bits into clk_core at half a core period, as for the read pointer
-set_max_delay 470 -ignore_clock_latency -from [get_clocks clk_ks] -to $write_pointer_bits
+set_max_delay $core_half_period -ignore_clock_latency -from [get_clocks clk_ks] -to $write_pointer_bits
 # Drop hold on the pointer bits, which end on synchronizers
 set_false_path -hold -from [get_clocks clk_ks] -to $write_pointer_bits
 
 # Bound the FIFO storage read by the core side, which the write pointer guards
-set_max_delay 943 -ignore_clock_latency -from $fifo_storage -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_storage -to [get_clocks clk_core]
 # Drop hold on the storage read, since the word is held until the read pointer passes it
 set_false_path -hold -from $fifo_storage -to [get_clocks clk_core]

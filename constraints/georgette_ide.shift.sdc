@@ -1,5 +1,13 @@
 # Georgette-IDE scan shift constraints
 
+# clk_core period in ps: 943 for the 1.06 GHz grade, or CORE_PERIOD_PS from the
+# environment (833 for the 1.2 GHz grade), which the flow exports and sign-off sets per mode
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 943
+}
+
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_ks -period 10000 [get_ports clk_ks]
@@ -92,16 +100,16 @@ set into_core [get_pins {
 set fifo_storage [get_cells u_ks.storage*word*]
 
 # Bound the core reset view, clear acknowledge and read pointer into clk_ks
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to $into_keystream
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $into_keystream
 # Drop hold on the same three, which end on synchronizers
 set_false_path -hold -from [get_clocks clk_core] -to $into_keystream
 
 # Bound the clear request and write pointer into clk_core
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_ks] -to $into_core
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ks] -to $into_core
 # Drop hold on the same two, which end on synchronizers
 set_false_path -hold -from [get_clocks clk_ks] -to $into_core
 
 # Bound the FIFO storage read by the core side, which the write pointer guards
-set_max_delay 943 -ignore_clock_latency -from $fifo_storage -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_storage -to [get_clocks clk_core]
 # Drop hold on the storage read, since the word is held until the read pointer passes it
 set_false_path -hold -from $fifo_storage -to [get_clocks clk_core]

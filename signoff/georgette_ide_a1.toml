@@ -3,6 +3,18 @@ include = ["signoff/georgette_ide.limits.toml", "signoff/georgette_ide_common.to
 name = "georgette_ide-a1"
 design = "build/a1/src/design.json"
 
+# Timing modes, with clk_core's period in ps for the constraints
+# The flow's SDC leaves scan_en free, and each mode holds it by case analysis.
+[[mode]]
+name = "func"
+sdc = ["constraints/georgette_ide.func.sdc", "constraints/georgette_ide.func_case.sdc"]
+vars = { CORE_PERIOD_PS = "943" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/georgette_ide.shift.sdc"]
+vars = { CORE_PERIOD_PS = "943" }
+
 [files]
 # The patched RTL synthesized, and the A0 layout with its spare cells rewired
 synth = "build/a1/synth/georgette_ide.v"
