@@ -128,6 +128,12 @@ a1-check-own: a1-source
 	echo "=== a1-frozen"; \
 	$(MAKE) --no-print-directory a1-frozen > $(A1_CHECK_DIR)/frozen.log 2>&1 || status=1; \
 	grep -E '^(A1 frozen: [0-9]+ (cells|clock)|A1 frozen: clock net|FAIL|A1 frozen check)' $(A1_CHECK_DIR)/frozen.log; \
+	echo "=== a1-ndr"; \
+	$(MAKE) --no-print-directory a1-ndr > $(A1_CHECK_DIR)/ndr_run.log 2>&1 || status=1; \
+	grep -E '^(FIGURE|Violations|  violation|A1 NDR|FAIL)' $(A1_CHECK_DIR)/ndr_run.log; \
+	echo "=== a1-ndr-fault"; \
+	$(MAKE) --no-print-directory a1-ndr-fault > $(A1_CHECK_DIR)/ndr_fault_run.log 2>&1 || status=1; \
+	grep -E '^a1-ndr-fault' $(A1_CHECK_DIR)/ndr_fault_run.log; \
 	exit $$status
 
 # Run every A1 bench run with the probe top
