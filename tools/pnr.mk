@@ -143,7 +143,27 @@ place-picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PNR_RESULTS)/3_place.def \
 	PICTURE_FILE=$(CURDIR)/runs/placed.png openroad -exit -no_init flow/picture.tcl
 
-# Draw the routed layout at 0.33 um a pixel, about 800 pixels wide
+# Draw the routed layout at 0.33 um a pixel, about 800 pixels wide, with the macros over it
 route-picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
-	PICTURE_FILE=$(CURDIR)/runs/routed.png PICTURE_RESOLUTION=0.33 openroad -exit -no_init flow/picture.tcl
+	PICTURE_FILE=$(CURDIR)/runs/routed.png PICTURE_RESOLUTION=0.33 PICTURE_MACROS=1 openroad -exit -no_init flow/picture.tcl
+
+# Worst setup path of each class at the slow corner, on sign-off's parasitics
+# A standalone OpenSTA session for each mode reads the final netlist, the mode's SDC and the SPEF.
+CLASS_SPEF ?= $(CHECK_SIGNOFF_DIR)/parasitics/SS.spef
+CLASS_DIR = $(BUILD)/reports
+class_run = CLASS_MODE=$(1) CLASS_SDC="$(VIEWS_MODE_SDC_$(1))" CLASS_NETLIST=$(ECO_RESULTS)/6_final.v CLASS_SPEF=$(CLASS_SPEF) \
+	DESIGN_NAME=$(DESIGN) $(VIEWS_TIMER) $(CURDIR)/flow/path_classes.tcl > $(CLASS_DIR)/path_classes_$(1).log 2>&1
+
+.PHONY: path-classes
+path-classes:
+	@test -f $(CLASS_SPEF) || { echo "path-classes: no sign-off parasitics at $(CLASS_SPEF)"; exit 1; }
+	@test -f $(ECO_RESULTS)/6_final.v || { echo "path-classes: no final netlist in $(ECO_RESULTS)"; exit 1; }
+	@mkdir -p $(CLASS_DIR)
+	@eval "$$($(VIEWS_LIBRARIES))"; status=0; \
+	$(call class_run,func) || status=1; \
+	$(call class_run,shift) || status=1; \
+	for mode in func shift; do \
+	    grep -E '^(CLASS|FAIL|Error|Path classes)' $(CLASS_DIR)/path_classes_$$mode.log || tail -5 $(CLASS_DIR)/path_classes_$$mode.log; \
+	done; \
+	exit $$status
