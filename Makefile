@@ -43,6 +43,7 @@ help:
 	@echo "make model       protocol model checks (not in CI)"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     the whole sign-off from a clean build"
+	@echo "GRADE=1200       any of these for the 1.2 GHz grade, in build/g1200"
 
 # Check the placed layout's constraints and taps
 early:
@@ -52,7 +53,7 @@ early:
 ci:
 	bash .ci/run
 
-# Rebuild both steppings to GDS, then run the whole sign-off and the own checks on each
+# Rebuild both steppings and the 1.2 GHz grade to GDS, then run the whole sign-off and the own checks on each
 # A1 is the metal change of the layout that the ECO stage leaves, so it is built after it.
 signoff:
 	$(MAKE) synth
@@ -60,20 +61,29 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) a1-synth
 	$(MAKE) a1-eco
+	$(MAKE) GRADE=1200 synth
+	$(MAKE) GRADE=1200 final
+	$(MAKE) GRADE=1200 eco
 	$(MAKE) signoff-run
 
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
 
+SIGNOFF_A0_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_A1_CONFIG := signoff/$(DESIGN)_a1.toml
+SIGNOFF_1200_CONFIG := signoff/$(DESIGN)_1200.toml
 
 signoff-run:
+	@test -z "$(GRADE)" || { echo "signoff-run: judges every grade, run it without GRADE"; exit 1; }
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_A0_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own || status=1; \
 	signoff run $(SIGNOFF_A1_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) a1-check-own || status=1; \
 	$(MAKE) check-xor || status=1; \
+	signoff run $(SIGNOFF_1200_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) GRADE=1200 check-own || status=1; \
+	$(MAKE) GRADE=1200 path-classes || status=1; \
 	exit $$status
 
 -include tools/*.mk

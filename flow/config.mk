@@ -70,5 +70,11 @@ export SKIP_REPORT_METRICS = 1
 
 # ECO
 # Setup slack at SS and hold slack at FF, in ps, that the ECO stage holds the routed layout to
+# The 1.2 GHz grade's routed layout left +5 ps of hold at FF into the tag-state macros' address
+# pins, whose timing is an estimate from a typical view. Flat timing at the top reads hold 4 to
+# 6 ps worse than the block alone, so the grade is held to 8 ps.
+ifeq ($(GRADE),1200)
+export ECO_HOLD_MARGIN ?= 8
+endif
 export ECO_SETUP_MARGIN ?= 0
 export ECO_HOLD_MARGIN ?= 0
