@@ -66,6 +66,14 @@ signoff:
 	$(MAKE) GRADE=1200 eco
 	$(MAKE) signoff-run
 
+# Take the 1.2 GHz grade's pins from the 1.06 GHz grade's final layout
+A0_FINAL_DEF := build/flow/results/asap7/$(DESIGN)/eco/6_final.def
+
+.PHONY: pins-1200
+pins-1200:
+	@test -f $(A0_FINAL_DEF) || { echo "pins-1200: no final layout of the 1.06 GHz grade at $(A0_FINAL_DEF)"; exit 1; }
+	python3 flow/pins_from_def.py $(A0_FINAL_DEF) flow/pins_1200.tcl
+
 # Give SIGNOFF_FLAGS=--record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
 

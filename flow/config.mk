@@ -26,6 +26,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DIE_AREA = 0 0 258.341 162.213
 export CORE_AREA = 1.026 1.08 257.31 161.19
 export IO_CONSTRAINTS = $(FLOW_TCL_DIR)/pins.tcl
+# The 1.2 GHz grade places every pin where the 1.06 GHz grade's final layout has it
+ifeq ($(GRADE),1200)
+export IO_CONSTRAINTS = $(FLOW_TCL_DIR)/pins_1200.tcl
+endif
 export PRE_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/keep_registers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_TCL_DIR)/macros.tcl
