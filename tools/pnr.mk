@@ -141,12 +141,12 @@ pnr-clean:
 # The picture is drawn by OpenROAD, since laypnr draws none
 place-picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PNR_RESULTS)/3_place.def \
-	PICTURE_FILE=$(CURDIR)/runs/placed.png openroad -exit -no_init flow/picture.tcl
+	PICTURE_FILE=$(CURDIR)/runs/placed$(if $(GRADE),_$(GRADE)).png openroad -exit -no_init flow/picture.tcl
 
 # Draw the routed layout at 0.33 um a pixel, about 800 pixels wide, with the macros over it
 route-picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
-	PICTURE_FILE=$(CURDIR)/runs/routed.png PICTURE_RESOLUTION=0.33 PICTURE_MACROS=1 openroad -exit -no_init flow/picture.tcl
+	PICTURE_FILE=$(CURDIR)/runs/routed$(if $(GRADE),_$(GRADE)).png PICTURE_RESOLUTION=0.33 PICTURE_MACROS=1 openroad -exit -no_init flow/picture.tcl
 
 # Worst setup path of each class at the slow corner, on sign-off's parasitics
 # A standalone OpenSTA session for each mode reads the final netlist, the mode's SDC and the SPEF.
