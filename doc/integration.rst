@@ -437,3 +437,67 @@ In the clean build of commit a3879cc the check passed in 102 s: twelve metal lay
      - 0
 
 The whole summary is kept in runs/layer_xor.txt.
+
+Speed grades
+------------
+
+Georgette-IDE comes in two speed grades built from the same RTL.
+The 1.06 GHz grade is A0 with its metal change A1, and the 1.2 GHz grade runs ``clk_core`` at 0.833 ns.
+Both have the same outline, pins, SRAM places, power grid, scan chains and spare clusters, so either grade drops into the same place on the chiplet with the same wiring at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.06 GHz grade
+     - 1.2 GHz grade
+   * - ``clk_core`` period, and the FIFO crossing bounds
+     - 0.943 ns; 943 ps, and 470 ps for the pointer bits
+     - 0.833 ns; 833 ps, and 410 ps for the pointer bits
+   * - ``clk_ks``, scan shift, port budgets, uncertainty
+     - 1.111 ns, 10 ns, link 380 ps, fabric and keystream 500 ps, 28 ps setup and 8 ps hold
+     - the same
+   * - netlist
+     - synthesized at 0.943 ns (77,787 cells)
+     - synthesized at 0.833 ns (78,749 cells)
+   * - build
+     - ``make`` targets, in ``build/``
+     - ``make GRADE=1200`` and the same targets, in ``build/g1200/``
+   * - pins
+     - placed by the flow from ``flow/pins.tcl``
+     - placed where the 1.06 GHz grade has them, from ``flow/pins_1200.tcl``
+   * - ECO stage hold margin at FF
+     - 0 ps
+     - 8 ps
+   * - sign-off configuration
+     - ``signoff/georgette_ide.toml`` (A1: ``signoff/georgette_ide_a1.toml``)
+     - ``signoff/georgette_ide_1200.toml``
+   * - views
+     - ``build/views/a0`` and ``build/views/a1``
+     - ``build/g1200/views/a0``
+   * - stepping A1
+     - built and signed off
+     - hooks in place, not applied
+
+Constraints
+~~~~~~~~~~~
+
+You time both grades with the same files, ``constraints/georgette_ide.func.sdc``, ``georgette_ide.func_case.sdc`` and ``georgette_ide.shift.sdc``.
+They read ``clk_core``'s period in ps from the environment variable ``CORE_PERIOD_PS`` and take 943 when it is unset.
+Set it to 833 before you read them for the 1.2 GHz grade (``make GRADE=1200`` exports it, and sign-off sets it for each mode).
+The stand-alone SDC that ``make GRADE=1200 views`` writes holds the period as a number, so it needs no variable.
+Every other constraint is the same in both grades, and so are the views' contents (see Views).
+
+The grade's timing
+~~~~~~~~~~~~~~~~~~
+
+On the grade's final layout sign-off reads +29.9 ps of setup at SS, on a fabric data input, and +8.3 ps of hold at FF, into a scan input pin (runs/grade_1.rst).
+Its clock tree has 313.0 ps of insertion and 46.2 ps of skew (``check-clock``), against 302.0 and 33.4 ps in A0.
+The tag-state macros' address pins are the tightest hold endpoints of the first layout, and their timing rests on the SRAM's typical view, so the grade's ECO stage holds hold at FF to 8 ps.
+
+A1 on the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps every hook of A1: the stand-in register of the stale flag, the prefetch tie, the sequence registers beside the flag's loads and the spare clusters (3.55% of cell area, every point within 35.8 um).
+Its layout was timed with the same comparator budget as A0 (``constraints/georgette_ide.a1_budget.sdc``), so the flag's loads have the room that A1 needs at 0.833 ns by the same estimate.
+The A1 change of this grade is not built, and its scripts have not been run on the grade's layout.

@@ -98,8 +98,17 @@ Hold before the clock tree shows only that no path is short by construction.
      - 0
      - 24,183
 
+   * - `grade_1 <grade_1.rst>`_
+     - the 1.2 GHz grade from the same RTL, routed with A0's pins, SIGNOFF OPEN for two bench runs
+     - +29.9
+     - 0
+     - +8.3
+     - 77 (63 at the end)
+     - 0
+     - 24,198
+
 Area is ``report_design_area`` of the placed or routed block: cells, macros, taps and spares, without filler cells.
 Overflow is the global placer's final overflow for a placement, and for a routed run the tracks over the global router's adjusted capacity at its first route.
 For routed runs, WNS and hold WNS are the sign-off figures on the routed layout with propagated clocks, setup at the slow corner and hold at the fast one, and DRC count is the detailed router's.
-``placed.png`` is the placement of place_4, drawn by ``make place-picture``, and ``routed.png`` the A0 layout of route_5 after the ECO stage, drawn by ``make route-picture``; ``layout_small.png`` is the same layout at 0.6 um a pixel, for the README.
+``placed.png`` is the placement of place_4, drawn by ``make place-picture``, and ``routed.png`` the A0 layout of route_5 after the ECO stage, drawn by ``make route-picture`` with the SRAM macros over the routing; ``routed_1200.png`` is the final layout of grade_1, drawn by ``make GRADE=1200 route-picture``.
 The route_3 row is from its last whole sign-off run; its overflow is the figure at the end of global routing, since this router's first-route figure counts a different pass.
