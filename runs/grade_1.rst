@@ -238,3 +238,23 @@ The setup margin is smallest on the fabric data inputs, where hold buffers fill 
 The next step would move those registers' clock to the mean arrival, by a later leaf buffer for them (useful skew, within the 80 ps skew limit), which returns most of the 172 ps to setup.
 Global routing has more edges over capacity with A0's pin order than with the placer's own; a look at where they lie comes next, before any change to the floorplan.
 The bench's two misses need a change of the testbench, which is outside this grade.
+
+Clean build
+-----------
+
+One ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit f53d79a, with an empty build folder and an empty HOME, built A0, A1 and the grade and judged all three in 179 minutes, with status 0.
+
+::
+
+    SIGNOFF PASS georgette_ide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    check-own: every check passed
+    SIGNOFF PASS georgette_ide-a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    check-own: every check passed
+    layer_xor: PASS, only metal differs
+    SIGNOFF OPEN georgette_ide_1200 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+    check-own: every check passed
+
+The grade's final DEF is byte for byte the one of the working tree that the tables above come from, and A0's and A1's recorded figures equal those of release 1.0.
+The grade's rows of runs/signoff.csv come from this run.
+In the same clone ``make GRADE=1200 views`` wrote the grade's views, and both stand-alone SDC files passed their check (setup at SS +28.4 ps and hold at FF +10.0 ps with the views' own extraction, the same with the project's SDC and alone).
+``signoff run signoff/georgette_ide_1200.toml --release`` in the same clone then gave **SIGNOFF FAIL** (26 passed, record included; failed: bench, coverage, mutants, gatesim), because a release allows no open item, so release 1.1 stays open.

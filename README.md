@@ -3,50 +3,52 @@
 Georgette-IDE is the encrypted memory-link bridge of an HBM-attached accelerator chiplet.
 It encrypts fabric writes in counter mode with a truncated 96-bit GCM tag, sends reads and writes over a credit-based die-to-die link, and decrypts and checks read responses that return out of order.
 It is one flat block on ASAP7 with 22 SRAM macros (20 for the pad store, 2 for tag state), closed at 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C with 5% OCV.
-Two revisions ship: A0, and A1, a metal-only change of the routed A0 that adds the stale-pad guard and the keystream prefetch with spare cells.
+Two revisions ship at that speed: A0, and A1, a metal-only change of the routed A0 that adds the stale-pad guard and the keystream prefetch with spare cells.
+A second speed grade runs `clk_core` at 1.2 GHz (0.833 ns), built from the same RTL in the same outline and pins.
 
-![Routed layout](runs/layout_small.png)
+![Routed layout](runs/routed.png)
 
-The routed A0 layout: link pins south, fabric pins north, keystream west, clocks, resets and scan east, and the pad store in two rows of ten macros with the tag-state pair above them.
-A1 differs from it in M2 to M7 and V1 to V6 only (runs/layer_xor.txt).
+The routed A0 layout, with the SRAM macros drawn over the routing: link pins south, fabric pins north, keystream west, clocks, resets and scan east, and the pad store in two rows of ten macros with the tag-state pair above them.
+A1 differs from it in M2 to M7 and V1 to V6 only (runs/layer_xor.txt), and the 1.2 GHz grade's layout is runs/routed_1200.png.
 
 ## Targets
 
-The figures come from one fresh clone of commit a3879cc with an empty build folder and an empty HOME.
-There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to GDS, the ECO stage, A1's synthesis and metal change, the whole `signoff run` and the own checks of A0, the whole `signoff run` and the own checks of A1, and the layer XOR, in 101 minutes with status 0 (runs/route_6.rst).
-A0 gave **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and A1 gave **SIGNOFF PASS** (29 passed, frozen included; antenna, rebuilt, levels, faults and record not applicable).
-Every own check of both passed, A1's comparison with A0 included, and the layer XOR passed.
-Later commits change documents and records only.
-A0's layout is byte for byte the one first signed off at commit 005b092.
-CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit 38bfc4b: 9 steps, 0 failed, 14 minutes.
+The figures come from one fresh clone of commit f53d79a with an empty build folder and an empty HOME.
+There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to GDS and the ECO stage of A0, A1's synthesis and metal change, synthesis, layout and the ECO stage of the 1.2 GHz grade, and then the whole `signoff run` and the own checks of each, the layer XOR and the grade's path classes, in 179 minutes with status 0 (runs/grade_1.rst).
+A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, frozen included), and the 1.2 GHz grade gave **SIGNOFF OPEN** (25 passed; open: bench, coverage, mutants, gatesim), so the grade is not signed off.
+Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
+A0's layout is byte for byte the one first signed off at commit 005b092, and A0 and A1 have the figures of runs/signoff.csv.
+CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit f53d79a: 14 steps, 0 failed, 27 minutes while the clean build ran beside it.
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
-| target | limit | A0 | A1 | from |
-|---|---|---|---|---|
-| setup slack, SS | at least 0 | +65.4 ps (func), +605.5 ps (shift) | +66.1 ps (func), +605.5 ps (shift) | sign-off slack |
-| hold slack, every corner | at least 0 | +8.5 ps (FF) | +8.5 ps (FF) | sign-off slack |
-| `clk_core` skew | at most 80 ps | 33.4 ps (sign-off: 30.1 ps) | 33.4 ps (sign-off: 30.1 ps) | `check-clock` |
-| `clk_core` insertion delay | at most 350 ps | 302.0 ps at nominal SS (sign-off mean arrival with derates and the port driver: 273.0 ps) | 302.0 ps (sign-off: 273.0 ps) | `check-clock` |
-| SLVT share of cells | at most 35% | 6.51% | 6.51% | `check-vt` |
-| standard-cell idle power against full load, every tag filled | at most 15% | 6.48% (2.42 against 37.42 mW, sign-off's SS parasitics) | 8.01% (3.00 against 37.42 mW) | `check-power` |
-| flops behind clock gates | at least 90% | 99.71% | 99.71% | `check-gating` |
-| static IR drop, 1.2 mW on each SRAM | at most 3% | VDD 1.48%, VSS 1.23% (estimate) | VDD 1.48%, VSS 1.23% (estimate) | sign-off ir |
-| spare cells | 3% of cell area, every point within 40 um | 3.51%, 36.0 um | 3.51%, 36.0 um (31 of them now used) | `check-spares` |
-| write interval | at most 10 cycles | 8.0 (mixed), 10.0 (writes alone at one every 10 cycles) | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
-| read response interval | at most 10 cycles | 8.0 (mixed), 10.0 (reads alone at one every 10 cycles, 200-cycle partner) | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
-| response latency | at most 5 cycles | 5 | 5 | bench `test=workload` |
-| die area (outline fixed at the freeze) | at most 41,910 um2 | 41,906 um2 | same outline and pins (sign-off frozen) | sign-off goals |
-| synthesized cells | at most 1.5 x 96,000 | 77,787 | 77,889 (the patched RTL synthesized) | sign-off size |
-| DRC, LVS, routing | clean | 0 violations, pass | 0 violations, pass | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 99.56% of lines, 99.62% of branches | 99.73% of lines, 99.81% of branches | sign-off coverage |
-| mutants | 85% and 70% caught | 100% (30 of 30) and 100% (20 of 20) | 100% (30 of 30) and 100% (20 of 20), the stale compare in `pending_hit` caught | sign-off mutants |
-| scan chains | every chain shifts | 32 of 32 | 32 of 32 | `check-scan` |
-| control outputs after reset | none unknown | 0 in RTL and netlist | 0 in RTL and netlist | `check-reset-x` |
-| A1: cells added, moved, removed, resized | 0 each | | 0, 0, 0, 0; 96 nets rerouted; placement, base layers, clock tree, pins, outline and V7 to M9 unchanged; 0 of 5,582 clock nets with other pins or wires | sign-off frozen and goals, `make a1-frozen` |
+| target | limit | A0, 1.06 GHz | A1, 1.06 GHz | 1.2 GHz grade | from |
+|---|---|---|---|---|---|
+| setup slack, SS | at least 0 | +65.4 ps (func), +605.5 ps (shift) | +66.1 ps (func), +605.5 ps (shift) | +29.9 ps (func), +505.8 ps (shift) | sign-off slack |
+| hold slack, every corner | at least 0 | +8.5 ps (FF) | +8.5 ps (FF) | +8.3 ps (FF) | sign-off slack |
+| `clk_core` skew | at most 80 ps | 33.4 ps (sign-off: 30.1 ps) | 33.4 ps (sign-off: 30.1 ps) | 46.2 ps (sign-off: 45.6 ps) | `check-clock` |
+| `clk_core` insertion delay | at most 350 ps | 302.0 ps at nominal SS (sign-off mean arrival with derates and the port driver: 273.0 ps) | 302.0 ps (sign-off: 273.0 ps) | 313.0 ps (sign-off: 274.3 ps) | `check-clock` |
+| SLVT share of cells | at most 35% | 6.51% | 6.51% | 7.30% | `check-vt` |
+| standard-cell idle power against full load, every tag filled | at most 15% | 6.48% (2.42 against 37.42 mW, sign-off's SS parasitics) | 8.01% (3.00 against 37.42 mW) | 6.00% (2.46 against 40.95 mW, at 1.2 GHz) | `check-power` |
+| flops behind clock gates | at least 90% | 99.71% | 99.71% | 99.71% | `check-gating` |
+| static IR drop, 1.2 mW on each SRAM | at most 3% | VDD 1.48%, VSS 1.23% (estimate) | VDD 1.48%, VSS 1.23% (estimate) | VDD 1.53%, VSS 1.29% (estimate) | sign-off ir |
+| spare cells | 3% of cell area, every point within 40 um | 3.51%, 36.0 um | 3.51%, 36.0 um (31 of them now used) | 3.55%, 35.8 um | `check-spares` |
+| write interval | at most 10 cycles | 8.0 (mixed), 10.0 (writes alone at one every 10 cycles) | 8.0 (mixed), 10.0 | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
+| read response interval | at most 10 cycles | 8.0 (mixed), 10.0 (reads alone at one every 10 cycles, 200-cycle partner) | 8.0 (mixed), 10.0 | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
+| response latency | at most 5 cycles | 5 | 5 | 5 | bench `test=workload` |
+| bench runs | every run passes | 12 of 12 | 12 of 12 | 10 of 12, two listed open in tb/pending | sign-off bench |
+| gate-level runs | every run on both netlists | all | all | all but the same two | sign-off gatesim |
+| die area (outline fixed at the freeze) | at most 41,910 um2 | 41,906 um2 | same outline and pins (sign-off frozen) | 41,906 um2, same outline and pins as A0 (sign-off frozen) | sign-off goals |
+| synthesized cells | at most 1.5 x 96,000 | 77,787 | 77,889 (the patched RTL synthesized) | 78,749 (synthesized at 0.833 ns) | sign-off size |
+| DRC, LVS, routing | clean | 0 violations, pass | 0 violations, pass | 0 violations, pass | sign-off drc, lvs, routing |
+| coverage | 90% of lines and branches | 99.56% of lines, 99.62% of branches | 99.73% of lines, 99.81% of branches | not judged: a bench run fails | sign-off coverage |
+| mutants | 85% and 70% caught | 100% (30 of 30) and 100% (20 of 20) | 100% (30 of 30) and 100% (20 of 20), the stale compare in `pending_hit` caught | not judged: a bench run fails | sign-off mutants |
+| scan chains | every chain shifts | 32 of 32 | 32 of 32 | 32 of 32 | `check-scan` |
+| control outputs after reset | none unknown | 0 in RTL and netlist | 0 in RTL and netlist | 0 in RTL and netlist | `check-reset-x` |
+| A1: cells added, moved, removed, resized | 0 each | | 0, 0, 0, 0; 96 nets rerouted; placement, base layers, clock tree, pins, outline and V7 to M9 unchanged; 0 of 5,582 clock nets with other pins or wires; rewired nets at least 1.376 um from the clock root nets (NDR spacing at most 0.064 um) | | sign-off frozen and goals, `make a1-frozen`, `make a1-ndr` |
 
 The one-sided streams are offered at the required rate, not faster, because only then is a held tag passed over; 10.0 is therefore the best such a run can show.
-Idle power is measured with every tag filled from the keystream and the keystream FIFO holding pads, the state an idle link reaches in use and the one in which A1's prefetch keeps the pad store gate open; it reads sign-off's SS parasitics (runs/route_5.rst).
-The runs and their records are in runs/ (runs/README.rst has the table), and runs/signoff.csv holds the recorded sign-off figures of both revisions.
+Idle power is measured with every tag filled from the keystream and the keystream FIFO holding pads, the state an idle link reaches in use and the one in which A1's prefetch keeps the pad store gate open; it reads sign-off's SS parasitics (runs/route_5.rst), and for the grade both runs are simulated at 0.833 ns.
+The runs and their records are in runs/ (runs/README.rst has the table), and runs/signoff.csv holds the recorded sign-off figures of all three.
 
 ## Release 1.0
 
@@ -55,6 +57,15 @@ doc/integration.rst tells how to use them.
 In the clean clone, after `make signoff`, the views of both revisions were built and passed their check: each stand-alone SDC, read back alone, gave the same slack and endpoint counts at both corners.
 `signoff run signoff/georgette_ide.toml --release` gave **SIGNOFF PASS** (29 passed), and `signoff run signoff/georgette_ide_a1.toml --release` gave **SIGNOFF PASS** (30 passed, frozen included), each comparing the figures that the build had just recorded (record passed).
 Release 1.0 is closed.
+
+## Release 1.1
+
+Release 1.1 adds the 1.2 GHz grade: the same RTL synthesized and laid out for `clk_core` at 0.833 ns, with A0's outline, pins, SRAM places, grid, scan and spare clusters, so that it drops into the chiplet where the 1.06 GHz grade goes.
+It is built with `make GRADE=1200` in build/g1200 and judged by `signoff/georgette_ide_1200.toml`, and doc/integration.rst (Speed grades) tells how it differs and which constraints to use.
+Every layout, timing, power and logic check of sign-off passed on it, frozen included (pins, pin order and outline equal A0's), and so did every own check.
+Release 1.1 is open: the released testbench fails two of its twelve runs at 0.833 ns, and `signoff run signoff/georgette_ide_1200.toml --release` in the clean clone gave **SIGNOFF FAIL** (26 passed, record included; failed: bench, coverage, mutants, gatesim), since a release allows no open item.
+In `test=random,seed=1` the bench model expects the write to carry tag 107 where the block, following the interface's rule for the held slots, gives 108, and in `test=errors` one burst with random back-pressure has 2 responses at the full link rate where the bench asks for 3 (runs/grade_1.rst).
+The testbench is not changed for the grade, so both runs stand in tb/pending, with the gate-level runs of the same two, and coverage and mutants, which need every run to pass.
 
 ## RTL freeze and outline
 
@@ -69,17 +80,21 @@ A1's RTL and bench changes are patches (eco/a1_rtl.patch, eco/a1_bench.patch) th
 ## What is closed and what is open
 
 Closed: the specification and interface, the protocol models, the RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS of A0; A1's patches, bench, metal change, equivalence and layer XOR; the hand-off views of both revisions with stand-alone SDC; and the whole sign-off of both, SIGNOFF PASS, with every own check, from one clean-checkout `make signoff`, all on the full-size design.
-A1's metal change holds every clock net's wire fixed while it routes, so A1's clock nets have exactly A0's pins and wires (runs/route_6.rst).
+A1's metal change holds every clock net's wire fixed while it routes, so A1's clock nets have exactly A0's pins and wires (runs/route_6.rst), and `make a1-ndr` shows that every rewired net keeps the clock root nets' non-default spacing (nearest 1.376 um; it fails on a planted wire at the LEF minimum).
+The 1.2 GHz grade is built, routed in A0's outline and pins, and passes every sign-off check but those that the two bench runs hold open, and every own check.
+Review row R57's first fault (`write_now` dropped from `event_seen`) is proved unreachable on the RTL (`make prove-r57`), by a model checker where the equivalence check gave no answer.
 
 Open, or taken differently from the plan:
 
+- Release 1.1 (the 1.2 GHz grade) is not signed off: two runs of the released testbench fail at 0.833 ns and stand in tb/pending, and coverage, mutants and the gate-level runs are held open with them (Release 1.1).
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
-- Of the two planted faults in the tag tracker's gate enable that no run caught (review row R57), the second is now caught by the gate assertion in the bench's late FIFO clear case. The first (`write_now` dropped from `event_seen`) cannot be reached, is caught by no test and was not proved equivalent. Other review rows that no test covers are marked so in doc/design_review.rst.
-- While A1's clock wires are held, the router may keep new wires at the LEF's spacing from the clock root nets rather than at their non-default rule's; a one-off query found the rewired nets at least 1.376 um from any root net wire, but the flow does not check it.
+- The R57 proof compares RTL with RTL, takes each clock gate as its registers' enable, and does not cover the cycle before the first reset; the equivalence check itself gave no answer on the whole design. Other review rows that no test covers are marked so in doc/design_review.rst.
 - The A1 prefetch takes its spare inverter from cluster 7 beside the gate that the tie drives, not from the cluster beside the pad store root gate, because synthesis put that gate beside the FIFO.
 - The bench model's timing bounds for a fill (3 edges after a keystream handshake) and a held-slot refill (4 cycles) are the bench's own, not rules of the interface.
-- Idle power is a standard-cell figure; with A1's prefetch the open pad store gate clocks the pad macros, whose power in that state is 65.5 mW against 8.5 mW in A0 (runs/route_5.rst, and 65.5 mW again in the clean build's A1 check), which no limit covers.
+- Idle power is a standard-cell figure; with A1's prefetch the open pad store gate clocks the pad macros, whose power in that state is 65.5 mW against 8.5 mW in A0 (runs/route_5.rst), which no limit covers.
+- Stepping A1 is not applied to the 1.2 GHz grade; its hooks are in place.
+- CI took 27 minutes with the grade's steps, run beside a clean build; alone it was not timed.
 - The locked planned size is 96,000 cells, where the requirements estimate about 48,000; the first synthesis counted 78,389, and the specification's planned size follows that count.
 
 ## Documents
@@ -92,7 +107,7 @@ Open, or taken differently from the plan:
 | doc/floorplan.rst | outline, bands, macros, pins, grid, scan, spares and clock tree, with their derivations |
 | doc/protocol_model.rst | the Murphi models of the tag protocol and pipeline, and what they found |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
-| doc/integration.rst | the final layout, the ECO stage, stepping A1, the hand-off views, the stand-alone SDC and the layer XOR |
+| doc/integration.rst | the final layout, the ECO stage, stepping A1, the hand-off views, the stand-alone SDC, the layer XOR and the speed grades |
 | checks/README.rst | the own checks, their limits and how each was seen to fail |
 | runs/ | run table and run records |
 | tools/README.rst | the synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs |
@@ -115,7 +130,12 @@ rumur is needed only for `make model`.
 | `make views` | A0's hand-off views in build/views/a0 (`VIEWS_VARIANT=a1` for A1's in build/views/a1) |
 | `make equivalence`, `make a1-equivalence` | equivalence of the last netlist with the RTL, and of A1's layout netlist with the patched RTL |
 | `make check-own`, `make a1-check-own`, `make check-xor` | the own checks of A0, of A1 (with the A1 probe runs and the comparison with A0), and the layer XOR |
-| `make signoff` | rebuilds both revisions from a clean build folder, then runs the whole sign-off and the own checks of each (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | rebuilds A0, A1 and the 1.2 GHz grade from a clean build folder, then runs the whole sign-off and the own checks of each (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make GRADE=1200 TARGET` | any of these targets for the 1.2 GHz grade, in build/g1200 (views in build/g1200/views/a0) |
+| `make pins-1200` | writes flow/pins_1200.tcl, the grade's pins, from A0's final DEF |
+| `make path-classes` | the worst setup path of each path class on the final layout, at SS with sign-off's parasitics |
+| `make a1-ndr` | the clock NDR spacing of A1's rewired nets (`make a1-ndr-fault` shows it failing on a planted wire) |
+| `make prove-r57` | the proof that review row R57's first fault cannot be reached (14 minutes, not in `make signoff`) |
 | `make model` | the protocol models (not in CI) |
 
 ## Test command
@@ -125,4 +145,5 @@ signoff run signoff/georgette_ide.toml --only lock,design,bench
 ```
 
 `.ci/run` runs it with mutants, the same for A1 (`signoff/georgette_ide_a1.toml`, after `make a1-source`), together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist (scan chains included) and the early sign-off on the placed DEF.
+For the 1.2 GHz grade it runs the same command on `signoff/georgette_ide_1200.toml` (SIGNOFF PARTIAL with the bench open, exit 0), synthesis, the flow through global placement, the floorplan check and the early sign-off; the grade's mutants and the equivalence check of its placed netlist are left to `make signoff`.
 The whole sign-off proves the final netlist against the RTL in its own equiv and rtl checks.
