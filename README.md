@@ -18,6 +18,7 @@ There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to
 A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, frozen included), and the 1.2 GHz grade gave **SIGNOFF OPEN** (25 passed; open: bench, coverage, mutants, gatesim), so the grade is not signed off.
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
 A0's layout is byte for byte the one first signed off at commit 005b092, and A0 and A1 have the figures of runs/signoff.csv.
+Later commits change documents and records only.
 CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit f53d79a: 14 steps, 0 failed, 27 minutes while the clean build ran beside it.
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
@@ -63,6 +64,7 @@ Release 1.0 is closed.
 Release 1.1 adds the 1.2 GHz grade: the same RTL synthesized and laid out for `clk_core` at 0.833 ns, with A0's outline, pins, SRAM places, grid, scan and spare clusters, so that it drops into the chiplet where the 1.06 GHz grade goes.
 It is built with `make GRADE=1200` in build/g1200 and judged by `signoff/georgette_ide_1200.toml`, and doc/integration.rst (Speed grades) tells how it differs and which constraints to use.
 Every layout, timing, power and logic check of sign-off passed on it, frozen included (pins, pin order and outline equal A0's), and so did every own check.
+In the clean clone `make GRADE=1200 views` wrote its views into build/g1200/views/a0, and both stand-alone SDC files passed their check.
 Release 1.1 is open: the released testbench fails two of its twelve runs at 0.833 ns, and `signoff run signoff/georgette_ide_1200.toml --release` in the clean clone gave **SIGNOFF FAIL** (26 passed, record included; failed: bench, coverage, mutants, gatesim), since a release allows no open item.
 In `test=random,seed=1` the bench model expects the write to carry tag 107 where the block, following the interface's rule for the held slots, gives 108, and in `test=errors` one burst with random back-pressure has 2 responses at the full link rate where the bench asks for 3 (runs/grade_1.rst).
 The testbench is not changed for the grade, so both runs stand in tb/pending, with the gate-level runs of the same two, and coverage and mutants, which need every run to pass.
@@ -94,7 +96,7 @@ Open, or taken differently from the plan:
 - The bench model's timing bounds for a fill (3 edges after a keystream handshake) and a held-slot refill (4 cycles) are the bench's own, not rules of the interface.
 - Idle power is a standard-cell figure; with A1's prefetch the open pad store gate clocks the pad macros, whose power in that state is 65.5 mW against 8.5 mW in A0 (runs/route_5.rst), which no limit covers.
 - Stepping A1 is not applied to the 1.2 GHz grade; its hooks are in place.
-- CI took 27 minutes with the grade's steps, run beside a clean build; alone it was not timed.
+- CI leaves the grade's bench, early sign-off and placed-netlist equivalence to `make signoff`: with the first two it took 28 minutes (commit 89358c9, 14 steps passed).
 - The locked planned size is 96,000 cells, where the requirements estimate about 48,000; the first synthesis counted 78,389, and the specification's planned size follows that count.
 
 ## Documents
@@ -145,5 +147,6 @@ signoff run signoff/georgette_ide.toml --only lock,design,bench
 ```
 
 `.ci/run` runs it with mutants, the same for A1 (`signoff/georgette_ide_a1.toml`, after `make a1-source`), together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist (scan chains included) and the early sign-off on the placed DEF.
-For the 1.2 GHz grade it runs the same command on `signoff/georgette_ide_1200.toml` (SIGNOFF PARTIAL with the bench open, exit 0), synthesis, the flow through global placement, the floorplan check and the early sign-off; the grade's mutants and the equivalence check of its placed netlist are left to `make signoff`.
+For the 1.2 GHz grade it runs the lock check of `signoff/georgette_ide_1200.toml`, synthesis, the flow through global placement and the floorplan check.
+It leaves the grade's bench (two runs open), mutants, early sign-off and the equivalence check of its placed netlist to `make signoff`, because with the bench and early sign-off CI took 28 minutes.
 The whole sign-off proves the final netlist against the RTL in its own equiv and rtl checks.
