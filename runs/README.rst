@@ -106,6 +106,14 @@ Hold before the clock tree shows only that no path is short by construction.
      - 77 (63 at the end)
      - 0
      - 24,198
+   * - `grade_2 <grade_2.rst>`_
+     - no layout: the released testbench over seeds 1 to 100 at both periods (``make bench-sweep``, table in `bench_sweep <bench_sweep.rst>`_)
+     - as grade_1
+     - as grade_1
+     - as grade_1
+     - as grade_1
+     - as grade_1
+     - as grade_1
 
 Area is ``report_design_area`` of the placed or routed block: cells, macros, taps and spares, without filler cells.
 Overflow is the global placer's final overflow for a placement, and for a routed run the tracks over the global router's adjusted capacity at its first route.

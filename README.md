@@ -18,7 +18,7 @@ There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to
 A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, frozen included), and the 1.2 GHz grade gave **SIGNOFF OPEN** (25 passed; open: bench, coverage, mutants, gatesim), so the grade is not signed off.
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
 A0's layout is byte for byte the one first signed off at commit 005b092, and A0 and A1 have the figures of runs/signoff.csv.
-Later commits change documents and records only.
+Later commits change documents and records, and add the bench seed sweep (`make bench-sweep`), which builds nothing of the design.
 CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit 28beb81: 13 steps, 0 failed, 21 minutes.
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
@@ -68,6 +68,9 @@ In the clean clone `make GRADE=1200 views` wrote its views into build/g1200/view
 Release 1.1 is open: the released testbench fails two of its twelve runs at 0.833 ns, and `signoff run signoff/georgette_ide_1200.toml --release` in the clean clone gave **SIGNOFF FAIL** (26 passed, record included; failed: bench, coverage, mutants, gatesim), since a release allows no open item.
 In `test=random,seed=1` the bench model expects the write to carry tag 107 where the block, following the interface's rule for the held slots, gives 108, and in `test=errors` one burst with random back-pressure has 2 responses at the full link rate where the bench asks for 3 (runs/grade_1.rst).
 The testbench is not changed for the grade, so both runs stand in tb/pending, with the gate-level runs of the same two, and coverage and mutants, which need every run to pass.
+Both misses belong to the bench, not to the grade (runs/grade_2.rst): over seeds 1 to 100 (`make bench-sweep`, commit f2a2d2d) the released bench fails `test=random` on 4 seeds at A0's 0.943 ns and on 28 at 0.833 ns, and on none at either period once a one-place correction of its model (checks/bench/model_take_race.patch) is applied to a copy; `test=errors` fails on 12 seeds at 0.943 ns and 8 at 0.833 ns, because its bursts with random fabric back-pressure must reach the count of responses at the full link rate that the block gives without back-pressure (exactly 3 of 14 on every seed).
+With the corrected model every run that sign-off lists passes at 0.833 ns but `test=errors`.
+Release 1.1 therefore closes only with a new release of the testbench.
 
 ## RTL freeze and outline
 
@@ -88,7 +91,8 @@ Review row R57's first fault (`write_now` dropped from `event_seen`) is proved u
 
 Open, or taken differently from the plan:
 
-- Release 1.1 (the 1.2 GHz grade) is not signed off: two runs of the released testbench fail at 0.833 ns and stand in tb/pending, and coverage, mutants and the gate-level runs are held open with them (Release 1.1).
+- Release 1.1 (the 1.2 GHz grade) is not signed off: two runs of the released testbench fail at 0.833 ns and stand in tb/pending, and coverage, mutants and the gate-level runs are held open with them (Release 1.1). Both misses are faults of the bench that A0's period shows on other seeds; they need a new release of the testbench.
+- The released bench's `test=idle` fails on 9 of seeds 1 to 100 at both periods (seed 1, which sign-off runs, passes): its lone keystream beat goes to a random tag, and a tag still on the free list holds that beat at the head of the keystream FIFO, as the interface says, so the bench never sees an empty keystream queue (runs/grade_2.rst). No grade's sign-off is affected; listed as a weakness of the bench.
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
 - The R57 proof compares RTL with RTL, takes each clock gate as its registers' enable, and does not cover the cycle before the first reset; the equivalence check itself gave no answer on the whole design. Other review rows that no test covers are marked so in doc/design_review.rst.
