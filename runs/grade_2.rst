@@ -57,7 +57,7 @@ With it the miss came on none of 200 runs of seeds 1 to 100, against 4 at 0.943 
 A0's own period hits the same miss on other seeds, so this is a fault of the bench model that the grade's period makes more frequent, not a behaviour of the grade.
 
 ``test=errors``: a threshold against random back-pressure
---------------------------------------------------------
+---------------------------------------------------------
 
 The full-rate case sends four bursts of 14 reads and counts the responses whose header comes 5 cycles after the one before; each burst must have 3.
 Bursts 0 and 1, with no fabric back-pressure, gave exactly 3 on all 100 seeds at both periods.
@@ -83,7 +83,7 @@ Seed 1 falls below it at 0.833 ns and not at 0.943 ns.
 The requirements ask for one read response every 10 cycles sustained, and the bench's own throughput figures at 0.833 ns equal A0's (runs/grade_1.rst).
 
 ``test=idle``: a stimulus that can stall the keystream
------------------------------------------------------
+------------------------------------------------------
 
 Found by the sweep; not a sign-off miss, since sign-off runs ``idle`` with seed 1, which passes at both periods.
 The step "long idle before a keystream beat" pushes one beat of position 0 for a tag drawn at random from 0 to 255.
