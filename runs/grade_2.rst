@@ -56,6 +56,16 @@ The correction (checks/bench/model_take_race.patch, one place in the model) lets
 With it the miss came on none of 200 runs of seeds 1 to 100, against 4 at 0.943 ns and 28 at 0.833 ns without it, and no other run changed its verdict.
 A0's own period hits the same miss on other seeds, so this is a fault of the bench model that the grade's period makes more frequent, not a behaviour of the grade.
 
+The correction under sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a scratch clone of commit fb5a14d with the patch applied to ``tb/`` (not committed; sign-off's lock check, which such a tree fails, was not run), ``signoff run`` with ``--only``:
+
+- A0's configuration, ``--only bench,coverage,mutants``: bench 16 of 16 items passed, line coverage 99.557% and branch coverage 99.621%, mutants 30 of 30 and 20 of 20 caught, the same figures as the released bench gave in A0's release run of the same day. The correction lost no mutant that sign-off drew.
+- The grade's configuration, ``--only bench``: 11 of the 12 runs passed at 0.833 ns, ``test=random,seed=1`` among them; ``test=errors`` failed as before.
+
+The correction adds, for the window in which the model has not yet applied a beat that the block may have, the order that the model already accepts once the tag is on its list; it accepts no order that the released model refuses outside that window.
+
 ``test=errors``: a threshold against random back-pressure
 ---------------------------------------------------------
 

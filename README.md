@@ -69,7 +69,7 @@ Release 1.1 is open: the released testbench fails two of its twelve runs at 0.83
 In `test=random,seed=1` the bench model expects the write to carry tag 107 where the block, following the interface's rule for the held slots, gives 108, and in `test=errors` one burst with random back-pressure has 2 responses at the full link rate where the bench asks for 3 (runs/grade_1.rst).
 The testbench is not changed for the grade, so both runs stand in tb/pending, with the gate-level runs of the same two, and coverage and mutants, which need every run to pass.
 Both misses belong to the bench, not to the grade (runs/grade_2.rst): over seeds 1 to 100 (`make bench-sweep`, commit f2a2d2d) the released bench fails `test=random` on 4 seeds at A0's 0.943 ns and on 28 at 0.833 ns, and on none at either period once a one-place correction of its model (checks/bench/model_take_race.patch) is applied to a copy; `test=errors` fails on 12 seeds at 0.943 ns and 8 at 0.833 ns, because its bursts with random fabric back-pressure must reach the count of responses at the full link rate that the block gives without back-pressure (exactly 3 of 14 on every seed).
-With the corrected model every run that sign-off lists passes at 0.833 ns but `test=errors`.
+With the corrected model every run that sign-off lists passes at 0.833 ns but `test=errors`, and on A0 the corrected bench gives sign-off's coverage and mutant figures unchanged (99.557% of lines, 99.621% of branches, 30 of 30 and 20 of 20 mutants caught; scratch clone, `--only`).
 Release 1.1 therefore closes only with a new release of the testbench.
 
 ## RTL freeze and outline
