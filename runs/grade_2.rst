@@ -107,3 +107,20 @@ Every miss is a property of the bench and a seed, and occurs at A0's period too.
 Nothing that the grade decides (layout, constraints, sizing) changes the cycle-level outcome of a run, and the RTL and ``tb/`` are frozen for the grade, so no attempt inside the grade can pass ``test=random,seed=1`` or ``test=errors`` at 0.833 ns.
 Release 1.1 closes with a new release of the testbench: the model correction for ``test=random``, and for ``test=errors`` a bound for the back-pressured bursts, or a back-pressure draw, that the block meets; ``test=idle``'s choice of a tag for the lone beat should skip tags in use.
 Those two are decisions about what the bench demands, so no patch for them is offered here.
+
+Release 1.0 runs repeated
+-------------------------
+
+In the clean clone of f53d79a, updated to commit 4d0b679 (documents and records only), on its build from ``make signoff``, ``signoff run --release`` with 8 cores, one after the other (47 and 42 minutes):
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS georgette_ide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       10 of 10 items passed, 356 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS georgette_ide-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal runs/signoff.csv: A0 setup +65.4 ps, hold +8.5 ps, 77,787 cells, 127.66 mW; A1 setup +66.1 ps, hold +8.5 ps, 77,889 cells.

@@ -57,6 +57,7 @@ Release 1.0 is A0 and A1 as built from commit a3879cc: for each, the GDS, netlis
 doc/integration.rst tells how to use them.
 In the clean clone, after `make signoff`, the views of both revisions were built and passed their check: each stand-alone SDC, read back alone, gave the same slack and endpoint counts at both corners.
 `signoff run signoff/georgette_ide.toml --release` gave **SIGNOFF PASS** (29 passed), and `signoff run signoff/georgette_ide_a1.toml --release` gave **SIGNOFF PASS** (30 passed, frozen included), each comparing the figures that the build had just recorded (record passed).
+The same two release runs were repeated in the clean clone of f53d79a (updated to commit 4d0b679, which changed documents and records only) on its build from `make signoff`: A0 **SIGNOFF PASS** (29 passed), A1 **SIGNOFF PASS** (30 passed, frozen included), record passed for both.
 Release 1.0 is closed.
 
 ## Release 1.1
