@@ -19,7 +19,7 @@ A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, froze
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
 A0's layout is byte for byte the one first signed off at commit 005b092, and A0 and A1 have the figures of runs/signoff.csv.
 Later commits change documents and records, and add the bench seed sweep (`make bench-sweep`), which builds nothing of the design.
-CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit 28beb81: 13 steps, 0 failed, 21 minutes.
+CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit a1a57f4: 13 steps, 0 failed, 18 minutes.
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | A0, 1.06 GHz | A1, 1.06 GHz | 1.2 GHz grade | from |
