@@ -48,7 +48,7 @@ help:
 # Check the placed layout's constraints and taps
 early:
 	@test -f $(PLACED_DEF) || { echo "early: no placed DEF at $(PLACED_DEF), run make place"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(NUM_CORES) --out $(BUILD)/signoff-early
 
 ci:
 	bash .ci/run
