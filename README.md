@@ -18,8 +18,8 @@ There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to
 A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, frozen included), and the 1.2 GHz grade gave **SIGNOFF OPEN** (25 passed; open: bench, coverage, mutants, gatesim), so the grade is not signed off.
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
 A0's layout is byte for byte the one first signed off at commit 005b092, and A0 and A1 have the figures of runs/signoff.csv.
-Later commits change documents and records, and add the bench seed sweep (`make bench-sweep`), which builds nothing of the design.
-CI (`.ci/run`, fresh clone, empty HOME, 4 threads) passed on commit a1a57f4: 13 steps, 0 failed, 18 minutes.
+Later commits change documents, records and CI (lanes side by side, `make early` given the thread count), and add the bench seed sweep (`make bench-sweep`); none changes a design input.
+CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on the content of commit 7e54514: 15 steps, 0 failed, 14.7 minutes (the grade's bench step gave OPEN with its two runs listed in tb/pending).
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | A0, 1.06 GHz | A1, 1.06 GHz | 1.2 GHz grade | from |
@@ -101,7 +101,6 @@ Open, or taken differently from the plan:
 - The bench model's timing bounds for a fill (3 edges after a keystream handshake) and a held-slot refill (4 cycles) are the bench's own, not rules of the interface.
 - Idle power is a standard-cell figure; with A1's prefetch the open pad store gate clocks the pad macros, whose power in that state is 65.5 mW against 8.5 mW in A0 (runs/route_5.rst), which no limit covers.
 - Stepping A1 is not applied to the 1.2 GHz grade; its hooks are in place.
-- CI leaves the grade's bench, early sign-off and placed-netlist equivalence to `make signoff`: with the first two it took 28 minutes (commit 89358c9, 14 steps passed).
 - The locked planned size is 96,000 cells, where the requirements estimate about 48,000; the first synthesis counted 78,389, and the specification's planned size follows that count.
 
 ## Documents
@@ -152,6 +151,7 @@ signoff run signoff/georgette_ide.toml --only lock,design,bench
 ```
 
 `.ci/run` runs it with mutants, the same for A1 (`signoff/georgette_ide_a1.toml`, after `make a1-source`), together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist (scan chains included) and the early sign-off on the placed DEF.
-For the 1.2 GHz grade it runs the lock check of `signoff/georgette_ide_1200.toml`, synthesis, the flow through global placement and the floorplan check.
-It leaves the grade's bench (two runs open), mutants, early sign-off and the equivalence check of its placed netlist to `make signoff`, because with the bench and early sign-off CI took 28 minutes.
+For the 1.2 GHz grade it runs the lock, design and bench checks of `signoff/georgette_ide_1200.toml` (the bench gives OPEN, with the two runs listed in tb/pending), synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist and the early sign-off.
+These run as four lanes side by side (A0's function, A1's function, A0's layout, the grade), each on `NUM_CORES` threads (4 if unset); each lane's log is printed when all are done, and a step that left no result fails CI.
+The grade's mutants, like its coverage and gate-level runs, need every bench run to pass and are left to `make signoff`.
 The whole sign-off proves the final netlist against the RTL in its own equiv and rtl checks.
