@@ -301,7 +301,7 @@ A row whose cover is not yet built says so.
      - Two mutants of the tag tracker's enable survive: dropping ``write_now`` from ``event_seen`` (which ``rsp_active`` covers, so the mutant looks equivalent) and writing the head term as valid and not parked (which fails only if a beat parks between the end of a core reset and a late FIFO clear).
      - low
      - No change.
-     - the first cannot be reached, and no test can cover it. It was proved unreachable on the RTL (``make prove-r57``): the equivalence check gave no answer on the whole design within 10 minutes, so a model checker stood in and proved by induction that every write sent with the tag tracker's gate open is covered by another term of ``event_seen``, and then that from any such state the faulted and clean designs give the same outputs and macro pins. The same target reports the observable control fault (``event_any`` dropped from the gate enable) as not equivalent. The proof compares RTL with RTL, takes each clock gate as its registers' enable, holds ``scan_en`` at 0 and treats the SRAMs and keystream ingress as free, and the cycle before the first reset is not covered. The second is covered by bench run ``test=resets_alone``, whose late FIFO clear case (``late_fifo_clear``) lets a beat park at the FIFO head in the first cycles after a core reset and then empties the FIFO by a keystream reset. ``gate_open_for_change`` was seen to fire there with the planted fault, and the run passes on the RTL. The fault reaches no output, because the next allocation opens the gate a cycle later, so only the assertion shows it, and sign-off's mutant runs could not.
+     - the first cannot be reached, and no test can cover it. It was proved unreachable on the RTL (``make prove-r57``): the equivalence check gave no answer on the whole design within 10 minutes, nor in a later search that ended after 116 minutes or in one with the keystream ingress cut at its pins (40 minutes), each finding no relation between the registers, so a model checker stood in and proved by induction that every write sent with the tag tracker's gate open is covered by another term of ``event_seen``, and then that from any such state the faulted and clean designs give the same outputs and macro pins. The same target reports the observable control fault (``event_any`` dropped from the gate enable) as not equivalent. The proof compares RTL with RTL, takes each clock gate as its registers' enable, holds ``scan_en`` at 0 and treats the SRAMs and keystream ingress as free, and the cycle before the first reset is not covered. The second is covered by bench run ``test=resets_alone``, whose late FIFO clear case (``late_fifo_clear``) lets a beat park at the FIFO head in the first cycles after a core reset and then empties the FIFO by a keystream reset. ``gate_open_for_change`` was seen to fire there with the planted fault, and the run passes on the RTL. The fault reaches no output, because the next allocation opens the gate a cycle later, so only the assertion shows it, and sign-off's mutant runs could not.
    * - R58
      - The tag-state macros stay on the ungated clock while their access registers moved behind the root gate, so skew and hold at the macro pins change.
      - low

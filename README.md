@@ -96,7 +96,7 @@ Open, or taken differently from the plan:
 - The released bench's `test=idle` fails on 9 of seeds 1 to 100 at both periods (seed 1, which sign-off runs, passes): its lone keystream beat goes to a random tag, and a tag still on the free list holds that beat at the head of the keystream FIFO, as the interface says, so the bench never sees an empty keystream queue (runs/grade_2.rst). No grade's sign-off is affected; listed as a weakness of the bench.
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
-- The R57 proof compares RTL with RTL, takes each clock gate as its registers' enable, and does not cover the cycle before the first reset; the equivalence check itself gave no answer on the whole design. Other review rows that no test covers are marked so in doc/design_review.rst.
+- The R57 proof compares RTL with RTL, takes each clock gate as its registers' enable, and does not cover the cycle before the first reset; the equivalence check itself gave no answer in three attempts (searches ending after 10 and 116 minutes on the whole design, and 40 minutes with the keystream ingress cut at its pins), each finding no relation between the registers. Other review rows that no test covers are marked so in doc/design_review.rst.
 - The A1 prefetch takes its spare inverter from cluster 7 beside the gate that the tie drives, not from the cluster beside the pad store root gate, because synthesis put that gate beside the FIFO.
 - The bench model's timing bounds for a fill (3 edges after a keystream handshake) and a held-slot refill (4 cycles) are the bench's own, not rules of the interface.
 - Idle power is a standard-cell figure; with A1's prefetch the open pad store gate clocks the pad macros, whose power in that state is 65.5 mW against 8.5 mW in A0 (runs/route_5.rst), which no limit covers.
