@@ -19,7 +19,7 @@ A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, froze
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
 A0's layout is byte for byte the one first signed off at commit 005b092, and A0 and A1 have the figures of runs/signoff.csv.
 Later commits change documents, records and CI (lanes side by side, `make early` given the thread count), and add the bench seed sweep (`make bench-sweep`); none changes a design input.
-CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on the content of commit 7e54514: 15 steps, 0 failed, 14.7 minutes (the grade's bench step gave OPEN with its two runs listed in tb/pending).
+CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on the content of commit ff50136: 15 steps, 0 failed, 17.5 minutes (the grade's bench, coverage and mutants gave OPEN with the rows listed in tb/pending).
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | A0, 1.06 GHz | A1, 1.06 GHz | 1.2 GHz grade | from |
@@ -150,8 +150,8 @@ rumur is needed only for `make model`.
 signoff run signoff/georgette_ide.toml --only lock,design,bench
 ```
 
-`.ci/run` runs it with mutants, the same for A1 (`signoff/georgette_ide_a1.toml`, after `make a1-source`), together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist (scan chains included) and the early sign-off on the placed DEF.
-For the 1.2 GHz grade it runs the lock, design and bench checks of `signoff/georgette_ide_1200.toml` (the bench gives OPEN, with the two runs listed in tb/pending), synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist and the early sign-off.
+`.ci/run` runs it with coverage and mutants, the same for A1 (`signoff/georgette_ide_a1.toml`, after `make a1-source`), together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist (scan chains included) and the early sign-off on the placed DEF.
+For the 1.2 GHz grade it runs the lock, design, bench, coverage and mutant checks of `signoff/georgette_ide_1200.toml` (bench, coverage and mutants give OPEN, with the rows listed in tb/pending), synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist and the early sign-off.
 These run as four lanes side by side (A0's function, A1's function, A0's layout, the grade), each on `NUM_CORES` threads (4 if unset); each lane's log is printed when all are done, and a step that left no result fails CI.
-The grade's mutants, like its coverage and gate-level runs, need every bench run to pass and are left to `make signoff`.
+Gate-level runs are left to `make signoff` for every configuration.
 The whole sign-off proves the final netlist against the RTL in its own equiv and rtl checks.
