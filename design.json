@@ -46,15 +46,15 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=errors",
+      "+test=random +seed=1 +last_seed=2",
+      "+test=random +seed=3 +last_seed=4",
+      "+test=errors +seed=1 +last_seed=2",
       "+test=config",
       "+test=duplicates",
       "+test=waitlimit",
       "+test=resets_alone",
       "+test=resets_both",
-      "+test=idle",
+      "+test=idle +seed=1 +last_seed=2",
       "+test=refill",
       "+test=protocol"
     ]

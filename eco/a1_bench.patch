@@ -11,27 +11,27 @@ diff -ruN a/design.json b/design.json
      "seconds": 10,
      "plusargs": [
 -      "+test=workload",
--      "+test=random +seed=1",
--      "+test=random +seed=2",
--      "+test=errors",
+-      "+test=random +seed=1 +last_seed=2",
+-      "+test=random +seed=3 +last_seed=4",
+-      "+test=errors +seed=1 +last_seed=2",
 -      "+test=config",
 -      "+test=duplicates",
 -      "+test=waitlimit",
 -      "+test=resets_alone",
 -      "+test=resets_both",
--      "+test=idle",
+-      "+test=idle +seed=1 +last_seed=2",
 -      "+test=refill",
 -      "+test=protocol"
 +      "+test=workload +stepping=a1",
-+      "+test=random +seed=1 +stepping=a1",
-+      "+test=random +seed=2 +stepping=a1",
-+      "+test=errors +stepping=a1",
++      "+test=random +seed=1 +last_seed=2 +stepping=a1",
++      "+test=random +seed=3 +last_seed=4 +stepping=a1",
++      "+test=errors +seed=1 +last_seed=2 +stepping=a1",
 +      "+test=config +stepping=a1",
 +      "+test=duplicates +stepping=a1 +then=stale",
 +      "+test=waitlimit +stepping=a1",
 +      "+test=resets_alone +stepping=a1",
 +      "+test=resets_both +stepping=a1",
-+      "+test=idle +stepping=a1 +then=prefetch",
++      "+test=idle +seed=1 +last_seed=2 +stepping=a1 +then=prefetch",
 +      "+test=refill +stepping=a1",
 +      "+test=protocol +stepping=a1"
      ]
@@ -40,7 +40,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/a1_probe_tb.sv b/tb/a1_probe_tb.sv
 --- a/tb/a1_probe_tb.sv
 +++ b/tb/a1_probe_tb.sv
-@@ -0,0 +1,142 @@
+@@ -0,0 +1,152 @@
 +// Stepping A1 probe bench
 +
 +// The sign-off bench may not reach inside the design, so the stale verdict at the tag tracker
@@ -177,6 +177,16 @@ diff -ruN a/tb/a1_probe_tb.sv b/tb/a1_probe_tb.sv
 +      report_error("probe: pad store gated clock stopped while the keystream FIFO held pads");
 +    if (closed_after != 16)
 +      report_error("probe: pad store gate did not close 16 cycles after the keystream FIFO emptied");
++
++    // Clear the figures for the next pass of the run
++    held_cycles = 0;
++    held_open = 0;
++    held_run = 0;
++    longest_held_run = 0;
++    fifo_was_held = 0;
++    since_empty = -1;
++    closed_after = -1;
++    held_edges = 0;
 +  end
 +
 +  final $display("probe: %0d stale verdicts at the tracker, %0d tags PENDING at the next edge; gate enable predicted in %0d cycles",
@@ -186,20 +196,18 @@ diff -ruN a/tb/a1_probe_tb.sv b/tb/a1_probe_tb.sv
 diff -ruN a/tb/georgette_ide_tb.sv b/tb/georgette_ide_tb.sv
 --- a/tb/georgette_ide_tb.sv
 +++ b/tb/georgette_ide_tb.sv
-@@ -1878,9 +1878,12 @@
+@@ -2015,7 +2015,10 @@
        report_error($sformatf("alternating stream: a request every %0.2f cycles, limit 10", alternating_interval));
    endtask
  
 +  `include "stale_tests.svh"
 +
-   // Run the chosen test
-   initial begin
-     int failures;
+   task automatic run_test();
 +    string then_name;
      $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
-     failures = check_gcm_vectors();
+     void'(check_gcm_vectors());
      case (test_name)
-@@ -1895,8 +1898,19 @@
+@@ -2030,8 +2033,19 @@
        "idle": test_idle();
        "refill": test_refill();
        "protocol": test_protocol();
@@ -208,7 +216,7 @@ diff -ruN a/tb/georgette_ide_tb.sv b/tb/georgette_ide_tb.sv
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
 +
-+    // A stepping's own test can follow in the same run
++    // A stepping's own test can follow in the same pass
 +    if ($value$plusargs("then=%s", then_name)) begin
 +      case (then_name)
 +        "stale": test_stale(0);
@@ -222,7 +230,7 @@ diff -ruN a/tb/georgette_ide_tb.sv b/tb/georgette_ide_tb.sv
 diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
 --- a/tb/model/georgette_model.sv
 +++ b/tb/model/georgette_model.sv
-@@ -594,6 +594,7 @@
+@@ -599,6 +599,7 @@
      longint header_cycle;
      bit in_response;
      bit answered;
@@ -230,7 +238,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
  
      function new(fabric_request request, bit [7:0] tag, bit [15:0] sequence_number, pad_set_t pads);
        this.request = request;
-@@ -603,6 +604,7 @@
+@@ -608,6 +609,7 @@
        header_cycle = core_cycle;
        in_response = 0;
        answered = 0;
@@ -238,7 +246,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
      endfunction
    endclass
  
-@@ -704,6 +706,7 @@
+@@ -712,6 +714,7 @@
      read_record pending [TAGS];
      read_record new_reads[$];
      read_expect active [bit [15:0]];
@@ -246,7 +254,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
      onebeat_expect onebeat[$];
      int writes_in_flight;
      longint last_write_done;
-@@ -732,6 +735,7 @@
+@@ -754,6 +757,7 @@
      int latency_max;
      int latency_samples;
      int responses_checked;
@@ -254,15 +262,15 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
      int onebeats_checked;
      int packets_checked;
  
-@@ -746,6 +750,7 @@
+@@ -768,6 +772,7 @@
        latency_max = 0;
        latency_samples = 0;
        responses_checked = 0;
 +      stale_responses = 0;
        onebeats_checked = 0;
        packets_checked = 0;
-       reset_core_state();
-@@ -773,6 +778,7 @@
+       output_watch = 0;
+@@ -798,6 +803,7 @@
        end
        new_reads.delete();
        active.delete();
@@ -270,7 +278,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        onebeat.delete();
        writes_in_flight = 0;
        last_write_done = -1000;
-@@ -1365,7 +1371,6 @@
+@@ -1401,7 +1407,6 @@
          count_seen(CNT_RESPONSES_DROPPED, sample_cycle + 16);
          return;
        end
@@ -278,7 +286,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        responses_in_flight++;
        expect_rsp = new();
        expect_rsp.read = read;
-@@ -1384,6 +1389,15 @@
+@@ -1423,6 +1428,15 @@
        expect_rsp.alternative_status = 16'h1 << alternative;
        count_expect(CNT_RESPONSES_OK);
        count_expect(CNT_RESPONSES_POISONED);
@@ -294,7 +302,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        if (active.exists(read.request.identity()))
          report_error("bench: two responses in flight with one source and transaction");
        active[read.request.identity()] = expect_rsp;
-@@ -1419,6 +1433,7 @@
+@@ -1557,6 +1571,7 @@
        poison = header[23];
        status = header[27:24];
        if (header[63:28] != 0) report_error($sformatf("fabric response reserved bits in header %016h", header));
@@ -302,7 +310,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        if (active.exists(identity)) begin
          read_expect expect_rsp;
          read_record read;
-@@ -1450,18 +1465,39 @@
+@@ -1589,18 +1604,40 @@
          responses_in_flight--;
          responses_checked++;
          last_read_done = core_cycle;
@@ -334,6 +342,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
 +          return 1;
 +        end
 +        if (!last || !poison || status != ST_STALE) continue;
++        expect_rsp.finished = 1;
 +        count_seen(CNT_RESPONSES_POISONED, core_cycle);
 +        count_possible[CNT_RESPONSES_OK]--;
 +        stale_active.delete(i);
@@ -349,7 +358,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
      function void onebeat_check(bit [63:0] header, block_t data);
        onebeat_expect expect_beat;
        fabric_request request;
-@@ -1586,7 +1622,7 @@
+@@ -1725,7 +1762,7 @@
  
      // Nothing expected and nothing in flight
      function bit idle();

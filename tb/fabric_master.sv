@@ -16,42 +16,63 @@ module fabric_master (
 
   fabric_request requests[$];
   random_source random = new(64'h51);
-  int beat = 0;
-  int gap_left = 0;
+  int beat;
+  int gap_left;
 
   // Settings
-  int request_gap_percent = 0;
-  int request_gap_high = 0;
-  int beat_gap_percent = 0;
-  int ready_percent = 100;
-  bit ready_hold = 0;
-  longint request_spacing = 0;
+  int request_gap_percent;
+  int request_gap_high;
+  int beat_gap_percent;
+  int ready_percent;
+  bit ready_hold;
+  longint request_spacing;
 
   // Offer the first queued beat at this edge, even in reset (edge n is the one after which core_cycle is n)
-  longint offer_edge = -1;
+  longint offer_edge;
 
   // Edge at which the last request's first beat was taken
-  longint last_start = -1000;
+  longint last_start;
 
   // Figures
-  longint last_read_done = 0;
-  longint read_done_first = 0;
-  longint read_done_count = 0;
-  bit measure_reads = 0;
-  longint held_cycles = 0;
-  longint window_cycles = 0;
+  longint last_read_done;
+  longint read_done_first;
+  longint read_done_count;
+  bit measure_reads;
+  longint held_cycles;
+  longint window_cycles;
 
   // Response stability
-  bit stalled = 0;
-  bit [63:0] stalled_header = '0;
-  bit [127:0] stalled_data = '0;
+  bit stalled;
+  bit [63:0] stalled_header;
+  bit [127:0] stalled_data;
 
-  initial begin
+  // Power-up state and settings
+  function void power_on();
+    requests.delete();
+    beat = 0;
+    gap_left = 0;
+    request_gap_percent = 0;
+    request_gap_high = 0;
+    beat_gap_percent = 0;
+    ready_percent = 100;
+    ready_hold = 0;
+    request_spacing = 0;
+    offer_edge = -1;
+    last_start = -1000;
+    last_read_done = 0;
+    read_done_first = 0;
+    read_done_count = 0;
+    measure_reads = 0;
+    held_cycles = 0;
+    window_cycles = 0;
+    stalled = 0;
+    stalled_header = '0;
+    stalled_data = '0;
     req_valid = 0;
     req_header = '0;
     req_data = '0;
     rsp_ready = 0;
-  end
+  endfunction
 
   function void seed(bit [63:0] value);
     random = new(value ^ 64'h51);
@@ -126,6 +147,7 @@ module fabric_master (
       end
 
       // Response beats
+      model.fabric_cycle(rsp_valid, rsp_ready, rsp_header);
       if (stalled) begin
         if (!rsp_valid || rsp_header != stalled_header || rsp_data != stalled_data)
           report_error($sformatf("fabric response beat changed while held: %016h to %016h", stalled_header, rsp_header));

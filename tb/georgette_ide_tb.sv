@@ -138,10 +138,15 @@ module georgette_ide_tb;
   realtime ks_rise_time;
   realtime clk_ks_fall_time;
 
-  initial begin
-    clk_core = 0;
-    clk_ks = 0;
-    rst_core_n = 0;
+  // Clock stop between the passes of a run over several seeds
+  bit clocks_stopping = 0;
+  bit core_clock_stopped = 0;
+  bit ks_clock_stopped = 0;
+
+  // Start a pass from power-up with this seed, while both clocks are stopped low
+  function automatic void start_pass(int pass_seed);
+    seed = pass_seed;
+    core_cycle = 0;
     identity_count = 0;
     recent_addresses.delete();
     traffic_on = 0;
@@ -152,37 +157,60 @@ module georgette_ide_tb;
     traffic_alternate = 0;
     traffic_last_write = 0;
     first_count = 0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    core_fall_time = 0;
+    core_rise_time = 0;
+    ks_fall_time = 0;
+    ks_rise_time = 0;
+    clk_ks_fall_time = 0;
+    fabric.power_on();
+    partner.power_on();
+    keystream.power_on();
+    checks.power_on();
+
+    // Keep this order of draws, so that a seed gives the same pass alone or in a run of several
     random = new(64'(seed) * 64'h1000_0001 + 64'h5eed);
     model = new($test$plusargs("stepping=a1"));
-    trace = $test$plusargs("trace");
     fabric.seed(random.next64());
     partner.seed(random.next64());
     keystream.seed(random.next64());
-    core_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
-    core_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - core_high_ps;
     ks_offset_ps = random.range(1, 1100);
-  end
+  endfunction
 
-  // Core clock from +period_ns, keystream clock at 1.111 ns with a random phase
-  initial begin
+  // Core clock from +period_ns, keystream clock at 1.111 ns with a random phase.
+  // Each stops low after a whole period once clocks_stopping is set, and starts again as
+  // at time 0 when it is cleared, so a phase is only ever lengthened.
+  initial forever begin
+    core_clock_stopped = 0;
     #1ps;
-    forever begin
+    while (!clocks_stopping) begin
       #(core_low_ps * 1ps) clk_core = 1;
       #(core_high_ps * 1ps) clk_core = 0;
     end
+    core_clock_stopped = 1;
+    wait (!clocks_stopping);
   end
 
-  initial begin
+  initial forever begin
+    ks_clock_stopped = 0;
     #1ps;
     #(ks_offset_ps * 1ps);
-    forever begin
+    while (!clocks_stopping) begin
       #556ps clk_ks = 1;
       #555ps clk_ks = 0;
     end
+    ks_clock_stopped = 1;
+    wait (!clocks_stopping);
   end
+
+  // Assert both resets and let each domain see them, then stop both clocks
+  task automatic stop_clocks();
+    rst_core_n = 0;
+    keystream.reset_hold = 1;
+    ks_cycles(4);
+    cycles(4);
+    clocks_stopping = 1;
+    wait (core_clock_stopped && ks_clock_stopped);
+  endtask
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
@@ -204,11 +232,11 @@ module georgette_ide_tb;
     return (rise - fall) / 1ns;
   endfunction
 
-  // Watchdog
+  // Watchdog, over the cycles of one pass
   initial begin
     watchdog_cycles = 200000;
     while (core_cycle < watchdog_cycles) #1us;
-    report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    report_error($sformatf("watchdog: test %s seed %0d still running after %0d cycles", test_name, seed, watchdog_cycles));
     $display("BENCH FAIL");
     $finish;
   end
@@ -615,6 +643,8 @@ module georgette_ide_tb;
     wait_quiet();
     partner.fault_percent = 0;
 
+    // Bursts 2 and 3 meet fabric back-pressure, under which the link rate depends on the draw of
+    // fab_rsp_ready, so the fabric output is checked cycle by cycle there instead
     $display("bench: responses every 5 cycles from a partner that returns credits at once");
     partner.credit_delay = 0;
     partner.contiguous = 1;
@@ -624,6 +654,8 @@ module georgette_ide_tb;
     for (int burst = 0; burst < 4; burst++) begin
       longint sent_before;
       longint close_before;
+      int first_before;
+      int waiting_before;
       wait_free_tags(14);
       partner.response_hold = 1;
       partner.fault_percent = (burst % 2) * 30;
@@ -634,11 +666,22 @@ module georgette_ide_tb;
       while (model.tx_expect.size() > 0) cycles(1);
       sent_before = partner.responses_sent;
       close_before = partner.close_headers;
+      first_before = model.output_first_checked;
+      waiting_before = model.output_waiting_checked;
+      model.output_watch = burst >= 2;
       partner.response_hold = 0;
       wait_quiet();
+      model.output_watch = 0;
       $display("bench: burst %0d, %0d responses, %0d of them 5 cycles after the one before",
                burst, partner.responses_sent - sent_before, partner.close_headers - close_before);
-      if (partner.close_headers - close_before < 3) report_error("responses did not reach the full link rate");
+      if (burst < 2) begin
+        if (partner.close_headers - close_before < 3) report_error("responses did not reach the full link rate");
+      end else begin
+        $display("bench: burst %0d under back-pressure, %0d first beats due in cycle 5 and %0d cycles with ready high and a beat waiting, checked",
+                 burst, model.output_first_checked - first_before, model.output_waiting_checked - waiting_before);
+        if (model.output_first_checked == first_before || model.output_waiting_checked == waiting_before)
+          report_error("back-pressured burst gave the fabric output check nothing to check");
+      end
     end
     partner.fault_percent = 0;
     partner.only_fault = FAULT_NONE;
@@ -1449,6 +1492,8 @@ module georgette_ide_tb;
   task automatic test_idle();
     fabric_request request;
     read_record read;
+    int start;
+    int lone_tag;
     keystream.auto_fill = 1;
     partner.response_hold = 1;
     power_up();
@@ -1473,10 +1518,20 @@ module georgette_ide_tb;
     send(config_read(REG_STATUS, 0));
     wait_quiet();
 
+    // Send the lone beat to an empty tag, since a beat for a tag in use or on the free list
+    // waits at the FIFO head and holds back the refill behind it
     $display("bench: long idle before a keystream beat");
     keystream.auto_fill = 0;
     ks_cycles(600);
-    keystream.push(8'(random.range(0, 255)), 0);
+    lone_tag = -1;
+    start = random.range(0, 255);
+    for (int step = 0; step < TAGS && lone_tag < 0; step++) begin
+      int t;
+      t = (start + step) % TAGS;
+      if (!keystream.reserved_tags[t] && model.tag_refillable(t)) lone_tag = t;
+    end
+    if (lone_tag < 0) report_error("no empty tag for the lone keystream beat");
+    else keystream.push(8'(lone_tag), 0);
     ks_cycles(500);
     keystream.auto_fill = 1;
     for (int i = 0; i < 6; i++) send(read_request());
@@ -1960,11 +2015,9 @@ module georgette_ide_tb;
       report_error($sformatf("alternating stream: a request every %0.2f cycles, limit 10", alternating_interval));
   endtask
 
-  // Run the chosen test
-  initial begin
-    int failures;
+  task automatic run_test();
     $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
-    failures = check_gcm_vectors();
+    void'(check_gcm_vectors());
     case (test_name)
       "workload": test_workload();
       "random": test_random();
@@ -1986,12 +2039,39 @@ module georgette_ide_tb;
              checks.core_resets, checks.resets_request_ready, checks.resets_receive_credit, checks.resets_valid, checks.resets_all_high);
     $display("bench: ks_ready high after %0d keystream resets that may empty the FIFO, by cycle %0d of 14 after joint resets and %0d of 17 after shorter ones",
              checks.ready_bounds_checked, checks.ready_rise_joint, checks.ready_rise_short);
-    if (error_count == 0 && model.packets_checked + model.onebeats_checked > 0) begin
-      $display("BENCH PASS");
-    end else begin
-      if (error_count == 0) report_error("nothing was checked");
-      $display("BENCH FAIL");
+    if (error_count == 0 && model.packets_checked + model.onebeats_checked == 0) report_error("nothing was checked");
+  endtask
+
+  // Run the chosen test once for each seed from +seed to +last_seed, each pass from power-up.
+  // The first pass that fails ends the run.
+  initial begin
+    int first_seed;
+    int last_seed;
+    clk_core = 0;
+    clk_ks = 0;
+    rst_core_n = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", first_seed)) first_seed = 1;
+    if (!$value$plusargs("last_seed=%d", last_seed)) last_seed = first_seed;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    trace = $test$plusargs("trace");
+    core_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    core_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - core_high_ps;
+    if (last_seed < first_seed) report_error($sformatf("+last_seed=%0d is below +seed=%0d", last_seed, first_seed));
+    for (int pass_seed = first_seed; pass_seed <= last_seed && error_count == 0; pass_seed++) begin
+      if (pass_seed > first_seed) begin
+        stop_clocks();
+        if (error_count > 0) break;
+        $display("bench: clocks stopped with both resets asserted, next pass from power-up");
+      end
+      start_pass(pass_seed);
+      clocks_stopping = 0;
+      run_test();
+      if (last_seed > first_seed && error_count == 0)
+        $display("bench: seed %0d passed, pass %0d of %0d", seed, seed - first_seed + 1, last_seed - first_seed + 1);
     end
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
     $finish;
   end
 

@@ -28,44 +28,66 @@ module keystream_source (
   beat_t beats[$];
 
   // Settings
-  bit auto_fill = 0;
-  bit in_order = 0;
-  int fill_target = 32;
-  int gap_percent = 0;
-  bit stop = 0;
-  bit restart = 1;
-  bit restart_fresh = 0;
+  bit auto_fill;
+  bit in_order;
+  int fill_target;
+  int gap_percent;
+  bit stop;
+  bit restart;
+  bit restart_fresh;
   bit reserved_tags [TAGS];
 
   // Resets that follow the handshake of a chosen beat
   cut_t cuts[$];
-  int pause_next = 0;
+  int pause_next;
 
   // Hold the queue until rst_n rises, then offer in that cycle
-  bit offer_at_release = 0;
+  bit offer_at_release;
 
   // Reset requests, acted on at this clock
-  int reset_request = 0;
-  bit reset_hold = 0;
-  int reset_left = 0;
+  int reset_request;
+  bit reset_hold;
+  int reset_left;
 
   // State
-  int next_tag = 0;
-  longint edge_count = 0;
-  longint last_accept_edge = -100;
-  longint accepted = 0;
-  bit set_open = 0;
-  bit [7:0] set_tag = 0;
+  int next_tag;
+  longint edge_count;
+  longint last_accept_edge;
+  longint accepted;
+  bit set_open;
+  bit [7:0] set_tag;
   beat_t set_beats [2];
 
-  initial begin
+  // Power-up state and settings, with rst_n asserted
+  function void power_on();
+    beats.delete();
+    auto_fill = 0;
+    in_order = 0;
+    fill_target = 32;
+    gap_percent = 0;
+    stop = 0;
+    restart = 1;
+    restart_fresh = 0;
     for (int t = 0; t < TAGS; t++) reserved_tags[t] = 0;
+    cuts.delete();
+    pause_next = 0;
+    offer_at_release = 0;
+    reset_request = 0;
+    reset_hold = 0;
+    reset_left = 0;
+    next_tag = 0;
+    edge_count = 0;
+    last_accept_edge = -100;
+    accepted = 0;
+    set_open = 0;
+    set_tag = 0;
+    foreach (set_beats[i]) set_beats[i] = '{default: 0};
     rst_n = 0;
     valid = 0;
     data = '0;
     tag = '0;
     position = '0;
-  end
+  endfunction
 
   function void seed(bit [63:0] value);
     random = new(value ^ 64'h33);

@@ -21,52 +21,89 @@ module link_partner (
   random_source random = new(64'h77);
 
   // Settings
-  int credit_initial = 32;
-  int credit_limit = 48;
-  int credit_delay = 4;
-  bit credit_hold = 0;
-  int delay_low = 8;
-  int delay_high = 40;
-  bit response_hold = 0;
-  bit contiguous = 1;
-  int fault_percent = 0;
-  fault_e only_fault = FAULT_NONE;
-  int gap_percent = 0;
+  int credit_initial;
+  int credit_limit;
+  int credit_delay;
+  bit credit_hold;
+  int delay_low;
+  int delay_high;
+  bit response_hold;
+  bit contiguous;
+  int fault_percent;
+  fault_e only_fault;
+  int gap_percent;
 
   // State
-  int credit_pool = 0;
+  int credit_pool;
   longint credit_returns[$];
-  int credits_in_flight = 0;
-  int rx_credits = 0;
-  bit rx_credit_seen = 0;
+  int credits_in_flight;
+  int rx_credits;
+  bit rx_credit_seen;
   read_record waiting[$];
   longint waiting_ready[$];
   rx_entry_t rx_queue[$];
   line_t memory [bit [35:0]];
 
   // Figures
-  longint write_headers = 0;
-  longint write_first = 0;
-  longint write_last = 0;
-  bit measure_writes = 0;
-  longint request_headers = 0;
-  longint request_first = 0;
-  longint request_last = 0;
-  bit measure_requests = 0;
-  longint credit_short_cycles = 0;
-  longint no_tag_cycles = 0;
-  longint responses_sent = 0;
-  longint faults_sent = 0;
-  longint first_rx_credit_cycle = -1;
-  longint last_header_cycle = -100;
-  longint close_headers = 0;
-  longint first_grant_cycle = -1;
+  longint write_headers;
+  longint write_first;
+  longint write_last;
+  bit measure_writes;
+  longint request_headers;
+  longint request_first;
+  longint request_last;
+  bit measure_requests;
+  longint credit_short_cycles;
+  longint no_tag_cycles;
+  longint responses_sent;
+  longint faults_sent;
+  longint first_rx_credit_cycle;
+  longint last_header_cycle;
+  longint close_headers;
+  longint first_grant_cycle;
 
-  initial begin
+  // Power-up state and settings
+  function void power_on();
+    credit_initial = 32;
+    credit_limit = 48;
+    credit_delay = 4;
+    credit_hold = 0;
+    delay_low = 8;
+    delay_high = 40;
+    response_hold = 0;
+    contiguous = 1;
+    fault_percent = 0;
+    only_fault = FAULT_NONE;
+    gap_percent = 0;
+    credit_pool = 0;
+    credit_returns.delete();
+    credits_in_flight = 0;
+    rx_credits = 0;
+    rx_credit_seen = 0;
+    waiting.delete();
+    waiting_ready.delete();
+    rx_queue.delete();
+    memory.delete();
+    write_headers = 0;
+    write_first = 0;
+    write_last = 0;
+    measure_writes = 0;
+    request_headers = 0;
+    request_first = 0;
+    request_last = 0;
+    measure_requests = 0;
+    credit_short_cycles = 0;
+    no_tag_cycles = 0;
+    responses_sent = 0;
+    faults_sent = 0;
+    first_rx_credit_cycle = -1;
+    last_header_cycle = -100;
+    close_headers = 0;
+    first_grant_cycle = -1;
     tx_credit = 0;
     rx_valid = 0;
     rx_flit = '0;
-  end
+  endfunction
 
   function void seed(bit [63:0] value);
     random = new(value ^ 64'h77);
@@ -267,7 +304,7 @@ module link_partner (
         rx_valid <= 1;
         rx_flit <= entry.flit;
         rx_credits--;
-        model.rx_flit_sent(core_cycle + 1);
+        model.rx_flit_sent(core_cycle + 1, entry.header);
         if (entry.header) begin
           if (core_cycle - last_header_cycle == 5) close_headers++;
           last_header_cycle = core_cycle;

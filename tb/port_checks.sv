@@ -16,29 +16,52 @@ module port_checks (
 );
   import georgette_model_pkg::*;
 
-  bit core_low_before = 0;
-  int core_high_edges = 0;
-  bit core_reset_seen = 0;
-  int ks_low_edges = 0;
-  int ks_high_edges = 0;
-  bit ks_reset_seen = 0;
-  int ks_ready_wait = 0;
+  bit core_low_before;
+  int core_high_edges;
+  bit core_reset_seen;
+  int ks_low_edges;
+  int ks_high_edges;
+  bit ks_reset_seen;
+  int ks_ready_wait;
 
   // Keystream ready after a FIFO clear
-  int core_low_age = 1000;
-  bit clear_possible = 0;
-  int both_low_edges = 0;
-  int ready_bound = 0;
-  int ready_rise_joint = 0;
-  int ready_rise_short = 0;
-  int ready_bounds_checked = 0;
+  int core_low_age;
+  bit clear_possible;
+  int both_low_edges;
+  int ready_bound;
+  int ready_rise_joint;
+  int ready_rise_short;
+  int ready_bounds_checked;
 
   // Core resets entered with outputs high, for the run summary
-  int core_resets = 0;
-  int resets_request_ready = 0;
-  int resets_receive_credit = 0;
-  int resets_valid = 0;
-  int resets_all_high = 0;
+  int core_resets;
+  int resets_request_ready;
+  int resets_receive_credit;
+  int resets_valid;
+  int resets_all_high;
+
+  // Power-up state
+  function void power_on();
+    core_low_before = 0;
+    core_high_edges = 0;
+    core_reset_seen = 0;
+    ks_low_edges = 0;
+    ks_high_edges = 0;
+    ks_reset_seen = 0;
+    ks_ready_wait = 0;
+    core_low_age = 1000;
+    clear_possible = 0;
+    both_low_edges = 0;
+    ready_bound = 0;
+    ready_rise_joint = 0;
+    ready_rise_short = 0;
+    ready_bounds_checked = 0;
+    core_resets = 0;
+    resets_request_ready = 0;
+    resets_receive_credit = 0;
+    resets_valid = 0;
+    resets_all_high = 0;
+  endfunction
 
   // Core domain
   always @(posedge clk_core) begin

@@ -470,6 +470,11 @@ package georgette_model_pkg;
       return (free_list.size() > held_count()) ? free_list[held_count()] : -1;
     endfunction
 
+    // Unapplied beats can bring the next tag off the list
+    function bit catch_up_possible();
+      return free_list.size() <= held_count() && queue.size() > 0 && !head_waits();
+    endfunction
+
     function void leave_list(int t);
       foreach (free_list[i]) if (free_list[i] == t) begin
         free_list.delete(i);
@@ -643,6 +648,9 @@ package georgette_model_pkg;
     int next_beat;
     bit first_valid_seen;
     int latency;
+    longint flit_cycle [4];
+    bit after_gapless;
+    bit finished;
   endclass
 
   typedef enum {DATA_ZERO, DATA_EXACT, DATA_STATUS, DATA_COUNTER} data_check_e;
@@ -714,6 +722,20 @@ package georgette_model_pkg;
     longint last_header_cycle;
     bit port_partial;
 
+    // Fabric response output, checked cycle by cycle while output_watch is set
+    bit output_watch;
+    read_expect output_order[$];
+    bit output_held;
+    int output_first_checked;
+    int output_waiting_checked;
+
+    // Response flits on the link, for the gaps that lift the latency bound
+    read_expect rx_response;
+    longint rx_header_cycle;
+    int rx_data_flits;
+    bit rx_gapless;
+    bit rx_previous_gapless;
+
     // Write packet being received
     bit write_open;
     int write_flit;
@@ -748,6 +770,9 @@ package georgette_model_pkg;
       responses_checked = 0;
       onebeats_checked = 0;
       packets_checked = 0;
+      output_watch = 0;
+      output_first_checked = 0;
+      output_waiting_checked = 0;
       reset_core_state();
     endfunction
 
@@ -779,6 +804,13 @@ package georgette_model_pkg;
       last_read_done = -1000;
       last_rx_flit = -1000;
       responses_in_flight = 0;
+      output_order.delete();
+      output_held = 0;
+      rx_response = null;
+      rx_header_cycle = 0;
+      rx_data_flits = 4;
+      rx_gapless = 1;
+      rx_previous_gapless = 1;
       write_open = 0;
       write_flit = 0;
       write_candidates.delete();
@@ -1232,14 +1264,18 @@ package georgette_model_pkg;
           int next;
 
           // A read that finds no read tag takes the write tag, and a tag leaving the list in that
-          // cycle still sees the write slot full and goes to the read slot
-          next = options[j].next_off_list(0);
-          if (kind == KIND_READ && options[j].read_slot < 0 && options[j].write_slot >= 0 && next >= 0) begin
-            taken = options[j].copy();
-            if (taken.take(tag, 0, request.first_beat_cycle)) begin
-              taken.read_slot = next;
-              taken.read_passes = 0;
-              taken_here.push_back(taken);
+          // cycle still sees the write slot full and goes to the read slot. That tag may have joined
+          // the list from beats that the block has applied and the model not yet.
+          if (kind == KIND_READ && options[j].read_slot < 0 && options[j].write_slot >= 0) begin
+            for (int catch_up = 0; catch_up < 2; catch_up++) begin
+              if (catch_up && !options[j].catch_up_possible()) break;
+              taken = options[j].copy();
+              next = taken.next_off_list(catch_up);
+              if (next >= 0 && taken.take(tag, 0, request.first_beat_cycle)) begin
+                taken.read_slot = next;
+                taken.read_passes = 0;
+                taken_here.push_back(taken);
+              end
             end
           end
           if (trace) trace_line($sformatf("%s tag %0d against %s", kind == KIND_WRITE ? "write" : "read", tag, options[j].describe_held()));
@@ -1374,6 +1410,9 @@ package georgette_model_pkg;
       expect_rsp.next_beat = 0;
       expect_rsp.first_valid_seen = 0;
       expect_rsp.latency = 0;
+      expect_rsp.after_gapless = rx_previous_gapless;
+      rx_response = expect_rsp;
+      output_order.push_back(expect_rsp);
       tag_fail = gcm_tag(powers, packet.cipher, read.pads[4]) != packet.tag_value;
       stale = stepping_a1 && packet.sequence_number != read.sequence_number;
       verdict = stale ? ST_STALE : (packet.link_status != 0) ? ST_LINK_ERROR
@@ -1389,19 +1428,118 @@ package georgette_model_pkg;
       active[read.request.identity()] = expect_rsp;
     endfunction
 
-    function void rx_flit_sent(longint sample_cycle);
+    function void rx_flit_sent(longint sample_cycle, bit header);
       if (sample_cycle > last_rx_flit) last_rx_flit = sample_cycle;
+
+      // Note the data flits of each response and whether they follow the header without gaps
+      if (header) begin
+        rx_previous_gapless = rx_gapless && rx_data_flits == 4;
+        rx_header_cycle = sample_cycle;
+        rx_data_flits = 0;
+        rx_gapless = 1;
+        rx_response = null;
+      end else if (rx_data_flits < 4) begin
+        rx_data_flits++;
+        if (sample_cycle != rx_header_cycle + rx_data_flits) rx_gapless = 0;
+        if (rx_response != null) rx_response.flit_cycle[rx_data_flits - 1] = sample_cycle;
+      end
+    endfunction
+
+    function bit shows_beat(bit [63:0] header, read_expect expect_rsp, int beat);
+      return header[3:0] == OP_READ && {header[11:4], header[19:12]} == expect_rsp.read.request.identity() && header[21:20] == beat;
+    endfunction
+
+    // The response whose beat 0 can leave in this cycle as a first beat, or -1.
+    // The search has a function of its own, because Verilator folded a result found in a loop
+    // inside fabric_cycle into the value it started from.
+    function int first_beat_index();
+      foreach (output_order[i])
+        if (output_order[i].next_beat == 0 && output_order[i].flit_cycle[0] == core_cycle - 4) return i;
+      return -1;
+    endfunction
+
+    function bit read_listed(bit [63:0] header);
+      foreach (output_order[i]) if (shows_beat(header, output_order[i], header[21:20])) return 1;
+      return 0;
+    endfunction
+
+    // The next beat of a response can leave in this cycle: beat 0 from cycle 6 once it has missed
+    // cycle 5, and beats 1 and 2 from cycles 7 and 8, since their flits are XORed in cycles 5 and 6
+    // when they come without gaps. A last beat waits for its verdict, whose cycle is not given.
+    function bit beat_waiting(read_expect expect_rsp);
+      int beat;
+      beat = expect_rsp.next_beat;
+      if (beat == 3) return 0;
+      for (int k = 0; k <= beat; k++) if (expect_rsp.flit_cycle[k] != expect_rsp.header_cycle + 1 + k) return 0;
+      return core_cycle >= expect_rsp.header_cycle + 6 + beat;
+    endfunction
+
+    // Fabric response output in one cycle, before the beat of that cycle is taken.
+    // A first beat can leave four cycles after its data flit, and must in cycle 5 unless the
+    // output was held in cycle 4. Other read beats leave oldest first ahead of one-beat
+    // responses, and no cycle with fab_rsp_ready high is lost while a read beat waits.
+    function void fabric_cycle(bit valid, bit ready, bit [63:0] header);
+      read_expect first;
+      read_expect oldest;
+      int first_index;
+      bit listed;
+      bit first_due;
+      bit first_shown;
+      bit oldest_shown;
+      bit waiting;
+      for (int i = output_order.size() - 1; i >= 0; i--) if (output_order[i].finished) output_order.delete(i);
+      if (output_watch) begin
+        first_index = first_beat_index();
+        listed = valid && read_listed(header);
+
+        // Test the handles in if statements of their own, since Verilator may evaluate a chain
+        // of && in full and read a null handle
+        first_due = 0;
+        first_shown = 0;
+        if (first_index >= 0) begin
+          first = output_order[first_index];
+          first_due = !output_held && first.after_gapless && first.flit_cycle[0] == first.header_cycle + 1;
+          first_shown = valid && shows_beat(header, first, 0);
+        end
+        oldest = null;
+        oldest_shown = 0;
+        waiting = 0;
+        if (output_order.size() > 0) begin
+          oldest = output_order[0];
+          oldest_shown = valid && shows_beat(header, oldest, oldest.next_beat);
+          waiting = beat_waiting(oldest);
+        end
+
+        if (first_due) begin
+          output_first_checked++;
+          if (!first_shown)
+            report_error($sformatf("read %s tag %0d: first beat not on the fabric 5 cycles after its header, with the output not held in cycle 4",
+                                   first.read.request.describe(), first.read.tag));
+        end else if (valid && !output_held) begin
+          if (!first_shown && !oldest_shown && (listed || waiting))
+            report_error($sformatf("fabric beat %016h left ahead of beat %0d of read %s tag %0d, which the interface orders first",
+                                   header, oldest.next_beat, oldest.read.request.describe(), oldest.read.tag));
+        end else if (!valid && ready && waiting) begin
+          report_error($sformatf("fabric response output idle with fab_rsp_ready high while beat %0d of read %s tag %0d waited",
+                                 oldest.next_beat, oldest.read.request.describe(), oldest.read.tag));
+        end
+        if (ready && waiting) output_waiting_checked++;
+      end
+      output_held = valid && !ready;
     endfunction
 
     // Fabric response: a valid beat this cycle, taken or not
     function void fabric_valid(bit [63:0] header);
       bit [15:0] identity;
+      read_expect expect_rsp;
       identity = {header[11:4], header[19:12]};
-      if (active.exists(identity) && header[21:20] == 0 && !active[identity].first_valid_seen) begin
-        active[identity].first_valid_seen = 1;
-        active[identity].latency = int'(core_cycle - active[identity].header_cycle);
+      if (!active.exists(identity) || header[21:20] != 0) return;
+      expect_rsp = active[identity];
+      if (!expect_rsp.first_valid_seen) begin
+        expect_rsp.first_valid_seen = 1;
+        expect_rsp.latency = int'(core_cycle - expect_rsp.header_cycle);
         latency_samples++;
-        if (active[identity].latency > latency_max) latency_max = active[identity].latency;
+        if (expect_rsp.latency > latency_max) latency_max = expect_rsp.latency;
       end
     endfunction
 
@@ -1446,6 +1584,7 @@ package georgette_model_pkg;
         // Both outcomes were possible until now
         count_seen(status == ST_OK ? CNT_RESPONSES_OK : CNT_RESPONSES_POISONED, core_cycle);
         count_possible[status == ST_OK ? CNT_RESPONSES_POISONED : CNT_RESPONSES_OK]--;
+        expect_rsp.finished = 1;
         active.delete(identity);
         responses_in_flight--;
         responses_checked++;
