@@ -35,30 +35,26 @@ bench-four-state:
 	done < $(BENCH_FOUR_STATE_DIR)/runs.txt; \
 	exit $$status
 
-# Seed sweep of the released testbench at both clk_core periods, with tb/ as released and with a
-# copy that carries checks/bench/model_take_race.patch; summary in runs/bench_sweep.rst.
+# Seed sweep of the testbench at both clk_core periods, every test of design.json's list over
+# seeds 1 to BENCH_SWEEP_SEEDS; summary in runs/bench_sweep.rst.
 # Every run is one simulator process on one thread; BENCH_SWEEP_JOBS run side by side.
 BENCH_SWEEP_DIR := build/bench-sweep
 BENCH_SWEEP_SEEDS ?= 100
 BENCH_SWEEP_PERIODS ?= 0.943 0.833
-BENCH_SWEEP_TESTS ?= workload random errors config duplicates waitlimit resets_alone resets_both idle refill protocol
+BENCH_SWEEP_TESTS ?= $(shell $(call BENCH_FOUR_STATE_READ,print(" ".join(sorted({w.split("=")[1] for a in b["plusargs"] for w in a.split() if w.startswith("+test=")})))))
 BENCH_SWEEP_JOBS ?= $(NUM_CORES)
-bench_sweep_run = poppy sim -f $(BENCH_SWEEP_DIR)/$(1)/files.f --top georgette_ide_tb --seed 1 -nospecify \
-  --threads 1 --build-threads 1 --cache $(BENCH_SWEEP_DIR)/$(1)/cache --timescale 1ns/1ps
+bench_sweep_run = poppy sim -f $(BENCH_SWEEP_DIR)/files.f --top georgette_ide_tb --seed 1 -nospecify \
+  --threads 1 --build-threads 1 --cache $(BENCH_SWEEP_DIR)/cache --timescale 1ns/1ps
 
 .PHONY: bench-sweep
 bench-sweep:
-	@rm -rf $(BENCH_SWEEP_DIR) && mkdir -p $(BENCH_SWEEP_DIR)/released/logs $(BENCH_SWEEP_DIR)/corrected/logs
-	@cp -r tb $(BENCH_SWEEP_DIR)/corrected/tb
-	@patch -s -d $(BENCH_SWEEP_DIR)/corrected -p1 < checks/bench/model_take_race.patch
-	@$(call BENCH_FOUR_STATE_READ,print("\n".join(d["files"] + b["files"]))) > $(BENCH_SWEEP_DIR)/released/files.f
-	@ls tb/models/*.sv >> $(BENCH_SWEEP_DIR)/released/files.f
-	@sed 's|^tb/|$(BENCH_SWEEP_DIR)/corrected/tb/|' $(BENCH_SWEEP_DIR)/released/files.f > $(BENCH_SWEEP_DIR)/corrected/files.f
-	@python3 checks/bench_sweep.py runs "released corrected" "$(BENCH_SWEEP_PERIODS)" "$(BENCH_SWEEP_TESTS)" $(BENCH_SWEEP_SEEDS) > $(BENCH_SWEEP_DIR)/runs.txt
-	@for v in released corrected; do \
-	  $(call bench_sweep_run,$$v) +test=workload +period_ns=0.943 > $(BENCH_SWEEP_DIR)/$$v/build.log 2>&1; \
-	  grep -q '^BENCH PASS' $(BENCH_SWEEP_DIR)/$$v/build.log || { echo "bench-sweep: $$v bench does not build and pass test=workload, log in $(BENCH_SWEEP_DIR)/$$v/build.log"; exit 1; }; \
-	done
-	@echo "bench-sweep: $$(wc -l < $(BENCH_SWEEP_DIR)/runs.txt) runs, $(BENCH_SWEEP_JOBS) at a time"
-	@xargs -P $(BENCH_SWEEP_JOBS) -L 1 sh -c '$(call bench_sweep_run,$$0) +test=$$2 +seed=$$3 +period_ns=$$1 > $(BENCH_SWEEP_DIR)/$$0/logs/$$2-$$1-$$3.log 2>&1; true' < $(BENCH_SWEEP_DIR)/runs.txt
+	@test -n "$(BENCH_SWEEP_TESTS)" || { echo "bench-sweep: design.json lists no test"; exit 1; }
+	@rm -rf $(BENCH_SWEEP_DIR) && mkdir -p $(BENCH_SWEEP_DIR)/bench/logs
+	@$(call BENCH_FOUR_STATE_READ,print("\n".join(d["files"] + b["files"]))) > $(BENCH_SWEEP_DIR)/files.f
+	@ls tb/models/*.sv >> $(BENCH_SWEEP_DIR)/files.f
+	@python3 checks/bench_sweep.py runs bench "$(BENCH_SWEEP_PERIODS)" "$(BENCH_SWEEP_TESTS)" $(BENCH_SWEEP_SEEDS) > $(BENCH_SWEEP_DIR)/runs.txt
+	@$(bench_sweep_run) +test=workload +period_ns=0.943 > $(BENCH_SWEEP_DIR)/build.log 2>&1; \
+	  grep -q '^BENCH PASS' $(BENCH_SWEEP_DIR)/build.log || { echo "bench-sweep: the bench does not build and pass test=workload, log in $(BENCH_SWEEP_DIR)/build.log"; exit 1; }
+	@echo "bench-sweep: $$(wc -l < $(BENCH_SWEEP_DIR)/runs.txt) runs of $(BENCH_SWEEP_TESTS), $(BENCH_SWEEP_JOBS) at a time"
+	@xargs -P $(BENCH_SWEEP_JOBS) -L 1 sh -c '$(bench_sweep_run) +test=$$2 +seed=$$3 +period_ns=$$1 > $(BENCH_SWEEP_DIR)/$$0/logs/$$2-$$1-$$3.log 2>&1; true' < $(BENCH_SWEEP_DIR)/runs.txt
 	@python3 checks/bench_sweep.py summary $(BENCH_SWEEP_DIR) runs/bench_sweep.rst
