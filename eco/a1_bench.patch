@@ -196,7 +196,7 @@ diff -ruN a/tb/a1_probe_tb.sv b/tb/a1_probe_tb.sv
 diff -ruN a/tb/georgette_ide_tb.sv b/tb/georgette_ide_tb.sv
 --- a/tb/georgette_ide_tb.sv
 +++ b/tb/georgette_ide_tb.sv
-@@ -2015,7 +2015,10 @@
+@@ -2143,7 +2143,10 @@
        report_error($sformatf("alternating stream: a request every %0.2f cycles, limit 10", alternating_interval));
    endtask
  
@@ -207,7 +207,7 @@ diff -ruN a/tb/georgette_ide_tb.sv b/tb/georgette_ide_tb.sv
      $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
      void'(check_gcm_vectors());
      case (test_name)
-@@ -2030,8 +2033,19 @@
+@@ -2158,8 +2161,19 @@
        "idle": test_idle();
        "refill": test_refill();
        "protocol": test_protocol();
@@ -230,7 +230,7 @@ diff -ruN a/tb/georgette_ide_tb.sv b/tb/georgette_ide_tb.sv
 diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
 --- a/tb/model/georgette_model.sv
 +++ b/tb/model/georgette_model.sv
-@@ -599,6 +599,7 @@
+@@ -604,6 +604,7 @@
      longint header_cycle;
      bit in_response;
      bit answered;
@@ -238,7 +238,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
  
      function new(fabric_request request, bit [7:0] tag, bit [15:0] sequence_number, pad_set_t pads);
        this.request = request;
-@@ -608,6 +609,7 @@
+@@ -613,6 +614,7 @@
        header_cycle = core_cycle;
        in_response = 0;
        answered = 0;
@@ -246,7 +246,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
      endfunction
    endclass
  
-@@ -712,6 +714,7 @@
+@@ -717,6 +719,7 @@
      read_record pending [TAGS];
      read_record new_reads[$];
      read_expect active [bit [15:0]];
@@ -254,7 +254,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
      onebeat_expect onebeat[$];
      int writes_in_flight;
      longint last_write_done;
-@@ -754,6 +757,7 @@
+@@ -759,6 +762,7 @@
      int latency_max;
      int latency_samples;
      int responses_checked;
@@ -262,7 +262,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
      int onebeats_checked;
      int packets_checked;
  
-@@ -768,6 +772,7 @@
+@@ -773,6 +777,7 @@
        latency_max = 0;
        latency_samples = 0;
        responses_checked = 0;
@@ -270,7 +270,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        onebeats_checked = 0;
        packets_checked = 0;
        output_watch = 0;
-@@ -798,6 +803,7 @@
+@@ -803,6 +808,7 @@
        end
        new_reads.delete();
        active.delete();
@@ -278,7 +278,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        onebeat.delete();
        writes_in_flight = 0;
        last_write_done = -1000;
-@@ -1401,7 +1407,6 @@
+@@ -1410,7 +1416,6 @@
          count_seen(CNT_RESPONSES_DROPPED, sample_cycle + 16);
          return;
        end
@@ -286,7 +286,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        responses_in_flight++;
        expect_rsp = new();
        expect_rsp.read = read;
-@@ -1423,6 +1428,15 @@
+@@ -1432,6 +1437,15 @@
        expect_rsp.alternative_status = 16'h1 << alternative;
        count_expect(CNT_RESPONSES_OK);
        count_expect(CNT_RESPONSES_POISONED);
@@ -302,7 +302,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        if (active.exists(read.request.identity()))
          report_error("bench: two responses in flight with one source and transaction");
        active[read.request.identity()] = expect_rsp;
-@@ -1557,6 +1571,7 @@
+@@ -1581,6 +1595,7 @@
        poison = header[23];
        status = header[27:24];
        if (header[63:28] != 0) report_error($sformatf("fabric response reserved bits in header %016h", header));
@@ -310,7 +310,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        if (active.exists(identity)) begin
          read_expect expect_rsp;
          read_record read;
-@@ -1589,18 +1604,40 @@
+@@ -1613,18 +1628,40 @@
          responses_in_flight--;
          responses_checked++;
          last_read_done = core_cycle;
@@ -358,7 +358,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
      function void onebeat_check(bit [63:0] header, block_t data);
        onebeat_expect expect_beat;
        fabric_request request;
-@@ -1725,7 +1762,7 @@
+@@ -1749,7 +1786,7 @@
  
      // Nothing expected and nothing in flight
      function bit idle();

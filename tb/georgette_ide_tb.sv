@@ -202,12 +202,14 @@ module georgette_ide_tb;
     wait (!clocks_stopping);
   end
 
-  // Assert both resets and let each domain see them, then stop both clocks
+  // Hold both resets for 24 clk_ks cycles, as at power-up, then stop both clocks. That covers
+  // the joint minimum of 8 and the 14 cycles in which the FIFO clear finishes after it.
+  // Registers without a reset and the SRAM contents are kept, so a later pass starts the design
+  // from the state that the pass before left.
   task automatic stop_clocks();
     rst_core_n = 0;
     keystream.reset_hold = 1;
-    ks_cycles(4);
-    cycles(4);
+    ks_cycles(24);
     clocks_stopping = 1;
     wait (core_clock_stopped && ks_clock_stopped);
   endtask
@@ -1533,10 +1535,61 @@ module georgette_ide_tb;
     if (lone_tag < 0) report_error("no empty tag for the lone keystream beat");
     else keystream.push(8'(lone_tag), 0);
     ks_cycles(500);
+
+    // Refill and read while the lone tag holds only positions 0 and 1, so that a keystream
+    // stalled by the open set never goes quiet
     keystream.auto_fill = 1;
     for (int i = 0; i < 6; i++) send(read_request());
     wait_quiet();
     check_registers(1);
+    if (lone_tag < 0) return;
+
+    // Complete the lone tag's set and write until a write carries it, so its pads are checked
+    $display("bench: positions 2 and 4 of tag %0d after the idle spell", lone_tag);
+    keystream.auto_fill = 0;
+    wait_keystream_drained();
+    keystream.push(8'(lone_tag), 2);
+    keystream.push(8'(lone_tag), 4);
+    wait_keystream_drained();
+
+    // A new set for the tag, now on the free list, waits at the FIFO head through the next spell
+    $display("bench: long idle with a set for free tag %0d waiting at the keystream FIFO head", lone_tag);
+    keystream.push_set(8'(lone_tag));
+    while (keystream.queued() > 0) ks_cycles(1);
+    cycles(600);
+    if (model.queued_beats() != 3) report_error($sformatf("%0d keystream beats queued, expected the waiting set", model.queued_beats()));
+    write_until_carried(lone_tag, "the lone beat's set");
+    write_until_carried(lone_tag, "the set that waited at the FIFO head");
+    keystream.auto_fill = 1;
+    for (int i = 0; i < 6; i++) send(read_request());
+    wait_quiet();
+    check_registers(1);
+  endtask
+
+  // Send writes one at a time until one carries tag, while the block has tags to give
+  task automatic write_until_carried(int tag, string what);
+    fabric_request request;
+    int writes;
+    int waited;
+    writes = 0;
+    do begin
+      request = write_request();
+      send(request);
+      writes++;
+      waited = 0;
+      while (request.link_tag < 0 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      if (request.link_tag < 0) begin
+        report_error($sformatf("write %0d toward tag %0d never left on the link", writes, tag));
+        return;
+      end
+    end while (request.link_tag != tag && model.free_count_high() > 0);
+    if (request.link_tag != tag)
+      report_error($sformatf("no write carried tag %0d (%s) before the free list ran out", tag, what));
+    else
+      $display("bench: tag %0d (%s) carried by write %0d", tag, what, writes);
   endtask
 
   // Wait until the model has every pushed keystream beat in its tags
@@ -1774,9 +1827,84 @@ module georgette_ide_tb;
     $display("bench: a read takes the next write tag after an aged take, while its pad lookup waits");
     for (int spacing = 2; spacing <= 3; spacing++)
       for (int offset = 0; offset < 8; offset++) aged_take_meets_lookup(offset, spacing);
+
+    $display("bench: a read takes the write tag while the next tag's set completes");
+    begin
+      int outcomes [4];
+      foreach (outcomes[i]) outcomes[i] = 0;
+      for (int step = 0; step < 24; step++) begin
+        int outcome;
+        read_meets_fill(8 + step / 6, step % 6, outcome);
+        outcomes[outcome]++;
+      end
+      $display("bench: read meeting a fill, next tag taken by the read %0d times, put in the read slot at the take %0d, in the write slot %0d, other %0d",
+               outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    end
     use_free_tags();
     wait_quiet();
     check_registers(1);
+  endtask
+
+  // Only the write tag W is held when a read is offered, delay cycles after the first keystream
+  // beat of new tags T and U, and T's last beat follows after pause clk_ks cycles. T then becomes
+  // the read tag before the read's take, goes to the read slot in the cycle of the take, or goes
+  // to the write slot after it. U's last beat follows T's at once, so that U can fill the write
+  // slot in the middle case before T would be handed over to writes.
+  task automatic read_meets_fill(int delay, int pause, output int outcome);
+    int tags[$];
+    int fresh[$];
+    fabric_request read;
+    fabric_request write;
+    fabric_request next_read;
+    longint accepted_before;
+    longint sent_cycle;
+    longint header_cycle;
+    longint complete_cycle;
+    use_free_tags();
+    wait_quiet();
+    fill_in_order(1, tags);
+    for (int t = 0; t < TAGS && fresh.size() < 2; t++) if (model.tag_refillable(t)) fresh.push_back(t);
+    if (fresh.size() < 2) begin
+      report_error("no two empty tags for the read that meets a fill");
+      outcome = 3;
+      return;
+    end
+
+    // Queue both sets, the last beats held back
+    accepted_before = keystream.accepted;
+    keystream.push(8'(fresh[0]), 0);
+    keystream.push(8'(fresh[0]), 2);
+    keystream.push(8'(fresh[1]), 0);
+    keystream.push(8'(fresh[1]), 2);
+    keystream.pause(pause);
+    keystream.push(8'(fresh[0]), 4);
+    keystream.push(8'(fresh[1]), 4);
+    while (keystream.accepted == accepted_before) cycles(1);
+    cycles(delay);
+
+    // Offer the read, a write and a read
+    read = read_request();
+    write = write_request();
+    next_read = read_request();
+    send(read);
+    send(write);
+    send(next_read);
+    sent_cycle = core_cycle;
+    while (read.link_tag < 0 && core_cycle < sent_cycle + 2000) cycles(1);
+    header_cycle = core_cycle - 1;
+    while ((write.link_tag < 0 || next_read.link_tag < 0) && core_cycle < sent_cycle + 2000) cycles(1);
+
+    // Report the case that the block took
+    complete_cycle = -1;
+    for (int i = model.log.beats.size() - 1; i >= 0 && complete_cycle < 0; i--)
+      if (model.log.beats[i].tag == fresh[0] && model.log.beats[i].position == 4) complete_cycle = model.log.beats[i].cycle;
+    if (read.link_tag == fresh[0]) outcome = 0;
+    else if (read.link_tag == tags[0] && write.link_tag == fresh[1] && next_read.link_tag == fresh[0]) outcome = 1;
+    else if (read.link_tag == tags[0] && write.link_tag == fresh[0]) outcome = 2;
+    else outcome = 3;
+    $display("bench: read header in cycle %0d, T's last beat taken in cycle %0d: read on tag %0d, write on tag %0d, read on tag %0d (W %0d, T %0d, U %0d)",
+             header_cycle, complete_cycle, read.link_tag, write.link_tag, next_read.link_tag, tags[0], fresh[0], fresh[1]);
+    wait_quiet();
   endtask
 
   // Reads only or writes only at the required rate, timed over the second half.

@@ -463,16 +463,21 @@ package georgette_model_pkg;
       return (write_slot >= 0) + (read_slot >= 0);
     endfunction
 
-    // Next tag off the list, or -1. Beats the block may already have applied are applied
-    // here only when catch_up is set.
-    function int next_off_list(bit catch_up);
-      while (catch_up && free_list.size() <= held_count() && queue.size() > 0 && !head_waits()) apply_head();
+    // The head beat can have been applied by the block in cycle decided
+    function bit head_applicable(longint decided);
+      return queue.size() > 0 && !head_waits() && log.beats[queue[0]].cycle + HEAD_LATENCY <= decided;
+    endfunction
+
+    // Next tag off the list, or -1. With catch_up set, the beats that the block can have
+    // applied by cycle decided are applied first (catch-up).
+    function int next_off_list(bit catch_up, longint decided = 0);
+      while (catch_up && free_list.size() <= held_count() && head_applicable(decided)) apply_head();
       return (free_list.size() > held_count()) ? free_list[held_count()] : -1;
     endfunction
 
-    // Unapplied beats can bring the next tag off the list
-    function bit catch_up_possible();
-      return free_list.size() <= held_count() && queue.size() > 0 && !head_waits();
+    // Unapplied beats can bring the next tag off the list by cycle decided
+    function bit catch_up_possible(longint decided);
+      return free_list.size() <= held_count() && head_applicable(decided);
     endfunction
 
     function void leave_list(int t);
@@ -483,15 +488,15 @@ package georgette_model_pkg;
       state[t] = FILL_BUSY;
     endfunction
 
-    // States after one more pop or hand-over, as the interface orders them
-    function void pop_options(ref fill_state options[$], input bit allow_catch_up = 1);
+    // States after one more pop or hand-over by cycle decided, as the interface orders them
+    function void pop_options(ref fill_state options[$], input bit allow_catch_up = 1, input longint decided = 0);
       if (write_slot >= 0 && read_slot >= 0) return;
-      if (free_list.size() > held_count() || queue.size() == 0 || head_waits()) allow_catch_up = 0;
+      if (!catch_up_possible(decided)) allow_catch_up = 0;
       for (int catch_up = 0; catch_up < 1 + allow_catch_up; catch_up++) begin
         fill_state after;
         int next;
         after = copy();
-        next = after.next_off_list(catch_up);
+        next = after.next_off_list(catch_up, decided);
         if (catch_up && next == next_off_list(0)) continue;
         if (after.write_slot < 0 && after.read_slot >= 0 && after.read_passes >= HELD_AGE_LIMIT) begin
           // The aged read tag goes to writes with the pop, which then fills the read slot
@@ -1204,6 +1209,7 @@ package georgette_model_pkg;
       bit [3:0] kind;
       bit [7:0] tag;
       bit [15:0] sequence_number;
+      longint decided;
       fill_state kept[$];
       kind = flit[3:0];
       tag = flit[11:4];
@@ -1238,6 +1244,9 @@ package georgette_model_pkg;
 
       // Tag: the held tag that the interface gives, after up to two pops or hand-overs.
       // A state that must have moved on before this request was taken is dropped.
+      // The flit leaves a register, so the take and the pops before it were decided by the
+      // cycle before, and catch-up applies only the beats that can have been applied by then.
+      decided = core_cycle - 1;
       kept.delete();
       foreach (candidates[i]) begin
         fill_state options[$];
@@ -1253,7 +1262,7 @@ package georgette_model_pkg;
           foreach (frontier[j]) begin
             fill_state moves[$];
             moves.delete();
-            if (step < 2) frontier[j].pop_options(moves);
+            if (step < 2) frontier[j].pop_options(moves, 1, decided);
             if (moves.size() == 0 || !frontier[j].pop_certain(request.first_beat_cycle, last_header_cycle)) options.push_back(frontier[j]);
             foreach (moves[k]) next.push_back(moves[k]);
           end
@@ -1268,9 +1277,9 @@ package georgette_model_pkg;
           // the list from beats that the block has applied and the model not yet.
           if (kind == KIND_READ && options[j].read_slot < 0 && options[j].write_slot >= 0) begin
             for (int catch_up = 0; catch_up < 2; catch_up++) begin
-              if (catch_up && !options[j].catch_up_possible()) break;
+              if (catch_up && !options[j].catch_up_possible(decided)) break;
               taken = options[j].copy();
-              next = taken.next_off_list(catch_up);
+              next = taken.next_off_list(catch_up, decided);
               if (next >= 0 && taken.take(tag, 0, request.first_beat_cycle)) begin
                 taken.read_slot = next;
                 taken.read_passes = 0;
@@ -1449,13 +1458,27 @@ package georgette_model_pkg;
       return header[3:0] == OP_READ && {header[11:4], header[19:12]} == expect_rsp.read.request.identity() && header[21:20] == beat;
     endfunction
 
-    // The response whose beat 0 can leave in this cycle as a first beat, or -1.
+    // The response whose beat 0 is due in this cycle as a first beat, or -1.
     // The search has a function of its own, because Verilator folded a result found in a loop
     // inside fabric_cycle into the value it started from.
     function int first_beat_index();
       foreach (output_order[i])
         if (output_order[i].next_beat == 0 && output_order[i].flit_cycle[0] == core_cycle - 4) return i;
       return -1;
+    endfunction
+
+    // The shown beat is a beat 0 in time to be a first beat: by cycle 5 after its header, or
+    // four cycles after a late data flit. A beat 0 shown sooner is still a first beat, since the
+    // interface gives 5 cycles as a limit.
+    function bit first_beat_shown(bit [63:0] header);
+      foreach (output_order[i]) begin
+        longint limit;
+        if (output_order[i].next_beat != 0 || !shows_beat(header, output_order[i], 0)) continue;
+        limit = output_order[i].header_cycle + 5;
+        if (output_order[i].flit_cycle[0] + 4 > limit) limit = output_order[i].flit_cycle[0] + 4;
+        return core_cycle <= limit;
+      end
+      return 0;
     endfunction
 
     function bit read_listed(bit [63:0] header);
@@ -1475,9 +1498,9 @@ package georgette_model_pkg;
     endfunction
 
     // Fabric response output in one cycle, before the beat of that cycle is taken.
-    // A first beat can leave four cycles after its data flit, and must in cycle 5 unless the
-    // output was held in cycle 4. Other read beats leave oldest first ahead of one-beat
-    // responses, and no cycle with fab_rsp_ready high is lost while a read beat waits.
+    // A first beat leaves by cycle 5, or four cycles after a late data flit, and must leave in
+    // cycle 5 unless the output was held in cycle 4. Other read beats leave oldest first ahead
+    // of one-beat responses, and no cycle with fab_rsp_ready high is lost while a read beat waits.
     function void fabric_cycle(bit valid, bit ready, bit [63:0] header);
       read_expect first;
       read_expect oldest;
@@ -1491,15 +1514,14 @@ package georgette_model_pkg;
       if (output_watch) begin
         first_index = first_beat_index();
         listed = valid && read_listed(header);
+        first_shown = valid && first_beat_shown(header);
 
         // Test the handles in if statements of their own, since Verilator may evaluate a chain
         // of && in full and read a null handle
         first_due = 0;
-        first_shown = 0;
         if (first_index >= 0) begin
           first = output_order[first_index];
           first_due = !output_held && first.after_gapless && first.flit_cycle[0] == first.header_cycle + 1;
-          first_shown = valid && shows_beat(header, first, 0);
         end
         oldest = null;
         oldest_shown = 0;
@@ -1510,20 +1532,22 @@ package georgette_model_pkg;
           waiting = beat_waiting(oldest);
         end
 
+        // Judge the first beat due, else the order of the beat loaded, else a lost cycle.
+        // A held output or a first beat due leaves the no-lost-cycle rule unjudged.
         if (first_due) begin
           output_first_checked++;
-          if (!first_shown)
+          if (!(valid && shows_beat(header, first, 0)))
             report_error($sformatf("read %s tag %0d: first beat not on the fabric 5 cycles after its header, with the output not held in cycle 4",
                                    first.read.request.describe(), first.read.tag));
-        end else if (valid && !output_held) begin
-          if (!first_shown && !oldest_shown && (listed || waiting))
+        end else if (!output_held) begin
+          if (valid && !first_shown && !oldest_shown && (listed || waiting))
             report_error($sformatf("fabric beat %016h left ahead of beat %0d of read %s tag %0d, which the interface orders first",
                                    header, oldest.next_beat, oldest.read.request.describe(), oldest.read.tag));
-        end else if (!valid && ready && waiting) begin
-          report_error($sformatf("fabric response output idle with fab_rsp_ready high while beat %0d of read %s tag %0d waited",
-                                 oldest.next_beat, oldest.read.request.describe(), oldest.read.tag));
+          if (!valid && ready && waiting)
+            report_error($sformatf("fabric response output idle with fab_rsp_ready high while beat %0d of read %s tag %0d waited",
+                                   oldest.next_beat, oldest.read.request.describe(), oldest.read.tag));
+          if (ready && waiting) output_waiting_checked++;
         end
-        if (ready && waiting) output_waiting_checked++;
       end
       output_held = valid && !ready;
     endfunction
