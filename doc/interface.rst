@@ -305,6 +305,11 @@ Beats of one read leave in beat order.
 Beats of different reads may interleave, and one-beat responses may fall between them.
 The fabric tells them apart by the source, transaction and beat fields.
 
+The first beat of a read goes straight to the output when the output can take it in that cycle (see Latency and throughput).
+Every other read beat, and a first beat that finds a beat held on the output, waits in one queue, and the queued beats leave in the order in which they entered it.
+A last beat leaves only with its verdict, and the beats behind it wait for it.
+A one-beat response takes the output only when the output is empty and no queued read beat can leave.
+
 Link transmit
 -------------
 
@@ -613,8 +618,13 @@ Requests that meet on one resource
 Latency and throughput
 ----------------------
 
-The first plaintext beat of a response leaves on ``fab_rsp_data`` at most 5 cycles after its header is on ``link_rx_flit`` (header in cycle 0, beat valid in cycle 5), whenever the fabric output was not held by ``fab_rsp_ready`` low in cycle 4 and the previous response's data flits arrived without gaps.
+The first plaintext beat of a response leaves on ``fab_rsp_data`` at most 5 cycles after its header is on ``link_rx_flit`` (header in cycle 0, beat valid in cycle 5), whenever the fabric output was not held in cycle 4 (a beat on it with ``fab_rsp_ready`` low) and the previous response's data flits arrived without gaps.
 With no back-pressure the block accepts a 64-byte write every 10 cycles and delivers a 64-byte read response every 10 cycles, sustained, both at once.
+
+Under back-pressure the fabric output loses no cycle.
+In a cycle with ``fab_rsp_ready`` high, ``fab_rsp_valid`` is low only when no read beat can leave.
+A first beat that missed cycle 5 can leave from cycle 6, and beats 1 and 2 of a response whose data flits arrived without gaps from cycles 7 and 8 at the latest.
+A last beat can leave once its verdict is known, which is not given in cycles here.
 
 Resets
 ------
