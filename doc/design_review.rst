@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in it, w
 Each row gives the failing case, its severity, the change that followed (or the reason for none), and the test or run that covers it.
 R1 to R13 come from the first review of the plan, R14 to R19 from a second one, R20 to R31 from a review of the changed plan, and R32 to R35 from a review of the changes that followed (two held tags, reset timing, link restart), whose report ended after four findings, so its remaining cases are not known.
 R36 to R49 come from a review of the held-tag age limit and the reset timing, and R50 to R61 from a review of the root gates of the tag tracker and the configuration registers and of the stale flag's stand-in register.
-The bench runs named here are the twelve runs of the top-level testbench, and the own checks are the targets of ``make check-own``.
+R62 to R68 come from a review of the change to testbench 1.1, given the requirements, the interface, the specification and the bench diff only.
+The bench runs named here are the twelve runs of the top-level testbench (since testbench 1.1 some cover several seeds), and the own checks are the targets of ``make check-own``.
 A row whose cover is not yet built says so.
 
 .. list-table::
@@ -322,3 +323,38 @@ A row whose cover is not yet built says so.
      - low
      - Both are in the specification's budget table.
      - none needed, a document change
+   * - R62
+     - The fabric output monitor of testbench 1.1 fails a block that lets a later read's beat pass a last beat waiting for its verdict, or that shows a first beat before cycle 5, and the interface said neither whether a waiting last beat holds the beats behind it nor how a first beat that missed cycle 5 is ordered.
+     - medium
+     - The interface (Fabric response channel) now states that queued beats leave in the order in which they entered the one queue, that a last beat waiting for its verdict holds the beats behind it, and that a first beat finding a beat held on the output joins the queue. The monitor takes a beat 0 shown before cycle 5 as a first beat.
+     - bench runs ``test=errors`` (seeds 1 and 2), bursts 2 and 3, and the seed sweep (200 runs, every one passed). The block never showed a first beat before cycle 5, so that path of the monitor is not covered by a committed test
+   * - R63
+     - The monitor's rule that no cycle with ``fab_rsp_ready`` high is lost while a read beat waits rested on the specification's response chain, not on a promise of the interface.
+     - medium
+     - The interface (Latency and throughput) now promises it, with the cycles from which beats 0 to 2 can leave at the latest; the block meets it on every seed.
+     - bench runs ``test=errors``; ``make bench-faults`` (a copy of the RTL that loses the cycle after a held beat is taken fails with the monitor's error at both periods)
+   * - R64
+     - With the link-rate count gone from the back-pressured bursts, a block that returns a receive credit only when the fabric takes a beat passes, and the monitor's guard against a burst with nothing to judge counted cycles on which its rule was not judged.
+     - low
+     - The guard counts only judged cycles (12 to 24 a burst over the sweep). The receive credits under back-pressure are not checked, because the interface returns a credit for each flit that the block "has finished with" without giving a cycle.
+     - not covered by a test
+   * - R65
+     - The model's catch-up applied keystream beats with no bound on when the block could have applied them, so it accepted the read slot for a tag whose last pad arrived after the take, which the interface sends to the write slot; a block with a stale "write slot full" flag would pass.
+     - medium
+     - Catch-up, in the new take order and in the existing pop options, applies only beats whose handshake plus the model's head latency (3 edges) lies before the cycle ahead of the request flit. ``test=protocol`` gains a directed case of that timing. The bound is still loose against this block, which takes about 6 cycles from handshake to free list: a copy of the RTL with a stale write-slot flag passed 80 of 80 runs of ``test=protocol`` and ``test=random``, and catching it needs a least keystream-to-free-list latency that the interface does not give.
+     - bench runs ``test=random`` and ``test=protocol`` (the three orders seen on every seed); the stale-flag fault is not caught
+   * - R66
+     - The lone keystream beat of ``test=idle`` went to an empty tag that was never completed or used, so a block that lost a fill arriving with the pad store gate closed would pass, and no beat was held at the FIFO head after a long idle.
+     - low
+     - The lone tag's set is completed and the tag used by a write, and a new set for the tag, while it is FREE, must wait at the FIFO head for 600 cycles and is then used the same way.
+     - bench runs ``test=idle`` (seeds 1 and 2)
+   * - R67
+     - A pass after the first in a run over several seeds starts with the design's unreset registers and SRAM contents from the pass before, and the resets were held only about 7 ``clk_ks`` cycles before the clocks stopped.
+     - low
+     - Both resets are held 24 ``clk_ks`` cycles between passes. Later passes still start warm, which the bench says; in the gate-level runs only the first pass starts from the random state.
+     - the four-state reset check ``check-reset-x`` starts from X; power-up of the later passes' seeds is covered by the seed sweep, whose runs each start from power-up
+   * - R68
+     - The first-beat rule is judged only when the response's first data flit follows its header directly, and "held in cycle 4" was not defined.
+     - low
+     - The interface defines held as a beat on the output with ``fab_rsp_ready`` low. The partner of the back-pressured bursts always sends a response's flits without gaps, so the narrower judgement loses no case there.
+     - bench runs ``test=errors``, bursts 2 and 3

@@ -107,7 +107,15 @@ Hold before the clock tree shows only that no path is short by construction.
      - 0
      - 24,198
    * - `grade_2 <grade_2.rst>`_
-     - no layout: the released testbench over seeds 1 to 100 at both periods (``make bench-sweep``, table in `bench_sweep <bench_sweep.rst>`_)
+     - no layout: testbench 1.0 over seeds 1 to 100 at both periods (``make bench-sweep`` at f2a2d2d)
+     - as grade_1
+     - as grade_1
+     - as grade_1
+     - as grade_1
+     - as grade_1
+     - as grade_1
+   * - `grade_3 <grade_3.rst>`_
+     - no new layout: testbench 1.1, its seed sweep (`bench_sweep <bench_sweep.rst>`_) and release 1.1
      - as grade_1
      - as grade_1
      - as grade_1

@@ -10,7 +10,7 @@ The sweep
 
 ``make bench-sweep`` at commit f2a2d2d ran every test that design.json lists, with seeds 1 to 100, at 0.943 and 0.833 ns, once on ``tb/`` as released and once on a copy with ``checks/bench/model_take_race.patch`` applied: 4,400 runs, 6 side by side, 14.6 minutes, status 0.
 Every log ended in a verdict.
-The full table is runs/bench_sweep.rst, written by the same target; the rows with failures are:
+The full table was runs/bench_sweep.rst at that commit, written by the same target (the file now holds the sweep of testbench 1.1, runs/grade_3.rst); the rows with failures are:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ A read that finds no read tag takes the write tag, and a tag that leaves the fre
 The model offers that order only when the popped tag is already on its own free list.
 The model applies a keystream beat to its tags a few cycles after the block does, so when the last beat of a tag's set reaches the block in the cycle of such a take, the model still has that tag in its queue, puts it into the empty write slot later, and expects the next write to carry it.
 At 0.833 ns with seed 1 that is tag 107 at cycle 636: the block put 107 into the read slot and 108 into the write slot, the next write carried 108, and the model expected 107.
-The correction (checks/bench/model_take_race.patch, one place in the model) lets the model offer the same order also after applying the beats that the block may already have applied, as the model already does for the other pops.
+The correction (checks/bench/model_take_race.patch, one place in the model, removed when testbench 1.1 took a bounded form of it into the model) lets the model offer the same order also after applying the beats that the block may already have applied, as the model already does for the other pops.
 With it the miss came on none of 200 runs of seeds 1 to 100, against 4 at 0.943 ns and 28 at 0.833 ns without it, and no other run changed its verdict.
 A0's own period hits the same miss on other seeds, so this is a fault of the bench model that the grade's period makes more frequent, not a behaviour of the grade.
 
