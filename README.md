@@ -18,8 +18,8 @@ There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to
 A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, frozen included), and the 1.2 GHz grade gave **SIGNOFF OPEN** (25 passed; open: bench, coverage, mutants, gatesim), so the grade is not signed off.
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
 A0's layout is byte for byte the one first signed off at commit 005b092, and A0 and A1 have the figures of runs/signoff.csv.
-Later commits change documents, records and CI (lanes side by side, `make early` given the thread count), and add the bench seed sweep (`make bench-sweep`); none changes a design input.
-CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on the content of commit ff50136: 15 steps, 0 failed, 17.5 minutes (the grade's bench, coverage and mutants gave OPEN with the rows listed in tb/pending).
+Later commits change documents, records and CI and, from commit c027ebe, release testbench 1.1 (Release 1.1); none changes a design input, and the sign-off of all three with testbench 1.1 from a clean checkout is running (its figures replace these when it ends).
+CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on commit a968ae0, the first state of testbench 1.1: 15 steps, 0 failed, 23 minutes on a machine shared with other simulations, with the grade's bench, coverage and mutants now passing (99.56% of lines, 99.62% of branches, 100% of both mutant sets, as A0).
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | A0, 1.06 GHz | A1, 1.06 GHz | 1.2 GHz grade | from |
@@ -66,12 +66,17 @@ Release 1.1 adds the 1.2 GHz grade: the same RTL synthesized and laid out for `c
 It is built with `make GRADE=1200` in build/g1200 and judged by `signoff/georgette_ide_1200.toml`, and doc/integration.rst (Speed grades) tells how it differs and which constraints to use.
 Every layout, timing, power and logic check of sign-off passed on it, frozen included (pins, pin order and outline equal A0's), and so did every own check.
 In the clean clone `make GRADE=1200 views` wrote its views into build/g1200/views/a0, and both stand-alone SDC files passed their check.
-Release 1.1 is open: the released testbench fails two of its twelve runs at 0.833 ns, and `signoff run signoff/georgette_ide_1200.toml --release` in the clean clone gave **SIGNOFF FAIL** (26 passed, record included; failed: bench, coverage, mutants, gatesim), since a release allows no open item.
+Release 1.1 was held open by testbench 1.0, which fails two of its twelve runs at 0.833 ns, and `signoff run signoff/georgette_ide_1200.toml --release` in the clean clone gave **SIGNOFF FAIL** (26 passed, record included; failed: bench, coverage, mutants, gatesim), since a release allows no open item.
 In `test=random,seed=1` the bench model expects the write to carry tag 107 where the block, following the interface's rule for the held slots, gives 108, and in `test=errors` one burst with random back-pressure has 2 responses at the full link rate where the bench asks for 3 (runs/grade_1.rst).
 The testbench is not changed for the grade, so both runs stand in tb/pending, with the gate-level runs of the same two, and coverage and mutants, which need every run to pass.
 Both misses belong to the bench, not to the grade (runs/grade_2.rst): over seeds 1 to 100 (`make bench-sweep`, commit f2a2d2d) the released bench fails `test=random` on 4 seeds at A0's 0.943 ns and on 28 at 0.833 ns, and on none at either period once a one-place correction of its model (checks/bench/model_take_race.patch) is applied to a copy; `test=errors` fails on 12 seeds at 0.943 ns and 8 at 0.833 ns, because its bursts with random fabric back-pressure must reach the count of responses at the full link rate that the block gives without back-pressure (exactly 3 of 14 on every seed).
 With the corrected model every run that sign-off lists passes at 0.833 ns but `test=errors`, and on A0 the corrected bench gives sign-off's coverage and mutant figures unchanged (99.557% of lines, 99.621% of branches, 30 of 30 and 20 of 20 mutants caught; scratch clone, `--only`).
 Release 1.1 therefore closes only with a new release of the testbench.
+
+Testbench 1.1 (commits c027ebe, c0dd86c, with the interface text of 419a9e9) fixes the three faults at their causes: the model's held-tag order with a bounded catch-up, a cycle-by-cycle check of the fabric output for the back-pressured bursts of `test=errors` in place of the count, and a lone keystream beat that goes to an empty tag and is then used (runs/grade_3.rst).
+Sign-off's twelve runs now cover `random` with seeds 1 to 4 and `errors` and `idle` with seeds 1 and 2, as runs over several seeds, each pass from power-up.
+Over seeds 1 to 100 at both periods every test passes (2,200 of 2,200, runs/bench_sweep.rst), each changed check fails on a planted fault (`make bench-faults`), and a fresh review of the change gave rows R62 to R68 of the review table.
+Release 1.0 stays as built from commit a3879cc, signed off with testbench 1.0.
 
 ## RTL freeze and outline
 
@@ -92,8 +97,8 @@ Review row R57's first fault (`write_now` dropped from `event_seen`) is proved u
 
 Open, or taken differently from the plan:
 
-- Release 1.1 (the 1.2 GHz grade) is not signed off: two runs of the released testbench fail at 0.833 ns and stand in tb/pending, and coverage, mutants and the gate-level runs are held open with them (Release 1.1). Both misses are faults of the bench that A0's period shows on other seeds; they need a new release of the testbench.
-- The released bench's `test=idle` fails on 9 of seeds 1 to 100 at both periods (seed 1, which sign-off runs, passes): its lone keystream beat goes to a random tag, and a tag still on the free list holds that beat at the head of the keystream FIFO, as the interface says, so the bench never sees an empty keystream queue (runs/grade_2.rst). No grade's sign-off is affected; listed as a weakness of the bench.
+- Release 1.1 (the 1.2 GHz grade with testbench 1.1) is not yet signed off: the clean-checkout sign-off of A0, A1 and the grade with testbench 1.1, and the release runs after it, are running.
+- Testbench 1.1 weaknesses from its review: receive credits under fabric back-pressure are not checked (R64); a block with a stale write-slot flag passes, because the interface gives no least keystream-to-free-list latency for the model to bound its catch-up by (R65); later passes of a run over several seeds start with the design's unreset state (R67).
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
 - The R57 proof compares RTL with RTL, takes each clock gate as its registers' enable, and does not cover the cycle before the first reset; the equivalence check itself gave no answer in three attempts (searches ending after 10 and 116 minutes on the whole design, and 40 minutes with the keystream ingress cut at its pins), each finding no relation between the registers. Other review rows that no test covers are marked so in doc/design_review.rst.
@@ -141,6 +146,8 @@ rumur is needed only for `make model`.
 | `make pins-1200` | writes flow/pins_1200.tcl, the grade's pins, from A0's final DEF |
 | `make path-classes` | the worst setup path of each path class on the final layout, at SS with sign-off's parasitics |
 | `make a1-ndr` | the clock NDR spacing of A1's rewired nets (`make a1-ndr-fault` shows it failing on a planted wire) |
+| `make bench-sweep` | every bench test over seeds 1 to 100 at both periods, summary in runs/bench_sweep.rst |
+| `make bench-faults` | the planted faults that each check of testbench 1.1 must catch |
 | `make prove-r57` | the proof that review row R57's first fault cannot be reached (14 minutes, not in `make signoff`) |
 | `make model` | the protocol models (not in CI) |
 
@@ -151,7 +158,7 @@ signoff run signoff/georgette_ide.toml --only lock,design,bench
 ```
 
 `.ci/run` runs it with coverage and mutants, the same for A1 (`signoff/georgette_ide_a1.toml`, after `make a1-source`), together with synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist (scan chains included) and the early sign-off on the placed DEF.
-For the 1.2 GHz grade it runs the lock, design, bench, coverage and mutant checks of `signoff/georgette_ide_1200.toml` (bench, coverage and mutants give OPEN, with the rows listed in tb/pending), synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist and the early sign-off.
+For the 1.2 GHz grade it runs the lock, design, bench, coverage and mutant checks of `signoff/georgette_ide_1200.toml`, synthesis, the flow through global placement, the floorplan check, the equivalence check of the placed netlist and the early sign-off.
 These run as four lanes side by side (A0's function, A1's function, A0's layout, the grade), each on `NUM_CORES` threads (4 if unset); each lane's log is printed when all are done, and a step that left no result fails CI.
 Gate-level runs are left to `make signoff` for every configuration.
 The whole sign-off proves the final netlist against the RTL in its own equiv and rtl checks.
