@@ -166,3 +166,50 @@ A fresh review of the bench diff, given only the requirements, the interface, th
 Four changed the bench or the interface: the order of queued beats and the no-lost-cycle promise are now the interface's (R62, R63), catch-up is bounded in time and ``test=protocol`` has a directed case of it (R65), and the lone beat of ``test=idle`` is used and a held set is checked (R66).
 Three stay open as weaknesses: the receive credits under back-pressure are not checked (R64), a block with a stale write-slot flag still passes because the interface gives no least keystream-to-free-list latency (R65), and later passes of a multi-seed run start warm (R67).
 
+
+Sign-off from a clean checkout
+------------------------------
+
+In a fresh clone of afc4ae2, with an empty build folder and an empty HOME, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` rebuilt A0, A1 and the grade and ran the whole sign-off and the own checks of each, the layer XOR and the grade's path classes: 200 minutes, status 0.
+The three final DEF files are byte for byte those of the clean build of f53d79a, so the layouts and their figures are unchanged; runs/signoff.csv was renewed from this run, and only the power of A0 and A1 moved, in the last digit (127.659 to 127.657 and 127.690 to 127.689 mW).
+
+::
+
+    PASS  bench        16 of 16 items passed, 212 s
+    PASS  coverage     3 of 3 items passed, 238 s
+    PASS  gatesim      24 of 24 items passed, 1273 s
+    PASS  mutants      2 of 2 items passed, 1374 s
+    SIGNOFF PASS georgette_ide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS georgette_ide-a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS georgette_ide_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - A1
+     - 1.2 GHz grade
+   * - bench runs
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+   * - line and branch coverage
+     - 99.56%, 99.62%
+     - 99.73%, 99.81%
+     - 99.56%, 99.62%
+   * - mutants caught (all, control)
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - setup slack SS, hold slack FF (func)
+     - +65.4 ps, +8.5 ps
+     - +66.1 ps, +8.5 ps
+     - +29.9 ps, +8.3 ps
+
+Coverage is release 1.0's on A0 and A1, and the grade's equals A0's.
+Every own check of the three passed (A0 idle 6.48%, A1 8.01%), A1's probe runs passed 12 of 12, its comparison with A0 found no cell added, removed, moved or resized and no clock net changed, its NDR check passed (0 violations) and failed on its planted wire, and the layer XOR passed with 12 metal layers and no cell layer differing.

@@ -14,7 +14,7 @@ georgette_ide,exceptions,18
 georgette_ide,hold_slack_ns,0.008455
 georgette_ide,max_delays_ns,1.413
 georgette_ide,period_ns,0.943
-georgette_ide,power_mw,127.659
+georgette_ide,power_mw,127.657
 georgette_ide,setup_slack_ns,0.06537
 georgette_ide,synth_cells,77787
 georgette_ide,timed_endpoints,84142
@@ -34,7 +34,7 @@ georgette_ide-a1,exceptions,18
 georgette_ide-a1,hold_slack_ns,0.008455
 georgette_ide-a1,max_delays_ns,1.413
 georgette_ide-a1,period_ns,0.943
-georgette_ide-a1,power_mw,127.69
+georgette_ide-a1,power_mw,127.689
 georgette_ide-a1,setup_slack_ns,0.066073
 georgette_ide-a1,synth_cells,77889
 georgette_ide-a1,timed_endpoints,84142

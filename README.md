@@ -13,12 +13,12 @@ A1 differs from it in M2 to M7 and V1 to V6 only (runs/layer_xor.txt), and the 1
 
 ## Targets
 
-The figures come from one fresh clone of commit f53d79a with an empty build folder and an empty HOME.
-There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to GDS and the ECO stage of A0, A1's synthesis and metal change, synthesis, layout and the ECO stage of the 1.2 GHz grade, and then the whole `signoff run` and the own checks of each, the layer XOR and the grade's path classes, in 179 minutes with status 0 (runs/grade_1.rst).
-A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, frozen included), and the 1.2 GHz grade gave **SIGNOFF OPEN** (25 passed; open: bench, coverage, mutants, gatesim), so the grade is not signed off.
+The figures come from one fresh clone of commit afc4ae2 (testbench 1.1) with an empty build folder and an empty HOME.
+There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to GDS and the ECO stage of A0, A1's synthesis and metal change, synthesis, layout and the ECO stage of the 1.2 GHz grade, and then the whole `signoff run` and the own checks of each, the layer XOR and the grade's path classes, in 200 minutes with status 0 (runs/grade_3.rst).
+A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, frozen included), and the 1.2 GHz grade gave **SIGNOFF PASS** (29 passed, frozen included).
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
-A0's layout is byte for byte the one first signed off at commit 005b092, and A0 and A1 have the figures of runs/signoff.csv.
-Later commits change documents, records and CI and, from commit c027ebe, release testbench 1.1 (Release 1.1); none changes a design input, and the sign-off of all three with testbench 1.1 from a clean checkout is running (its figures replace these when it ends).
+The three final layouts are byte for byte those of the clean build of f53d79a (A0's is the one first signed off at commit 005b092), and runs/signoff.csv was renewed from this run (only the power of A0 and A1 moved, in the last digit: 127.659 to 127.657 and 127.690 to 127.689 mW).
+Later commits change documents and records only.
 CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on commit a968ae0, the first state of testbench 1.1: 15 steps, 0 failed, 23 minutes on a machine shared with other simulations, with the grade's bench, coverage and mutants now passing (99.56% of lines, 99.62% of branches, 100% of both mutant sets, as A0).
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
@@ -36,13 +36,13 @@ Figures marked as estimates rest on the SRAM's typical-only timing view and its 
 | write interval | at most 10 cycles | 8.0 (mixed), 10.0 (writes alone at one every 10 cycles) | 8.0 (mixed), 10.0 | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
 | read response interval | at most 10 cycles | 8.0 (mixed), 10.0 (reads alone at one every 10 cycles, 200-cycle partner) | 8.0 (mixed), 10.0 | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
 | response latency | at most 5 cycles | 5 | 5 | 5 | bench `test=workload` |
-| bench runs | every run passes | 12 of 12 | 12 of 12 | 10 of 12, two listed open in tb/pending | sign-off bench |
-| gate-level runs | every run on both netlists | all | all | all but the same two | sign-off gatesim |
+| bench runs (testbench 1.1) | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
+| gate-level runs | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
 | die area (outline fixed at the freeze) | at most 41,910 um2 | 41,906 um2 | same outline and pins (sign-off frozen) | 41,906 um2, same outline and pins as A0 (sign-off frozen) | sign-off goals |
 | synthesized cells | at most 1.5 x 96,000 | 77,787 | 77,889 (the patched RTL synthesized) | 78,749 (synthesized at 0.833 ns) | sign-off size |
 | DRC, LVS, routing | clean | 0 violations, pass | 0 violations, pass | 0 violations, pass | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 99.56% of lines, 99.62% of branches | 99.73% of lines, 99.81% of branches | not judged: a bench run fails | sign-off coverage |
-| mutants | 85% and 70% caught | 100% (30 of 30) and 100% (20 of 20) | 100% (30 of 30) and 100% (20 of 20), the stale compare in `pending_hit` caught | not judged: a bench run fails | sign-off mutants |
+| coverage | 90% of lines and branches | 99.56% of lines, 99.62% of branches | 99.73% of lines, 99.81% of branches | 99.56% of lines, 99.62% of branches | sign-off coverage |
+| mutants | 85% and 70% caught | 100% (30 of 30) and 100% (20 of 20) | 100% (30 of 30) and 100% (20 of 20), the stale compare in `pending_hit` caught | 100% (30 of 30) and 100% (20 of 20) | sign-off mutants |
 | scan chains | every chain shifts | 32 of 32 | 32 of 32 | 32 of 32 | `check-scan` |
 | control outputs after reset | none unknown | 0 in RTL and netlist | 0 in RTL and netlist | 0 in RTL and netlist | `check-reset-x` |
 | A1: cells added, moved, removed, resized | 0 each | | 0, 0, 0, 0; 96 nets rerouted; placement, base layers, clock tree, pins, outline and V7 to M9 unchanged; 0 of 5,582 clock nets with other pins or wires; rewired nets at least 1.376 um from the clock root nets (NDR spacing at most 0.064 um) | | sign-off frozen and goals, `make a1-frozen`, `make a1-ndr` |
@@ -65,18 +65,13 @@ Release 1.0 is closed.
 Release 1.1 adds the 1.2 GHz grade: the same RTL synthesized and laid out for `clk_core` at 0.833 ns, with A0's outline, pins, SRAM places, grid, scan and spare clusters, so that it drops into the chiplet where the 1.06 GHz grade goes.
 It is built with `make GRADE=1200` in build/g1200 and judged by `signoff/georgette_ide_1200.toml`, and doc/integration.rst (Speed grades) tells how it differs and which constraints to use.
 Every layout, timing, power and logic check of sign-off passed on it, frozen included (pins, pin order and outline equal A0's), and so did every own check.
-In the clean clone `make GRADE=1200 views` wrote its views into build/g1200/views/a0, and both stand-alone SDC files passed their check.
-Release 1.1 was held open by testbench 1.0, which fails two of its twelve runs at 0.833 ns, and `signoff run signoff/georgette_ide_1200.toml --release` in the clean clone gave **SIGNOFF FAIL** (26 passed, record included; failed: bench, coverage, mutants, gatesim), since a release allows no open item.
-In `test=random,seed=1` the bench model expects the write to carry tag 107 where the block, following the interface's rule for the held slots, gives 108, and in `test=errors` one burst with random back-pressure has 2 responses at the full link rate where the bench asks for 3 (runs/grade_1.rst).
-The testbench is not changed for the grade, so both runs stand in tb/pending, with the gate-level runs of the same two, and coverage and mutants, which need every run to pass.
-Both misses belong to the bench, not to the grade (runs/grade_2.rst): over seeds 1 to 100 (`make bench-sweep`, commit f2a2d2d) the released bench fails `test=random` on 4 seeds at A0's 0.943 ns and on 28 at 0.833 ns, and on none at either period once a one-place correction of its model (checks/bench/model_take_race.patch) is applied to a copy; `test=errors` fails on 12 seeds at 0.943 ns and 8 at 0.833 ns, because its bursts with random fabric back-pressure must reach the count of responses at the full link rate that the block gives without back-pressure (exactly 3 of 14 on every seed).
-With the corrected model every run that sign-off lists passes at 0.833 ns but `test=errors`, and on A0 the corrected bench gives sign-off's coverage and mutant figures unchanged (99.557% of lines, 99.621% of branches, 30 of 30 and 20 of 20 mutants caught; scratch clone, `--only`).
-Release 1.1 therefore closes only with a new release of the testbench.
-
-Testbench 1.1 (commits c027ebe, c0dd86c, with the interface text of 419a9e9) fixes the three faults at their causes: the model's held-tag order with a bounded catch-up, a cycle-by-cycle check of the fabric output for the back-pressured bursts of `test=errors` in place of the count, and a lone keystream beat that goes to an empty tag and is then used (runs/grade_3.rst).
+In the clean clone of f53d79a `make GRADE=1200 views` wrote its views into build/g1200/views/a0, and both stand-alone SDC files passed their check; the layout is unchanged since.
+Release 1.1 was held open by testbench 1.0, whose model and two of whose checks failed on some seeds at either period (runs/grade_2.rst).
+Testbench 1.1 (commits c027ebe and c0dd86c, with the interface text of 419a9e9) fixes the three faults at their causes: the model's held-tag order with a catch-up bounded in time, a cycle-by-cycle check of the fabric output for the back-pressured bursts of `test=errors` in place of the count, and a lone keystream beat of `test=idle` that goes to an empty tag and is then used (runs/grade_3.rst).
 Sign-off's twelve runs now cover `random` with seeds 1 to 4 and `errors` and `idle` with seeds 1 and 2, as runs over several seeds, each pass from power-up.
 Over seeds 1 to 100 at both periods every test passes (2,200 of 2,200, runs/bench_sweep.rst), each changed check fails on a planted fault (`make bench-faults`), and a fresh review of the change gave rows R62 to R68 of the review table.
-Release 1.0 stays as built from commit a3879cc, signed off with testbench 1.0.
+In the clean clone of afc4ae2 the grade gave **SIGNOFF PASS** (29 passed) with testbench 1.1, as did A0 and A1; the release runs of all three on that build follow `make signoff`.
+Release 1.1 is A0, A1 and the 1.2 GHz grade with testbench 1.1; release 1.0 stays as built from commit a3879cc and was signed off with testbench 1.0.
 
 ## RTL freeze and outline
 
@@ -92,12 +87,12 @@ A1's RTL and bench changes are patches (eco/a1_rtl.patch, eco/a1_bench.patch) th
 
 Closed: the specification and interface, the protocol models, the RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS of A0; A1's patches, bench, metal change, equivalence and layer XOR; the hand-off views of both revisions with stand-alone SDC; and the whole sign-off of both, SIGNOFF PASS, with every own check, from one clean-checkout `make signoff`, all on the full-size design.
 A1's metal change holds every clock net's wire fixed while it routes, so A1's clock nets have exactly A0's pins and wires (runs/route_6.rst), and `make a1-ndr` shows that every rewired net keeps the clock root nets' non-default spacing (nearest 1.376 um; it fails on a planted wire at the LEF minimum).
-The 1.2 GHz grade is built, routed in A0's outline and pins, and passes every sign-off check but those that the two bench runs hold open, and every own check.
+The 1.2 GHz grade is built, routed in A0's outline and pins, and signed off (SIGNOFF PASS) with every own check, on testbench 1.1.
 Review row R57's first fault (`write_now` dropped from `event_seen`) is proved unreachable on the RTL (`make prove-r57`), by a model checker where the equivalence check gave no answer.
 
 Open, or taken differently from the plan:
 
-- Release 1.1 (the 1.2 GHz grade with testbench 1.1) is not yet signed off: the clean-checkout sign-off of A0, A1 and the grade with testbench 1.1, and the release runs after it, are running.
+- Release 1.1: the release runs (`signoff run ... --release`) of A0, A1 and the grade on the clean build of afc4ae2 were still running when this was written.
 - Testbench 1.1 weaknesses from its review: receive credits under fabric back-pressure are not checked (R64); a block with a stale write-slot flag passes, because the interface gives no least keystream-to-free-list latency for the model to bound its catch-up by (R65); later passes of a run over several seeds start with the design's unreset state (R67).
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
