@@ -213,3 +213,12 @@ The three final DEF files are byte for byte those of the clean build of f53d79a,
 
 Coverage is release 1.0's on A0 and A1, and the grade's equals A0's.
 Every own check of the three passed (A0 idle 6.48%, A1 8.01%), A1's probe runs passed 12 of 12, its comparison with A0 found no cell added, removed, moved or resized and no clock net changed, its NDR check passed (0 violations) and failed on its planted wire, and the layer XOR passed with 12 metal layers and no cell layer differing.
+
+Release runs
+------------
+
+In the same clone, after ``make signoff``, ``signoff run --release`` on all cores, one configuration after the other, comparing the figures that the build had just recorded:
+
+::
+
+    SIGNOFF PASS georgette_ide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
