@@ -222,3 +222,4 @@ In the same clone, after ``make signoff``, ``signoff run --release`` on all core
 ::
 
     SIGNOFF PASS georgette_ide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS georgette_ide-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
