@@ -223,3 +223,6 @@ In the same clone, after ``make signoff``, ``signoff run --release`` on all core
 
     SIGNOFF PASS georgette_ide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS georgette_ide-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS georgette_ide_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The three took 35, 33 and 33 minutes. Release 1.1 is A0, A1 and the 1.2 GHz grade with testbench 1.1, and is closed.

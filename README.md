@@ -70,7 +70,8 @@ Release 1.1 was held open by testbench 1.0, whose model and two of whose checks 
 Testbench 1.1 (commits c027ebe and c0dd86c, with the interface text of 419a9e9) fixes the three faults at their causes: the model's held-tag order with a catch-up bounded in time, a cycle-by-cycle check of the fabric output for the back-pressured bursts of `test=errors` in place of the count, and a lone keystream beat of `test=idle` that goes to an empty tag and is then used (runs/grade_3.rst).
 Sign-off's twelve runs now cover `random` with seeds 1 to 4 and `errors` and `idle` with seeds 1 and 2, as runs over several seeds, each pass from power-up.
 Over seeds 1 to 100 at both periods every test passes (2,200 of 2,200, runs/bench_sweep.rst), each changed check fails on a planted fault (`make bench-faults`), and a fresh review of the change gave rows R62 to R68 of the review table.
-In the clean clone of afc4ae2 the grade gave **SIGNOFF PASS** (29 passed) with testbench 1.1, as did A0 and A1. On that build, after `make signoff`, `signoff run signoff/georgette_ide.toml --release` gave **SIGNOFF PASS** (29 passed, record included, 35 minutes) and `signoff run signoff/georgette_ide_a1.toml --release` **SIGNOFF PASS** (30 passed, frozen and record included, 33 minutes); the grade's release run follows.
+In the clean clone of afc4ae2 the grade gave **SIGNOFF PASS** (29 passed) with testbench 1.1, as did A0 and A1. On that build, after `make signoff`, `signoff run signoff/georgette_ide.toml --release` gave **SIGNOFF PASS** (29 passed, record included, 35 minutes) and `signoff run signoff/georgette_ide_a1.toml --release` **SIGNOFF PASS** (30 passed, frozen and record included, 33 minutes), and `signoff run signoff/georgette_ide_1200.toml --release` **SIGNOFF PASS** (30 passed, frozen and record included, 33 minutes).
+Release 1.1 is closed.
 Release 1.1 is A0, A1 and the 1.2 GHz grade with testbench 1.1; release 1.0 stays as built from commit a3879cc and was signed off with testbench 1.0.
 
 ## RTL freeze and outline
@@ -92,7 +93,6 @@ Review row R57's first fault (`write_now` dropped from `event_seen`) is proved u
 
 Open, or taken differently from the plan:
 
-- Release 1.1: of the release runs (`signoff run ... --release`) on the clean build of afc4ae2, A0's gave **SIGNOFF PASS** (29 passed, record included) and A1's **SIGNOFF PASS** (30 passed, frozen and record included); the grade's was still running when this was written.
 - Testbench 1.1 weaknesses from its review: receive credits under fabric back-pressure are not checked (R64); a block with a stale write-slot flag passes, because the interface gives no least keystream-to-free-list latency for the model to bound its catch-up by (R65); later passes of a run over several seeds start with the design's unreset state (R67).
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
