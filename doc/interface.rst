@@ -13,7 +13,8 @@ A 128-bit block (plaintext, ciphertext, pad, hash subkey, tag) is carried big-en
 Ports
 -----
 
-Every output is driven straight from a register, and every input except the two resets is registered once before any logic.
+Every output is driven straight from a register, and every input except the two resets, ``scan_en``, ``fab_rsp_ready`` and ``ks_valid`` is registered once before any logic.
+``fab_rsp_ready`` and ``ks_valid`` complete their handshake in the cycle in which they are sampled, and ``scan_en`` drives the clock gates' test enables and the scan flops directly.
 ``rst_core_n`` also resets the four port handshake registers directly, and ``rst_ks_n`` is used unregistered by the keystream input side (see Resets).
 A transfer takes place on a rising edge of its clock where valid and ready (or valid and a credit) are both high.
 
@@ -218,7 +219,7 @@ Requests are handled strictly in arrival order, configuration packets included.
 
 Write beat ``k`` (0 to 3) carries plaintext block ``P(k+1)``, bytes ``16k`` to ``16k+15`` of the line.
 A configuration write carries its value in ``fab_req_data``; the data of every other one-beat request is ignored.
-A bad opcode consumes exactly one beat and is answered with a one-beat response of status 6.
+A bad opcode consumes exactly one beat and is answered with a one-beat response of status 6 and zero data.
 
 Fabric response channel
 -----------------------
@@ -294,8 +295,10 @@ While ``fab_rsp_valid`` is high and ``fab_rsp_ready`` is low, the beat and its h
      - STALE
      - read response whose sequence does not match the tag's stored sequence (poisoned); stepping A1 only
 
-A read returns four beats (beat 0 to 3, ``last`` on beat 3), or one error beat with ``last`` set, status 2 or 3 and zero data.
+A read returns four beats (beat 0 to 3, ``last`` on beat 3), or one error beat with ``last`` set, status 2 or 3, zero data and no poison.
+A one-beat response never carries poison.
 The verdict of a read (poison and status) stands on its last beat only.
+Every beat of a read response carries its decrypted data, whether or not the response is poisoned.
 If more than one fault applies, the status is the first of STALE, LINK_ERROR, DISABLED and TAG_FAIL.
 A configuration write is answered with one beat whose data is zero.
 A configuration read is answered with one beat whose data is the register value, zero-extended, or zero with a nonzero status.
@@ -309,6 +312,7 @@ The first beat of a read goes straight to the output when the output can take it
 Every other read beat, and a first beat that finds a beat held on the output, waits in one queue, and the queued beats leave in the order in which they entered it.
 A last beat leaves only with its verdict, and the beats behind it wait for it.
 A one-beat response takes the output only when the output is empty and no queued read beat can leave.
+One-beat responses leave in the order of their requests.
 
 Link transmit
 -------------
@@ -357,7 +361,7 @@ The block holds a receive buffer of 16 flits.
 After ``rst_core_n`` it returns 16 credits, one a cycle, and then one credit for each flit that it has finished with.
 A flit is finished with once its GHASH step has read it and its plaintext beat has left the decryptor (a header flit once it has been decoded).
 The block also holds credits back so that no more than four responses are between their header and the end of their tag check, which is the depth of its check queue.
-At the full response rate this never slows the link, since a check ends about 11 cycles after its header.
+At the required rate of one response every 10 cycles this never slows the link, since a check ends 13 cycles after its header when no earlier check is pending and takes the GHASH unit 8 cycles.
 
 .. list-table:: Response header flit
    :header-rows: 1
@@ -397,7 +401,7 @@ A beat is transferred when ``ks_valid`` and ``ks_ready`` are both high on a risi
 Each beat carries two pads of one tag-ID: position ``ks_pos`` in bits 127:0 and position ``ks_pos + 1`` in bits 255:128.
 Positions 0 to 3 are the data pads of blocks 1 to 4, and position 4 is the tag-mask pad.
 A beat with ``ks_pos`` = 4 carries only the tag-mask pad, and bits 255:128 are ignored.
-A beat with ``ks_pos`` of 1, 3, 5, 6 or 7 is accepted and discarded.
+A beat with ``ks_pos`` of 1, 3, 5, 6 or 7 is accepted, and discarded at the FIFO head by the rules in Tags and pads.
 The keystream cluster sends each tag's pads as an ordered set of three beats (positions 0, 2, 4).
 It sends the sets in tag order, from 0 to 255 and round again, whether or not a tag is EMPTY, so a set for a tag still in use waits at the FIFO head.
 The block accepts sets in any order, but the age limit of the held tags (Tags and pads) is sized for this one.
@@ -442,12 +446,17 @@ Each of the 256 tag-IDs is in one of these states.
      - a response header for it: RESPONSE
    * - RESPONSE
      - response header accepted, response in progress
-     - last beat left: EMPTY
+     - last beat taken on the fabric: EMPTY
 
 The free list is first in, first out: tags leave it in the order in which their pad sets were completed.
 The request path holds up to two tags taken off the list (RESERVED), each in a slot of its own.
 The write tag has its pads read ahead for the next write, and the read tag is kept for the next read, which needs no pads.
 A tag that leaves the free list goes to the write slot if that is empty, and to the read slot otherwise.
+While the free list holds a tag, an emptied slot is refilled from it.
+A tag leaves the list in the cycle after a request empties a slot, or a cycle later if a tag left in the request's own cycle, because at most one tag leaves in any two consecutive cycles.
+The write slot is served first when both are empty, so both slots are filled at rest.
+A tag counts as held from the cycle after it leaves the list.
+A tag on its way to its slot is not held, so a read sent meanwhile finds no read tag and carries the write tag.
 A write carries the write tag and a read carries the read tag, except in these cases:
 
 - A read carries the write tag when no read tag is held.
@@ -463,7 +472,7 @@ After ``rst_core_n`` every tag is EMPTY with no positions stored, and the free l
 
 A keystream beat for tag ``t`` is handled at the head of the keystream FIFO:
 
-- If ``t`` is FREE, RESERVED, PENDING or RESPONSE, the beat waits at the head (and holds back every beat behind it) until ``t`` is EMPTY.
+- If ``t`` is FREE, RESERVED, PENDING or RESPONSE, the beat waits at the head, whatever its position, and holds back every beat behind it until ``t`` is EMPTY.
 - If ``t`` is EMPTY, a beat of position 0 is stored and ``t`` holds positions 0 and 1 only, whatever it held before.
 - A beat of position 2 is stored if ``t`` holds exactly positions 0 and 1, and then holds 0 to 3. Otherwise it is discarded.
 - A beat of position 4 is stored if ``t`` holds exactly positions 0 to 3. The tag then becomes FREE and joins the tail of the free list. Otherwise it is discarded.
@@ -496,7 +505,7 @@ While it waits, every request behind it waits too.
    * - write sent
      - tag EMPTY once its pads are read; no response
    * - response header for a PENDING tag
-     - tag RESPONSE; decrypted, checked, four beats on the fabric; tag EMPTY after the last beat
+     - tag RESPONSE; decrypted, checked, four beats on the fabric; tag EMPTY from the edge after its last beat is taken on the fabric
    * - response header for a tag that is not PENDING (unknown, duplicate of a response still in progress, late)
      - header and four flits consumed, credits returned, counted (responses dropped), nothing on the fabric, no tag state changed
    * - response with nonzero link status
@@ -541,11 +550,11 @@ Every configuration packet is answered with one beat.
    * - 0x10
      - WRITES_SENT
      - read
-     - write packets sent
+     - write packets sent, counted when the header flit leaves on ``link_tx``
    * - 0x11
      - READS_SENT
      - read
-     - read packets sent
+     - read packets sent, counted when the header flit leaves on ``link_tx``
    * - 0x12
      - RESPONSES_OK
      - read
@@ -575,6 +584,8 @@ The counters are 32 bits wide, wrap, and are cleared by ``rst_core_n``.
 A counter that two events would advance in one cycle advances by both.
 A write to a read-only address, a read of HASH_KEY or an access to any other address gets BAD_REGISTER and changes nothing.
 
+A read's tag counts in STATUS bits 25:17 from its tag-state write, just before its header flit leaves.
+A configuration read close behind a request can therefore be answered before the request is counted in the counters or in STATUS.
 Writing CONTROL with either bit set while key ready is 0 gets NO_KEY and changes nothing.
 Writing CONTROL with both bits 0 is always accepted.
 
@@ -607,7 +618,7 @@ Requests that meet on one resource
    * - a response header and the allocation of the same tag in one cycle
      - impossible: a tag is allocated only from FREE, and a response is only accepted for PENDING
    * - a configuration packet during traffic
-     - handled in its turn in the request channel; a CONTROL write takes effect for the requests behind it
+     - handled in its turn in the request channel; a CONTROL write takes effect for the requests behind it. A response takes the response enable as it stands in the cycle after its header is on ``link_rx_flit``. A CONTROL write has taken effect before its response beat is sent, so a response whose header comes after that beat follows the new value, and one whose header comes while the write is in the request channel can end either way
    * - a HASH_KEY write during traffic
      - BUSY, as above
    * - fabric response output: a first beat, a queued beat and a one-beat response in one cycle
@@ -618,13 +629,17 @@ Requests that meet on one resource
 Latency and throughput
 ----------------------
 
-The first plaintext beat of a response leaves on ``fab_rsp_data`` at most 5 cycles after its header is on ``link_rx_flit`` (header in cycle 0, beat valid in cycle 5), whenever the fabric output was not held in cycle 4 (a beat on it with ``fab_rsp_ready`` low) and the previous response's data flits arrived without gaps.
+The first plaintext beat of a response leaves on ``fab_rsp_data`` at most 5 cycles after its header is on ``link_rx_flit`` (header in cycle 0, beat valid in cycle 5), whenever the fabric output was not held in cycle 4 (a beat on it with ``fab_rsp_ready`` low), the previous response's data flits arrived without gaps, and its own first data flit C1 was on ``link_rx_flit`` in cycle 1.
+A later C1 delays the first beat by as many cycles.
 With no back-pressure the block accepts a 64-byte write every 10 cycles and delivers a 64-byte read response every 10 cycles, sustained, both at once.
 
 Under back-pressure the fabric output loses no cycle.
 In a cycle with ``fab_rsp_ready`` high, ``fab_rsp_valid`` is low only when no read beat can leave.
 A first beat that missed cycle 5 can leave from cycle 6, and beats 1 and 2 of a response whose data flits arrived without gaps from cycles 7 and 8 at the latest.
-A last beat can leave once its verdict is known, which is not given in cycles here.
+A last beat can leave once its verdict is known, and it can be on the output two cycles after the tag check ends.
+The tag check of a response ends 13 cycles after its header when no earlier check is pending.
+With the data flits of every response arriving without gaps, it ends 26 cycles after the header at the latest, because the check queue holds four responses and each check takes the GHASH unit 8 cycles.
+A one-beat response is on the output 4 cycles after its request beat for a bad opcode or a read refused while requests are disabled, and 7 cycles after it for a configuration packet, when no request waits ahead of it, the output is free and no read beat waits.
 
 Resets
 ------
@@ -645,7 +660,7 @@ Both resets are synchronous to their own clocks and active low.
      - ``ks_ready`` is low and the keystream input register is cleared. The FIFO keeps its pointers and contents, and the pads in it are still delivered
    * - both together
      - both low together for at least 8 ``clk_ks`` cycles
-     - as both above, and the keystream FIFO is emptied
+     - each clears what it clears alone, and the keystream FIFO is emptied by the clear handshake below. Beats that the core side takes from the FIFO head after its own reset has ended and before the clear request reaches it are stored or discarded as usual. Every beat still in the FIFO at the clear is lost
 
 The keystream FIFO is emptied by a handshake that only the ``clk_ks`` side starts.
 When the ``clk_ks`` side, while in reset, sees the core reset through its synchronizer, it stops writing and requests the clear.
@@ -700,7 +715,7 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1, both clocks run at 10 ns and every clock gate is held open.
-There are 32 chains: chains 0 to 27 hold ``clk_core`` flops and chains 28 to 31 hold ``clk_ks`` flops, about 400 flops each.
+There are 32 chains: chains 0 to 27 hold up to 578 ``clk_core`` flops each, and chains 28 to 31 hold 607 ``clk_ks`` flops each.
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer.
 The SRAM macros are not in the chains, and neither is the register that holds the stale flag low in A0 (``u_rsp.u_stale_guard.stale_stand_in``), whose output net stepping A1 drives from spare gates.
 In functional mode ``scan_en`` must be 0.

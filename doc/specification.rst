@@ -134,7 +134,7 @@ Cycle 0 is the cycle in which the header flit is on the ``link_rx`` pins.
 
 Data flits 2 to 4 are XORed in cycles 5 to 7 when they arrive without gaps, before the next lookup can reload the pad registers (in cycle 8 at the earliest, since the next header cannot arrive before cycle 5).
 Beats that cannot leave at once wait as plaintext in the beat queue, so back-pressure never meets a reloaded pad.
-The check ends about 11 cycles after the header, so the received tag XOR mask waits in a four-entry check queue.
+The check ends 13 cycles after the header when no earlier check is pending, so the received tag XOR mask waits in a four-entry check queue.
 Four entries cover a check up to 40 cycles behind at the full response rate.
 
 Throughput

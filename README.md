@@ -33,8 +33,8 @@ Figures marked as estimates rest on the SRAM's typical-only timing view and its 
 | flops behind clock gates | at least 90% | 99.71% | 99.71% | 99.71% | `check-gating` |
 | static IR drop, 1.2 mW on each SRAM | at most 3% | VDD 1.48%, VSS 1.23% (estimate) | VDD 1.48%, VSS 1.23% (estimate) | VDD 1.53%, VSS 1.29% (estimate) | sign-off ir |
 | spare cells | 3% of cell area, every point within 40 um | 3.51%, 36.0 um | 3.51%, 36.0 um (31 of them now used) | 3.55%, 35.8 um | `check-spares` |
-| write interval | at most 10 cycles | 8.0 (mixed), 10.0 (writes alone at one every 10 cycles) | 8.0 (mixed), 10.0 | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
-| read response interval | at most 10 cycles | 8.0 (mixed), 10.0 (reads alone at one every 10 cycles, 200-cycle partner) | 8.0 (mixed), 10.0 | 8.0 (mixed), 10.0 | bench `test=workload`, `test=refill` |
+| write interval | at most 10 cycles | 8.0 (a write and a read in turn, offered as fast as the block takes them), 10.0 (writes alone at one every 10 cycles) | 8.0 (in turn), 10.0 | 8.0 (in turn), 10.0 | bench `test=workload`, `test=refill` |
+| read response interval | at most 10 cycles | 8.0 (a write and a read in turn, offered as fast as the block takes them), 10.0 (reads alone at one every 10 cycles, 200-cycle partner) | 8.0 (in turn), 10.0 | 8.0 (in turn), 10.0 | bench `test=workload`, `test=refill` |
 | response latency | at most 5 cycles | 5 | 5 | 5 | bench `test=workload` |
 | bench runs (testbench 1.1) | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
 | gate-level runs | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
