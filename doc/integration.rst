@@ -257,7 +257,7 @@ The check was run on two bad copies of an earlier A0 func file, and both failed.
 Stepping A1
 -----------
 
-Stepping A1 is a metal-only change of the routed A0 with the two changes of the specification's section "Stepping A1": the stale-pad guard and the keystream prefetch.
+Stepping A1 is a metal-only change of the routed A0 with the changes of the specification's section "Stepping A1": the stale-pad guard with the order of a stale response's beats, and the keystream prefetch.
 Only spare cells get new connections, and no cell is added, moved, resized or removed, fill included.
 The ECO stage's ``6_final.odb`` and ``6_final.def`` in ``build/flow/results/asap7/georgette_ide/eco/`` are A1's frozen start, and A1's sign-off configuration (``signoff/georgette_ide_a1.toml``) compares A1 with that DEF.
 
@@ -280,7 +280,7 @@ Building A1
    * - ``make a1-check-own``
      - every own check on A1, the probe runs of the A1 bench (``make a1-probe``) and the comparison with A0 (``make a1-frozen``)
 
-``flow/a1_eco.tcl`` finds both hooks by query, rewires the spares (``flow/a1_stale_guard.tcl``, ``flow/a1_prefetch.tcl``), destroys the wires of every net whose pins changed, and routes those nets again with an incremental global route and the detailed router.
+``flow/a1_eco.tcl`` finds the hooks by query, rewires the spares (``flow/a1_stale_guard.tcl``, ``flow/a1_prefetch.tcl``, ``flow/a1_stale_order.tcl``), destroys the wires of every net whose pins changed, and routes those nets again with an incremental global route and the detailed router.
 During the detailed route every clock net's wire is held as fixed special wiring and attached again afterwards (``flow/a1_hold_clocks.tcl``), and the whole die is then checked for rule violations.
 It then extracts the wires, times the new paths at SS and FF, and fails if the router leaves a violation or any new path misses.
 ``flow/a1_checks.tcl`` evaluates the new stale flag through the spare gates on 296 words against ``stored_hold != received_hold`` and checks that a spare holds the prefetch input at 1.
@@ -297,6 +297,13 @@ The prefetch tie ``u_pad.u_prefetch_tie.u_cell`` is ANDed with ``fifo_nonempty``
 A1 takes its net off the tie and drives it from a spare inverter, whose input then comes from the old tie, so the enable takes ``fifo_nonempty``.
 The tie is kept on a net because a cell with no pin connected counts as removed at sign-off.
 The inverter is the free one nearest the gate that the tie drives.
+
+The response order (``flow/a1_stale_order.tcl``) changes four places of A0's netlist, each named there and checked against the registers that its logic reads before it is used.
+The head entry's check (``_064224_``, ``checked`` of the head slot) goes through a spare OR2 with the head slot's stale bit, which spare gates read again from the registers beside the check queue, so that a stale last beat leaves on its verdict.
+The first beat select (``net4777``) goes through a spare AND2 with the inverse of the four stale flags, which are spare flops of cluster 13 beside the select's loads; the cluster's spare clock gate has its enable driven high from a spare inverter.
+Each flag is set from the stale flag at its slot's push, cleared at its slot's pop and cleared by the reset.
+The stand-in register ``u_rsp.u_stale_guard.stale_stand_in`` notes an entry that left before its GHASH result, and the credit return (``_063882_``, its inverse) goes through a spare OR2 with it, so that no receive credit is returned meanwhile.
+The stand-in's tie cell moves to the spare NAND2 that inverts the head check.
 
 Spares, distances and slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

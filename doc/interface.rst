@@ -311,6 +311,10 @@ The fabric tells them apart by the source, transaction and beat fields.
 The first beat of a read goes straight to the output when the output can take it in that cycle (see Latency and throughput).
 Every other read beat, and a first beat that finds a beat held on the output, waits in one queue, and the queued beats leave in the order in which they entered it.
 A last beat leaves only with its verdict, and the beats behind it wait for it.
+
+In stepping A1 a STALE verdict is known from cycle 5 after the header, because STALE outranks a failed tag check, so the last beat of a STALE response does not wait for its tag check.
+From cycle 6 after the header of a STALE response until the cycle in which its last beat is on the output, the first beat of every response with the same tag, the STALE response's own included, joins the queue instead of going straight to the output.
+Every beat of a STALE response therefore leaves before any beat of a later response to the same read, and responses with other tags are not held.
 A one-beat response takes the output only when the output is empty and no queued read beat can leave.
 One-beat responses leave in the order of their requests.
 
@@ -361,6 +365,8 @@ The block holds a receive buffer of 16 flits.
 After ``rst_core_n`` it returns 16 credits, one a cycle, and then one credit for each flit that it has finished with.
 A flit is finished with once its GHASH step has read it and its plaintext beat has left the decryptor (a header flit once it has been decoded).
 The block also holds credits back so that no more than four responses are between their header and the end of their tag check, which is the depth of its check queue.
+In stepping A1 the last beat of a STALE response can leave before its tag check ends.
+``link_rx_credit`` then stays low from the cycle after that beat is first on the output until the cycle after the last such check ends, and the credits owed meanwhile go back after it.
 At the required rate of one response every 10 cycles this never slows the link, since a check ends 13 cycles after its header when no earlier check is pending and takes the GHASH unit 8 cycles.
 
 .. list-table:: Response header flit
@@ -519,7 +525,7 @@ A write is never dropped once its header flit has left.
 
 A response whose tag check fails is delivered with poison and status TAG_FAIL on its last beat, and its tag is freed as usual.
 In stepping A1, a response for a PENDING tag whose sequence differs from the tag's stored sequence is delivered with poison and status STALE, and the tag returns to PENDING four cycles after the header instead of being freed.
-The later, matching response for the same tag is then accepted as usual.
+The later, matching response for the same tag is then accepted as usual, and every beat of the STALE response, its poisoned last beat included, leaves before any beat of the matching one.
 
 Configuration
 -------------
@@ -631,6 +637,8 @@ Latency and throughput
 
 The first plaintext beat of a response leaves on ``fab_rsp_data`` at most 5 cycles after its header is on ``link_rx_flit`` (header in cycle 0, beat valid in cycle 5), whenever the fabric output was not held in cycle 4 (a beat on it with ``fab_rsp_ready`` low), the previous response's data flits arrived without gaps, and its own first data flit C1 was on ``link_rx_flit`` in cycle 1.
 A later C1 delays the first beat by as many cycles.
+In stepping A1 a first beat also misses cycle 5 while it waits behind a STALE response with the same tag (Fabric response channel).
+With gapless data flits and ``fab_rsp_ready`` high, a STALE response's last beat is on the output in cycle 9, so a response whose header follows it in cycle 5 still has its first beat on the output in its own cycle 5.
 With no back-pressure the block accepts a 64-byte write every 10 cycles and delivers a 64-byte read response every 10 cycles, sustained, both at once.
 
 Under back-pressure the fabric output loses no cycle.
@@ -717,5 +725,5 @@ Scan
 In shift mode ``scan_en`` is 1, both clocks run at 10 ns and every clock gate is held open.
 There are 32 chains: chains 0 to 27 hold up to 578 ``clk_core`` flops each, and chains 28 to 31 hold 607 ``clk_ks`` flops each.
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer.
-The SRAM macros are not in the chains, and neither is the register that holds the stale flag low in A0 (``u_rsp.u_stale_guard.stale_stand_in``), whose output net stepping A1 drives from spare gates.
+The SRAM macros are not in the chains, and neither is the register that holds the stale flag low in A0 (``u_rsp.u_stale_guard.stale_stand_in``), which stepping A1 takes over for the response order, nor the spare flops that stepping A1 uses.
 In functional mode ``scan_en`` must be 0.

@@ -314,7 +314,7 @@ The tag state memory is two ``sram_128x64`` selected by ``tag[0]``.
 A response read goes first; an allocation write waits a cycle, and ``reserve_read`` for that tag is then acted on a cycle later.
 In stepping A1 the stale check compares the response's sequence with the stored sequence, both registered in ``rsp_stale_guard``.
 In A0 the stale flag into each check queue entry is driven by the inverted output of ``stale_stand_in``, a register of ``rsp_stale_guard`` that loads 1 on every edge, so the flag is low from the first edge, and the logic behind it is kept and timed.
-The stand-in has no reset, is unknown until the first edge of the decryptor's gated clock, and is left out of the scan chains, because A1 drives its output net from spare gates.
+The stand-in has no reset, is unknown until the first edge of the decryptor's gated clock, and is left out of the scan chains, because A1 drives the flag from spare gates and takes the register over for the response order (see Response decryptor).
 
 Response decryptor
 ------------------
@@ -332,6 +332,9 @@ The check queue holds 4 entries: received tag XOR mask, source, transaction, tag
 The response multiplier runs the eight steps of each response in arrival order; its result plus ``L*H`` is compared with the check queue head.
 The last beat of a response waits in the beat queue until its check is done.
 The output takes a first beat before a queued beat, and a queued beat before a one-beat response.
+In stepping A1 the head entry's verdict is ready at once when it is stale, and the check queue keeps a stale flag for each entry, set at its push and cleared when it leaves.
+A second set of flags, registered a cycle ahead, marks the flagged entries whose tag is the current response's (``context_tag``), and while any of those is set, a first beat goes into the beat queue instead of to the output.
+A register notes that an entry has left before its GHASH result, so that the check pointer is behind the head pointer, and the credit unit returns no credit while it is set.
 
 The same multiplier computes the key schedule on ``key_sched_start``: ``H^2 = H*H``, ``H^3 = H^2*H``, ``H^4 = H^3*H``, ``H^5 = H^4*H`` and ``L*H``.
 No response is in flight then, by the HASH_KEY rule.

@@ -351,7 +351,7 @@ No smaller digit meets the write rate, so the count cannot be brought nearer 48,
 Stepping A1
 -----------
 
-A0 already carries what the two changes of A1 need, so that A1 rewires only spare cells in M1 and above.
+A0 already carries what the first two changes of A1 need, so that A1 rewires only spare cells in M1 and above.
 
 The stale-pad guard poisons a response whose sequence differs from its tag's stored sequence and returns the tag to PENDING instead of freeing it.
 In A0 each check queue entry has a stale bit that reaches the poison and tag-state logic, driven by a stand-in register that holds the flag low (``stale_stand_in``).
@@ -364,5 +364,13 @@ The tag returns to PENDING four cycles after the header, before another header f
 
 The keystream prefetch keeps the pad store's root clock gate open while the keystream FIFO holds pads.
 The gate's enable has an input that ANDs a tie-low cell with the FIFO's non-empty flag in A0, and A1 drives the tie's net high from a spare inverter.
+
+The stale response and the later matching one answer the same read with the same source and transaction, so A1 also keeps their beats apart on the fabric.
+A stale verdict needs no tag check, because STALE outranks a failed one, so the stale response's last beat leaves on it, and the matching response that follows directly still meets cycle 5.
+While a stale response is in the check queue, a first beat with the same tag joins the beat queue instead of going straight to the output, so that it cannot pass the stale response's beats, while responses with other tags keep cycle 5.
+Four spare flops flag the stale entries of the check queue, set with the entry's push and cleared when it leaves, and four more hold each flag ANDed with a compare of the entry's tag with the current response's, a cycle ahead of the first beat that reads them.
+An entry that leaves before its GHASH result frees its slot before that result comes, so the stand-in register, which A1 no longer needs for the flag, notes that state, and the receive credits are held until the last such result has come.
+No response can then take the slot first, since the four responses that the credits allow are all in the block.
+This part takes 116 spare gates and eight spare flops, and three of A0's nets (the head entry's check, the first beat select and the credit return) each get one spare gate in front of their loads.
 
 Spare clusters stand beside the stale flag's loads and beside the pad store root gate, and elsewhere so that no point of the core is more than 40 um from one.

@@ -48,7 +48,7 @@ proc evaluate {net values} {
   return [expr [dict get $::spare_logic $master]]
 }
 
-# Check that the prefetch tie drives only its spare inverter and the stale stand-in register is off its net
+# Check that the prefetch tie drives only its spare inverter and the stale stand-in register holds the left-unchecked state
 set tie [$block findInst u_pad.u_prefetch_tie.u_cell]
 if {$tie eq "NULL"} {
   lappend failures "tie cell u_pad.u_prefetch_tie.u_cell is missing"
@@ -66,8 +66,8 @@ if {$stand_in eq ""} {
   lappend failures "the stale stand-in register is missing"
 } else {
   set output [[$block findInst [get_full_name $stand_in]] findITerm QN]
-  if {[$output getNet] ne "NULL"} {
-    lappend failures "the stale stand-in register still drives [[$output getNet] getName]"
+  if {[$output getNet] eq "NULL" || [[$output getNet] getName] ne "u_rsp.u_check_queue.a1_left_unchecked"} {
+    lappend failures "the stale stand-in register should drive u_rsp.u_check_queue.a1_left_unchecked alone"
   }
 }
 

@@ -171,6 +171,7 @@ global_route -start_incremental
 set spares_used {}
 source [file join [file dirname [info script]] a1_stale_guard.tcl]
 source [file join [file dirname [info script]] a1_prefetch.tcl]
+source [file join [file dirname [info script]] a1_stale_order.tcl]
 puts "A1: [llength $spares_used] spare cells used:\
   [join [lmap inst $spares_used {format "%s (%s)" [$inst getName] [string map {_ASAP7_75t_R {}} [[$inst getMaster] getName]]}] {, }]"
 
@@ -276,8 +277,11 @@ set received_nets [lsort -unique [lmap key [array names hold_net received,*] {$h
 set buffered_nets [lsort -unique [lmap key [array names compare_input stored,*] {
   if {$compare_input($key) ne $hold_net($key)} { $compare_input($key) getName } else { continue }
 }]]
+set order_nets [lmap name $logic_nets {
+  if {[string match *.a1_* $name] && ![string match u_rsp.u_stale_guard.* $name]} { set name } else { continue }
+}]
 set compare_nets [lmap name $logic_nets {
-  if {$name in [concat $stored_nets $received_nets $buffered_nets [$stale_net getName] [$prefetch_net getName]]} {
+  if {$name in [concat $stored_nets $received_nets $buffered_nets $order_nets [$stale_net getName] [$prefetch_net getName]]} {
     continue
   } else {
     set name
@@ -289,6 +293,7 @@ puts "A1 wire: received_hold outputs [total_length $received_nets]"
 puts "A1 wire: comparator [total_length $compare_nets]"
 puts "A1 wire: stale flag [total_length [list [$stale_net getName]]]"
 puts "A1 wire: prefetch input [total_length [list [$prefetch_net getName]]]"
+puts "A1 wire: stale order [total_length $order_nets]"
 
 # Extract the routed wires for both corners
 define_process_corner -ext_model_index 0 X
@@ -330,10 +335,20 @@ if {[llength $flop_pins] + [llength $gate_pins] != [llength $stale_loads]} {
   error "A1: found [llength $flop_pins] flop and [llength $gate_pins] gate pins for [llength $stale_loads] stale loads"
 }
 set prefetch_output [get_pins -of_objects [get_nets [$gate_output getName]] -filter "direction == output"]
+proc driver_output {net} {
+  return [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+}
+set left_input [get_pins [string map {\\ {}} [$left_register getName]]/D]
 set path_groups [list \
   "sequence registers to stale flops" [list -to $flop_pins] \
   "sequence registers through the AND2" [list -through $gate_pins] \
-  "fifo_nonempty to the root gate enable" [list -through $prefetch_output]]
+  "fifo_nonempty to the root gate enable" [list -through $prefetch_output] \
+  "stale window to the first beat select" [list -through [driver_output $first_selected]] \
+  "head verdict" [list -through [driver_output $verdict]] \
+  "left-unchecked register input" [list -to $left_input] \
+  "left-unchecked register to the credit hold" [list -through [driver_output $credit_held]] \
+  "stale flag inputs" [list -to [lmap slot {0 1 2 3} {get_pins [$flop($slot) getName]/D}]] \
+  "tag match inputs" [list -to [lmap slot {0 1 2 3} {get_pins [$match_flop($slot) getName]/D}]]]
 set misses 0
 foreach {label selection} $path_groups {
   set figures {}
