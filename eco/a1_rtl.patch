@@ -28,10 +28,18 @@ index 12f095c..d7510a5 100644
  
    clock_gate u_root_gate (
 diff --git a/rtl/rsp_check_queue.sv b/rtl/rsp_check_queue.sv
-index d4c3c23..5b7c2e7 100644
+index d4c3c23..b52780d 100644
 --- a/rtl/rsp_check_queue.sv
 +++ b/rtl/rsp_check_queue.sv
-@@ -12,11 +12,14 @@ module rsp_check_queue (
+@@ -2,6 +2,7 @@
+ 
+ module rsp_check_queue (
+   input  logic        clk,
++  input  logic        clk_free,
+   input  logic        rst_n,
+   input  logic        push,
+   input  logic [95:0] push_masked_tag,
+@@ -12,11 +13,14 @@ module rsp_check_queue (
    input  logic        result_valid,
    input  logic [95:0] result_tag,
    input  logic        pop,
@@ -47,12 +55,14 @@ index d4c3c23..5b7c2e7 100644
    output logic [2:0]  count
  );
  
-@@ -95,8 +98,66 @@ module rsp_check_queue (
+@@ -95,8 +99,68 @@ module rsp_check_queue (
      end
    end
  
 -  // Give the verdict of the oldest response
 +  // Flag the stale entries in the queue
++  // The flags and their tag matches sit in spare flops of stepping A1, whose clock gate is held
++  // open, so they take the free-running clock.
 +  logic [3:0] stale_waiting;
 +  logic [3:0] stale_waiting_next;
 +
@@ -66,7 +76,7 @@ index d4c3c23..5b7c2e7 100644
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge clk_free) begin
 +    if (!rst_n) begin
 +      stale_waiting <= '0;
 +    end else begin
@@ -79,7 +89,7 @@ index d4c3c23..5b7c2e7 100644
 +  // entry pushed in that cycle is not written yet, so that entry counts from the next cycle.
 +  logic [3:0] stale_match;
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge clk_free) begin
 +    if (!rst_n) begin
 +      stale_match <= '0;
 +    end else begin
@@ -115,7 +125,7 @@ index d4c3c23..5b7c2e7 100644
    assign head_tag = tag[head_pointer];
    assign head_stale = stale[head_pointer];
    assign head_poison = stale[head_pointer] | link_error[head_pointer] | disabled[head_pointer] | tag_fail[head_pointer];
-@@ -115,8 +176,37 @@ module rsp_check_queue (
+@@ -115,8 +179,37 @@ module rsp_check_queue (
      end
    end
  
@@ -186,10 +196,10 @@ index e2bba2a..7ad0f96 100644
  
    allowance_bounded: assert property (@(posedge clk) disable iff (!rst_n) allowance <= 5'd24);
 diff --git a/rtl/rsp_decryptor.sv b/rtl/rsp_decryptor.sv
-index 22313e5..807b0b6 100644
+index 22313e5..32b273b 100644
 --- a/rtl/rsp_decryptor.sv
 +++ b/rtl/rsp_decryptor.sv
-@@ -304,11 +304,13 @@ module rsp_decryptor (
+@@ -304,15 +304,18 @@ module rsp_decryptor (
  
    // Check queue
    logic       check_pop;
@@ -204,7 +214,12 @@ index 22313e5..807b0b6 100644
    logic [2:0] check_count;
  
    rsp_check_queue u_check_queue (
-@@ -323,11 +325,14 @@ module rsp_decryptor (
+     .clk             (clk_unit),
++    .clk_free        (clk_core),
+     .rst_n           (rst_core_n),
+     .push            (lookup_stage4),
+     .push_masked_tag (context_received_tag ^ tag_mask),
+@@ -323,11 +326,14 @@ module rsp_decryptor (
      .result_valid    (check_valid),
      .result_tag      (check_tag),
      .pop             (check_pop),
@@ -220,7 +235,7 @@ index 22313e5..807b0b6 100644
      .count           (check_count)
    );
  
-@@ -365,10 +370,12 @@ module rsp_decryptor (
+@@ -365,10 +371,12 @@ module rsp_decryptor (
    assign head_fields = queue_head[147:128];
    assign head_data = queue_head[127:0];
    assign head_last = head_beat == LAST_BEAT;
@@ -234,7 +249,7 @@ index 22313e5..807b0b6 100644
    // One-beat responses take an empty output register, so their handshake never waits on the
    // fabric ready input.
    logic output_valid;
-@@ -377,9 +384,9 @@ module rsp_decryptor (
+@@ -377,9 +385,9 @@ module rsp_decryptor (
    logic select_onebeat;
    logic output_load;
  
@@ -247,7 +262,7 @@ index 22313e5..807b0b6 100644
    assign output_load = !output_valid || fab_rsp_ready;
  
    assign queue_push = xor_valid && !(select_first && output_load);
-@@ -542,6 +549,7 @@ module rsp_decryptor (
+@@ -542,6 +550,7 @@ module rsp_decryptor (
      .output_done     (taken && taken_read),
      .output_id       (taken_id),
      .responses_freed ({1'b0, dropped} + {1'b0, response_left}),
@@ -255,7 +270,7 @@ index 22313e5..807b0b6 100644
      .credit_return   (credit_return),
      .busy            (credit_busy)
    );
-@@ -576,6 +584,6 @@ module rsp_decryptor (
+@@ -576,6 +585,6 @@ module rsp_decryptor (
    flit_one_in_cycle_4: assert property (@(posedge clk_core) disable iff (!rst_core_n) lookup_stage3 && wait_valid && wait_beat == 2'd0 |=> lookup_stage4 && xor_first);
    responses_bounded: assert property (@(posedge clk_core) disable iff (!rst_core_n) responses_held <= 3'd4);
    check_entries_held: assert property (@(posedge clk_core) disable iff (!rst_core_n) {1'b0, check_count} + {3'b0, lookup_stage2} + {3'b0, lookup_stage3} + {3'b0, lookup_stage4} <= {1'b0, responses_held});

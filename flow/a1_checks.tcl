@@ -66,8 +66,8 @@ if {$stand_in eq ""} {
   lappend failures "the stale stand-in register is missing"
 } else {
   set output [[$block findInst [get_full_name $stand_in]] findITerm QN]
-  if {[$output getNet] eq "NULL" || [[$output getNet] getName] ne "u_rsp.u_check_queue.a1_left_unchecked"} {
-    lappend failures "the stale stand-in register should drive u_rsp.u_check_queue.a1_left_unchecked alone"
+  if {[$output getNet] eq "NULL" || [[$output getNet] getName] ne "u_rsp.u_check_queue.left_unchecked"} {
+    lappend failures "the stale stand-in register should drive u_rsp.u_check_queue.left_unchecked alone"
   }
 }
 

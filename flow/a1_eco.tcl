@@ -278,7 +278,8 @@ set buffered_nets [lsort -unique [lmap key [array names compare_input stored,*] 
   if {$compare_input($key) ne $hold_net($key)} { $compare_input($key) getName } else { continue }
 }]]
 set order_nets [lmap name $logic_nets {
-  if {[string match *.a1_* $name] && ![string match u_rsp.u_stale_guard.* $name]} { set name } else { continue }
+  if {([string match *.a1_* $name] && ![string match u_rsp.u_stale_guard.* $name])
+      || [regexp {u_check_queue\.(stale_waiting|stale_match|left_unchecked)} $name]} { set name } else { continue }
 }]
 set compare_nets [lmap name $logic_nets {
   if {$name in [concat $stored_nets $received_nets $buffered_nets $order_nets [$stale_net getName] [$prefetch_net getName]]} {

@@ -174,6 +174,9 @@ set verdict [spare_gate $verdict_cluster OR2x2 [list $head_checked $head_stale] 
 reconnect [lindex $checked_loads 0] $verdict
 puts "A1 stale order: head verdict in spare cluster $verdict_cluster"
 
+# The new registers' output nets take the names of the patched RTL's registers, whose values
+# they carry, so that sign-off can pair the spare flops with them.
+
 # Turn the stand-in register into the left-unchecked register
 # It holds the complement of the next state, so QN gives the state itself. Its tie cell moves to
 # the NAND2 that inverts the head check, which stands beside the head verdict's OR2 so that the
@@ -181,7 +184,7 @@ puts "A1 stale order: head verdict in spare cluster $verdict_cluster"
 # decodes, which leaves the head pointer's own outputs to the head check.
 set left_register $stand_in
 set left_tie_net [[$left_register findITerm D] getNet]
-set left [odb::dbNet_create $block $queue.a1_left_unchecked]
+set left [odb::dbNet_create $block $queue.left_unchecked]
 reconnect [$left_register findITerm QN] $left
 reconnect [$left_register findITerm D] NULL
 set head_unchecked [spare_gate $verdict_cluster NAND2x1 [list $head_checked $left_tie_net] $queue.a1_head_unchecked]
@@ -238,7 +241,7 @@ set stale_kept [spare_gate $stale_flag_cluster AND2x2 [list $stale_flag $reset_l
 foreach slot {0 1 2 3} push_low_name {net4398 net4553 net4406 net11234} {
   set push_low [known_net $push_low_name [concat $tail_registers u_rsp.lookup_stage4]]
   set flop($slot) [take_spare $flag_cluster SDFHx1]
-  set flag($slot) [odb::dbNet_create $block $queue.a1_stale_waiting_$slot]
+  set flag($slot) [odb::dbNet_create $block "$queue.stale_waiting\[$slot\]"]
   reconnect [$flop($slot) findITerm QN] $flag($slot)
   set kept [spare_gate $flag_cluster NAND3x1 [list $flag($slot) $reset_low $push_low] $queue.a1_stale_kept_n_$slot]
   set set_low [spare_gate $flag_cluster NAND2x1 [list $push_at($slot) $stale_kept] $queue.a1_stale_set_n_$slot]
@@ -303,7 +306,7 @@ foreach slot {0 1 2 3} {
 # Flag the stale entries of the current tag
 foreach slot {0 1 2 3} {
   set match_flop($slot) [take_spare $flag_cluster SDFHx1]
-  set matched($slot) [odb::dbNet_create $block $queue.a1_stale_match_$slot]
+  set matched($slot) [odb::dbNet_create $block "$queue.stale_match\[$slot\]"]
   reconnect [$match_flop($slot) findITerm QN] $matched($slot)
   reconnect [$match_flop($slot) findITerm D] NULL
   spare_gate $flag_cluster OR2x2 [list $flag_next_low($slot) $match_low($slot)] $queue.a1_stale_match_next_n_$slot
