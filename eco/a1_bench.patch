@@ -25,7 +25,7 @@ diff -ruN a/design.json b/design.json
 +      "+test=workload +stepping=a1",
 +      "+test=random +seed=1 +last_seed=2 +stepping=a1",
 +      "+test=random +seed=3 +last_seed=4 +stepping=a1",
-+      "+test=errors +seed=1 +last_seed=2 +stepping=a1",
++      "+test=errors +seed=1 +last_seed=2 +stepping=a1 +then=stale_order",
 +      "+test=config +stepping=a1",
 +      "+test=duplicates +stepping=a1 +then=stale",
 +      "+test=waitlimit +stepping=a1",
@@ -207,12 +207,13 @@ diff -ruN a/tb/georgette_ide_tb.sv b/tb/georgette_ide_tb.sv
      $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
      void'(check_gcm_vectors());
      case (test_name)
-@@ -2158,8 +2161,19 @@
+@@ -2158,8 +2161,21 @@
        "idle": test_idle();
        "refill": test_refill();
        "protocol": test_protocol();
 +      "stale": test_stale(1);
 +      "prefetch": test_prefetch(1);
++      "stale_order": test_stale_order(1);
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
 +
@@ -221,6 +222,7 @@ diff -ruN a/tb/georgette_ide_tb.sv b/tb/georgette_ide_tb.sv
 +      case (then_name)
 +        "stale": test_stale(0);
 +        "prefetch": test_prefetch(0);
++        "stale_order": test_stale_order(0);
 +        default: report_error($sformatf("unknown test %s", then_name));
 +      endcase
 +    end
@@ -302,7 +304,15 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        if (active.exists(read.request.identity()))
          report_error("bench: two responses in flight with one source and transaction");
        active[read.request.identity()] = expect_rsp;
-@@ -1581,6 +1595,7 @@
+@@ -1522,6 +1536,7 @@
+         if (first_index >= 0) begin
+           first = output_order[first_index];
+           first_due = !output_held && first.after_gapless && first.flit_cycle[0] == first.header_cycle + 1;
++          if (stale_queue_open(first)) first_due = 0;
+         end
+         oldest = null;
+         oldest_shown = 0;
+@@ -1581,6 +1596,7 @@
        poison = header[23];
        status = header[27:24];
        if (header[63:28] != 0) report_error($sformatf("fabric response reserved bits in header %016h", header));
@@ -310,7 +320,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        if (active.exists(identity)) begin
          read_expect expect_rsp;
          read_record read;
-@@ -1613,18 +1628,40 @@
+@@ -1613,18 +1629,60 @@
          responses_in_flight--;
          responses_checked++;
          last_read_done = core_cycle;
@@ -329,19 +339,32 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
        onebeat_check(header, data);
      endfunction
  
-+    // A beat of a stale response, told apart from a later response with the same source and
-+    // transaction by its beat index, data and verdict. Its tag is left as it is.
++    // A beat of a stale response. The oldest stale response of a read owns every beat with the
++    // read's source and transaction until its last beat has left, so a later response of the
++    // read may not cut into it. Its tag is left as it is.
 +    function bit stale_beat(bit [15:0] identity, bit [1:0] beat, bit last, bit poison, bit [3:0] status, block_t data);
 +      foreach (stale_active[i]) begin
 +        read_expect expect_rsp;
 +        expect_rsp = stale_active[i];
-+        if (expect_rsp.read.request.identity() != identity || expect_rsp.next_beat != beat || expect_rsp.data[beat] != data) continue;
++        if (expect_rsp.read.request.identity() != identity) continue;
++        if (beat != expect_rsp.next_beat) begin
++          report_error($sformatf("read %s tag %0d beat %0d left before beat %0d of its stale response",
++                                 expect_rsp.read.request.describe(), expect_rsp.read.tag, beat, expect_rsp.next_beat));
++          return 0;
++        end
++        if (data != expect_rsp.data[beat])
++          report_error($sformatf("read %s stale beat %0d data %032h, expected %032h",
++                                 expect_rsp.read.request.describe(), beat, data, expect_rsp.data[beat]));
 +        if (beat != 3) begin
-+          if (last || poison || status != 0) continue;
++          if (last || poison || status != 0)
++            report_error($sformatf("read %s stale beat %0d last %0d poison %0d status %0d",
++                                   expect_rsp.read.request.describe(), beat, last, poison, status));
 +          expect_rsp.next_beat = beat + 1;
 +          return 1;
 +        end
-+        if (!last || !poison || status != ST_STALE) continue;
++        if (!last || !poison || status != ST_STALE)
++          report_error($sformatf("read %s tag %0d stale last beat: last %0d poison %0d status %0d, expected status %0d",
++                                 expect_rsp.read.request.describe(), expect_rsp.read.tag, last, poison, status, ST_STALE));
 +        expect_rsp.finished = 1;
 +        count_seen(CNT_RESPONSES_POISONED, core_cycle);
 +        count_possible[CNT_RESPONSES_OK]--;
@@ -355,10 +378,17 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
 +      return 0;
 +    endfunction
 +
++    // Another stale response, accepted 5 cycles ago or earlier and with its last beat still to
++    // leave, sends every first beat through the beat queue, so none is due in its cycle 5
++    function bit stale_queue_open(read_expect first);
++      foreach (stale_active[i]) if (stale_active[i] != first && stale_active[i].header_cycle + 5 <= core_cycle) return 1;
++      return 0;
++    endfunction
++
      function void onebeat_check(bit [63:0] header, block_t data);
        onebeat_expect expect_beat;
        fabric_request request;
-@@ -1749,7 +1786,7 @@
+@@ -1749,7 +1807,7 @@
  
      // Nothing expected and nothing in flight
      function bit idle();
@@ -370,7 +400,7 @@ diff -ruN a/tb/model/georgette_model.sv b/tb/model/georgette_model.sv
 diff -ruN a/tb/stale_tests.svh b/tb/stale_tests.svh
 --- a/tb/stale_tests.svh
 +++ b/tb/stale_tests.svh
-@@ -0,0 +1,323 @@
+@@ -0,0 +1,582 @@
 +// Stepping A1 tests
 +
 +  // Set while the probe bench is to take figures of the pad store gate
@@ -693,4 +723,263 @@ diff -ruN a/tb/stale_tests.svh b/tb/stale_tests.svh
 +    wait_quiet();
 +    check_registers(1);
 +    keystream.auto_fill = 1;
++  endtask
++
++  // Beat order of a stale response and the matching response behind it
++  // Cycles are counted from the stale response's header on link_rx_flit.
++
++  // Data flit offsets from a response header: gapless, first flit late, gaps inside, last flit late, one gap
++  int flit_patterns [5][4] = '{'{1, 2, 3, 4}, '{2, 3, 4, 5}, '{1, 3, 4, 6}, '{1, 2, 3, 6}, '{1, 2, 4, 5}};
++
++  // Fabric stalls, first cycle and length: none, over beats 1 and 2, over the last beat, from cycle 4
++  int stall_windows [4][2] = '{'{0, 0}, '{6, 3}, '{8, 4}, '{4, 3}};
++
++  // Beats taken on the fabric while order_watch is set
++  bit order_watch = 0;
++  longint order_cycles[$];
++  bit [63:0] order_headers[$];
++  block_t order_data[$];
++
++  int order_cases;
++  int order_misses;
++  int order_timed;
++  int order_ahead_cases;
++  int order_ahead_waiting;
++
++  always @(negedge clk_core) begin
++    if (order_watch && fab_rsp_valid === 1'b1 && fab_rsp_ready === 1'b1) begin
++      order_cycles.push_back(core_cycle);
++      order_headers.push_back(fab_rsp_header);
++      order_data.push_back(fab_rsp_data);
++    end
++  end
++
++  // Beats of one source and transaction, as beat@cycle, p for poison
++  function automatic string order_text(bit [15:0] identity, longint origin);
++    string text;
++    text = "";
++    foreach (order_headers[i]) begin
++      if ({order_headers[i][11:4], order_headers[i][19:12]} != identity) continue;
++      text = {text, $sformatf("%s%0d%s@%0d", text.len() > 0 ? " " : "", order_headers[i][21:20],
++                              order_headers[i][23] ? "p" : "", order_cycles[i] - origin)};
++    end
++    return text;
++  endfunction
++
++  // Cycle of the n-th beat of a source and transaction, or -1
++  function automatic longint order_cycle(bit [15:0] identity, int n);
++    int count;
++    count = 0;
++    foreach (order_headers[i]) begin
++      if ({order_headers[i][11:4], order_headers[i][19:12]} != identity) continue;
++      if (count == n) return order_cycles[i];
++      count++;
++    end
++    return -1;
++  endfunction
++
++  // The beats of a source and transaction are whole responses in beat order: with stale set, the
++  // stale response (last beat poisoned, STALE) and then the matching one, else one response
++  function automatic bit order_kept(bit [15:0] identity, line_t data, bit stale);
++    int count;
++    count = 0;
++    foreach (order_headers[i]) begin
++      bit [63:0] header;
++      bit [1:0] beat;
++      bit poisoned;
++      header = order_headers[i];
++      if ({header[11:4], header[19:12]} != identity) continue;
++      beat = 2'(count);
++      poisoned = stale && count == 3;
++      count++;
++      if (count > (stale ? 8 : 4)) return 0;
++      if (header[3:0] != OP_READ || header[21:20] != beat || header[22] != (beat == 3) || header[23] != poisoned) return 0;
++      if (header[27:24] != (poisoned ? ST_STALE : ST_OK) || order_data[i] != data[beat]) return 0;
++    end
++    return count == (stale ? 8 : 4);
++  endfunction
++
++  // One case: the stale response, its matching response spacing cycles behind, and with ahead set
++  // another read's response before them (1: header in cycle -5, 2: in cycle -6 with its last flit in -1)
++  task automatic stale_order_case(int spacing, int stale_pattern, int matching_pattern, int stall, int ahead);
++    read_record other;
++    read_record read;
++    response_packet valid;
++    response_packet stale;
++    response_packet packet;
++    longint when[$];
++    longint origin;
++    longint stall_from;
++    longint stall_to;
++    longint stale_last;
++    longint matching_first;
++    int total;
++    int sent;
++    int waited;
++    bit kept;
++    string setting;
++    string text;
++    order_cases++;
++    setting = $sformatf("spacing %0d, flits %0d %0d %0d %0d and %0d %0d %0d %0d, ", spacing,
++                        flit_patterns[stale_pattern][0], flit_patterns[stale_pattern][1], flit_patterns[stale_pattern][2], flit_patterns[stale_pattern][3],
++                        flit_patterns[matching_pattern][0], flit_patterns[matching_pattern][1], flit_patterns[matching_pattern][2], flit_patterns[matching_pattern][3]);
++    setting = {setting, stall_windows[stall][1] > 0
++               ? $sformatf("ready low %0d to %0d", stall_windows[stall][0], stall_windows[stall][0] + stall_windows[stall][1] - 1)
++               : "ready high", ahead == 0 ? "" : ahead == 1 ? ", read ahead from -5" : ", read ahead from -6"};
++
++    // Take the reads out of the partner's schedule, the one ahead first
++    other = null;
++    if (ahead > 0) begin
++      held_read(other);
++      if (other == null) return;
++    end
++    held_read(read);
++    if (read == null) return;
++    valid = partner.make_response(read, FAULT_NONE);
++    stale = with_sequence(valid, read.sequence_number ^ (16'h1 << (order_cases % 16)));
++
++    // Start with every receive credit at the partner, so no flit waits for one
++    waited = 0;
++    while (partner.rx_credits < RX_BUFFER_FLITS && waited < 200) begin
++      cycles(1);
++      waited++;
++    end
++    if (partner.rx_credits < RX_BUFFER_FLITS)
++      report_error($sformatf("stale order case %0d: link partner holds %0d receive credits before the case", order_cases, partner.rx_credits));
++
++    // Queue the packets with the cycle of each flit
++    origin = core_cycle + 2 + (ahead == 2 ? 6 : ahead == 1 ? 5 : 0);
++    when.delete();
++    partner.gap_percent = 100;
++    if (ahead > 0) begin
++      packet = partner.make_response(other, FAULT_NONE);
++      partner.queue_packet(packet);
++      when.push_back(origin - 4 - ahead);
++      for (int k = 0; k < 4; k++) when.push_back(origin - ((ahead == 2 && k == 3) ? 1 : 3 + ahead - k));
++    end
++    partner.queue_packet(stale);
++    when.push_back(origin);
++    for (int k = 0; k < 4; k++) when.push_back(origin + flit_patterns[stale_pattern][k]);
++    partner.queue_packet(valid);
++    when.push_back(origin + spacing);
++    for (int k = 0; k < 4; k++) when.push_back(origin + spacing + flit_patterns[matching_pattern][k]);
++
++    // Send each flit in its cycle, and hold fab_rsp_ready low over the stall
++    order_cycles.delete();
++    order_headers.delete();
++    order_data.delete();
++    order_watch = 1;
++    total = when.size();
++    sent = 0;
++    stall_from = origin + stall_windows[stall][0];
++    stall_to = stall_from + stall_windows[stall][1];
++    while ((sent < total || core_cycle + 1 < stall_to) && core_cycle < origin + 200) begin
++      partner.gap_percent = (sent < total && core_cycle + 1 >= when[sent]) ? 0 : 100;
++      fabric.ready_hold = core_cycle + 1 >= stall_from && core_cycle + 1 < stall_to;
++      cycles(1);
++      if (partner.rx_queue.size() < total - sent) begin
++        if (core_cycle != when[sent])
++          report_error($sformatf("stale order case %0d: flit %0d on the link in cycle %0d, planned for %0d",
++                                 order_cases, sent, core_cycle - origin, when[sent] - origin));
++        sent++;
++      end
++    end
++    partner.gap_percent = 0;
++    fabric.ready_hold = 0;
++    wait_delivered();
++    order_watch = 0;
++
++    // Check the order of both reads' beats
++    text = order_text(read.request.identity(), origin);
++    if (other != null) text = {text, "; read ahead ", order_text(other.request.identity(), origin)};
++    kept = order_kept(read.request.identity(), valid.plaintext, 1);
++    if (!kept) begin
++      order_misses++;
++      $display("bench: stale order case %0d: %s: %s, OUT OF ORDER", order_cases, setting, text);
++      report_error($sformatf("stale order case %0d: beats of read %s tag %0d were %s, expected the stale response's beats 0 to 3 before any of the matching response",
++                             order_cases, read.request.describe(), read.tag, order_text(read.request.identity(), origin)));
++    end else begin
++      $display("bench: stale order case %0d: %s: %s", order_cases, setting, text);
++    end
++    if (other != null) begin
++      order_ahead_cases++;
++      if (!order_kept(other.request.identity(), packet.plaintext, 0))
++        report_error($sformatf("stale order case %0d: beats of the read ahead %s were %s", order_cases, other.request.describe(),
++                               order_text(other.request.identity(), origin)));
++      else if (order_cycle(other.request.identity(), 3) > order_cycle(read.request.identity(), 0)) order_ahead_waiting++;
++    end
++
++    // Gapless flits at full rate: the stale last beat by cycle 9, and the matching first beat in its cycle 5
++    if (kept && stale_pattern == 0 && flit_patterns[matching_pattern][0] == 1 && stall == 0 && ahead == 0) begin
++      order_timed++;
++      stale_last = order_cycle(read.request.identity(), 3) - origin;
++      matching_first = order_cycle(read.request.identity(), 4) - origin;
++      if (stale_last < 0 || stale_last > 9)
++        report_error($sformatf("stale order case %0d: stale last beat in cycle %0d, expected by cycle 9", order_cases, stale_last));
++      if (matching_first < 0 || matching_first > spacing + 5)
++        report_error($sformatf("stale order case %0d: first beat of the matching response in cycle %0d, expected by cycle %0d",
++                               order_cases, matching_first, spacing + 5));
++    end
++
++    // Check that both tags are released, and that STATUS counts no tag PENDING or RESPONSE
++    if (model.pending[read.tag] != null)
++      report_error($sformatf("stale order case %0d: tag %0d not released after the matching response", order_cases, read.tag));
++    if (other != null) begin
++      if (model.pending[other.tag] != null)
++        report_error($sformatf("stale order case %0d: tag %0d of the read ahead not released", order_cases, other.tag));
++    end
++    wait_keystream_drained();
++    check_status_exact();
++  endtask
++
++  task automatic test_stale_order(bit fresh);
++    int first_checked;
++    int waiting_checked;
++    if (!model.stepping_a1) begin
++      report_error("test stale_order needs +stepping=a1");
++      return;
++    end
++    stale_settings();
++    keystream.auto_fill = 1;
++    if (fresh) power_up();
++    else wait_quiet();
++    configure();
++    wait_free_tags(16);
++    order_cases = 0;
++    order_misses = 0;
++    order_timed = 0;
++    order_ahead_cases = 0;
++    order_ahead_waiting = 0;
++    first_checked = model.output_first_checked;
++    waiting_checked = model.output_waiting_checked;
++    model.output_watch = 1;
++
++    $display("bench: stale response, then the matching one 5 to 12 cycles behind, with and without a fabric stall");
++    for (int stall = 0; stall < 4; stall++)
++      for (int spacing = 5; spacing <= 12; spacing++) stale_order_case(spacing, 0, 0, stall, 0);
++
++    $display("bench: gaps in the matching response's flits");
++    for (int pattern = 1; pattern < 5; pattern += 3)
++      for (int stall = 0; stall < 3; stall += 2)
++        for (int spacing = 5; spacing <= 12; spacing++) stale_order_case(spacing, 0, pattern, stall, 0);
++
++    $display("bench: gaps in the stale response's flits");
++    for (int pattern = 1; pattern < 4; pattern++)
++      for (int stall = 0; stall < 2; stall++)
++        for (int spacing = flit_patterns[pattern][3] + 1; spacing <= 12; spacing++) stale_order_case(spacing, pattern, 0, stall, 0);
++
++    $display("bench: another read's response ahead, its last beat waiting for its tag check");
++    for (int ahead = 1; ahead < 3; ahead++)
++      for (int stall = 0; stall < 3; stall += 2)
++        for (int spacing = 5; spacing <= 12; spacing++) stale_order_case(spacing, 0, 0, stall, ahead);
++
++    model.output_watch = 0;
++    wait_quiet();
++    check_registers(1);
++    $display("bench: stale order: %0d cases, %0d out of order, %0d timed at full rate; the read ahead still waiting at the stale first beat in %0d of %0d",
++             order_cases, order_misses, order_timed, order_ahead_waiting, order_ahead_cases);
++    $display("bench: stale order: %0d first beats due in cycle 5 and %0d cycles with ready high and a beat waiting, checked",
++             model.output_first_checked - first_checked, model.output_waiting_checked - waiting_checked);
++    if (order_ahead_cases > 0 && order_ahead_waiting == 0)
++      report_error("stale order: no case had the read ahead still waiting for its tag check");
 +  endtask
