@@ -282,7 +282,10 @@ set order_nets [lmap name $logic_nets {
       || [regexp {u_check_queue\.(stale_waiting|stale_match|left_unchecked)} $name]} { set name } else { continue }
 }]
 set compare_nets [lmap name $logic_nets {
-  if {$name in [concat $stored_nets $received_nets $buffered_nets $order_nets [$stale_net getName] [$prefetch_net getName]]} {
+  if {[string match u_rsp.u_stale_guard.a1_* $name]} { set name } else { continue }
+}]
+set other_nets [lmap name $logic_nets {
+  if {$name in [concat $stored_nets $received_nets $buffered_nets $order_nets $compare_nets [$stale_net getName] [$prefetch_net getName]]} {
     continue
   } else {
     set name
@@ -295,6 +298,7 @@ puts "A1 wire: comparator [total_length $compare_nets]"
 puts "A1 wire: stale flag [total_length [list [$stale_net getName]]]"
 puts "A1 wire: prefetch input [total_length [list [$prefetch_net getName]]]"
 puts "A1 wire: stale order [total_length $order_nets]"
+puts "A1 wire: A0 nets with new loads [total_length $other_nets]"
 
 # Extract the routed wires for both corners
 define_process_corner -ext_model_index 0 X

@@ -152,6 +152,16 @@ proc group_cluster {pins masters} {
   return $best
 }
 
+# Take the internal reset through a spare buffer beside its driver
+# The driver is an x1 inverter, and the new loads lie up to 60 um away. Sign-off found 0.42 ns
+# of slew on it with the loads on the net itself, against 0.32 ns.
+set reset_cluster [group_cluster [list [[net_driver $reset_low] findITerm Y]] {BUFx2}]
+set reset_low [spare_gate $reset_cluster BUFx2 [list $reset_low] u_rsp.a1_reset_n]
+
+# Take slot 3's push the same way, since an x1 inverter drives it too
+set push_cluster [group_cluster [list [[net_driver $push_at(3)] findITerm Y]] {BUFx2}]
+set push_at(3) [spare_gate $push_cluster BUFx2 [list $push_at(3)] $queue.a1_push_at_3]
+
 # Give a stale head its verdict
 # The stale bit of the head slot is read again from the registers, because A0's own multiplexer
 # for it sits behind the head pointer's loaded inverter.
