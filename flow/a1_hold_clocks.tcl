@@ -6,6 +6,23 @@
 # wire is copied shape by shape into special wiring of the same net, the wire itself is
 # detached and kept, and the net is marked special for the route. Afterwards the special
 # wiring is removed and the kept wire attached again, unchanged.
+# The router keeps only the LEF spacing to special wiring, so the copies of a net with a
+# non-default rule, their vias' metal included, are widened by the rule's extra spacing on
+# each side, on M2 and above, above the cell pins. A0 was routed with the rule, so the widened copies keep the LEF
+# spacing to every wire already there.
+
+# Extra spacing of a net's non-default rule on a layer, in database units
+proc rule_extra_spacing {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$layer getRoutingLevel] < 2} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
 
 # Copy a routed net's wire into special wiring, detach the wire, and mark the net special
 proc hold_net_wire {net} {
@@ -25,9 +42,24 @@ proc hold_net_wire {net} {
         set via [$shape getVia]
       }
       odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      lassign [$shape getViaXY] via_x via_y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set extra [rule_extra_spacing $net $layer]
+        if {$extra > 0} {
+          odb::dbSBox_create $swire $layer [expr {$via_x + [$box xMin] - $extra}] \
+            [expr {$via_y + [$box yMin] - $extra}] [expr {$via_x + [$box xMax] + $extra}] \
+            [expr {$via_y + [$box yMax] + $extra}] NONE
+        }
+      }
     } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-        [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      set extra [rule_extra_spacing $net $layer]
+      odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+        [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
     }
     incr count
   }
