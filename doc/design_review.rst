@@ -6,6 +6,7 @@ Each row gives the failing case, its severity, the change that followed (or the 
 R1 to R13 come from the first review of the plan, R14 to R19 from a second one, R20 to R31 from a review of the changed plan, and R32 to R35 from a review of the changes that followed (two held tags, reset timing, link restart), whose report ended after four findings, so its remaining cases are not known.
 R36 to R49 come from a review of the held-tag age limit and the reset timing, and R50 to R61 from a review of the root gates of the tag tracker and the configuration registers and of the stale flag's stand-in register.
 R62 to R68 come from a review of the change to testbench 1.1, given the requirements, the interface, the specification and the bench diff only.
+R69 to R80 come from a review of stepping A1's response order (a stale response's beats ahead of the matching response's), given the requirements and the specification only.
 The bench runs named here are the twelve runs of the top-level testbench (since testbench 1.1 some cover several seeds), and the own checks are the targets of ``make check-own``.
 A row whose cover is not yet built says so.
 
@@ -358,3 +359,63 @@ A row whose cover is not yet built says so.
      - low
      - The interface defines held as a beat on the output with ``fab_rsp_ready`` low. The partner of the back-pressured bursts always sends a response's flits without gaps, so the narrower judgement loses no case there.
      - bench runs ``test=errors``, bursts 2 and 3
+   * - R69
+     - Two stale responses of one read leave before the first one's GHASH result, and a single register that discards the next result hands the second stale result to the matching response as its verdict.
+     - high
+     - No result is discarded: results still come in order, each to its own check queue slot, also for an entry that has left. The register only notes that the check pointer is behind the head pointer and clears when the last result due to a slot that has left has come, so any number of stale entries may leave early. The specification (Stepping A1) now says so.
+     - assertions of the patched check queue in every A1 bench run: the register equals ``results_due > count`` and no push meets a slot whose result is due. Two stale responses of one read in flight: the cases added to ``test=stale_order`` in the second round, if they landed (see runs/a1_order.rst)
+   * - R70
+     - The plan asserted that holding the receive credits keeps a new response out of a freed slot without saying what the credits count or when they return, and a gate in front of the credit return could drop the held credits.
+     - high
+     - The specification now gives the 16 flit credits, the allowance of four responses (20 flits) up to the leaving of their last beat, and why a fifth response needs a credit returned after the hold; held credits stay owed and go back afterwards. The interface (Link receive) states when ``link_rx_credit`` stays low.
+     - assertion that no push meets a slot whose result is due, in every A1 bench run; the credit timing itself by the second round of ``test=stale_order``, if it landed
+   * - R71
+     - Holding every first beat while any stale entry is queued takes the 5-cycle first beat from unrelated responses, and the matching response misses cycle 5 when the stale response's beats wait behind an earlier response's last beat.
+     - high
+     - The hold was narrowed to first beats with the stale response's tag (the same read while the tag is PENDING), with four spare compare flags. The matching response's exception is written in the interface (Fabric response channel, Latency and throughput); with gapless flits and a ready fabric it still meets cycle 5 when no earlier last beat waits.
+     - ``test=stale_order`` (the full-rate cases time the stale last beat by cycle 9 and the matching first beat in its cycle 5; the cases with a read ahead show the exception)
+   * - R72
+     - The plan did not say whether the hold ends at the last beat's handshake or earlier, whether later beats of a held response also queue, or what a stale response after the matching one does.
+     - medium
+     - The hold ends when the stale response's last beat is loaded into the one-beat output register, so the matching first beat can only follow it; every beat but an unheld first beat goes through the queue. A response for a tag that is not PENDING is dropped (interface, Reads, writes and their errors), and a late stale response for a tag reassigned to a new read is the ordinary stale case.
+     - ``test=stale_order``; dropped responses by ``test=duplicates``
+   * - R73
+     - The credit hold could deadlock if a held GHASH result needs a later flit, waits on the fabric, or never comes for some response.
+     - high
+     - A last beat leaves only after its response's fourth data flit is in the receive buffer, the result is taken unconditionally, and every accepted response's flits go through the GHASH unit, so the hold always ends; the specification says so.
+     - every A1 bench run ends with all credits returned (the runs wait for 16 credits before each case); assertion that the register tracks the counts
+   * - R74
+     - A stale one-beat response would be both first and last beat and might give no GHASH result.
+     - low
+     - None needed: every link response carries a header and four data flits (interface, Link receive).
+     - none needed
+   * - R75
+     - The plan gave no reset for the new flags and the repurposed register, and a register left set would hold the credits for ever.
+     - medium
+     - All reset synchronously with ``rst_core_n`` through their next-state gates; the specification says so.
+     - ``check-reset-x`` on A1 (four-state run from X, no control output unknown after reset); gate-level runs of sign-off
+   * - R76
+     - The stand-in register and the spare flops that A1 uses are outside the scan chains, against full scan; an OR of valid and stale from A0's scanned bits would need no new flop.
+     - medium
+     - The OR of A0's bits was the first version and missed setup by 325 ps, because the window logic sits in front of the first beat select (runs/a1_order.rst). The nine flops stay outside the chains; stitching spare scan flops into a chain in metal was not done.
+     - open: the nine flops are not shifted by ``check-scan``, and scan capture leaves them unknown until the next functional reset
+   * - R77
+     - Under a clock gate that closes after its last event, the repurposed register would miss an orphan result.
+     - medium
+     - The stand-in register is on the decryptor's gated clock, whose enable is high while a GHASH result is pending, and the eight spare flops take ``clk_core`` through their cluster's clock gate, held open.
+     - assertion that the register equals ``results_due > count`` in every A1 bench run; sign-off equiv and rtl (clocks item)
+   * - R78
+     - The gate count is several times the requirement's 20 gates, and the three A0 nets that get a gate in front had no timing budget for it.
+     - medium
+     - 116 spare gates and 8 spare flops in clusters 0, 7, 8, 13 and 27; each inserted gate and every new path timed in the metal change and by sign-off. Nine metal runs were needed to close the head verdict and the first beat select (runs/a1_order.rst).
+     - A1 sign-off slack (setup +47.3 ps at SS, hold +8.4 ps at FF on the final layout), sign-off electrical
+   * - R79
+     - Stale traffic costs link flits, GHASH steps and held credits, and the plan gives no stale rate that the throughput targets allow.
+     - low
+     - None: the throughput targets are for traffic without stale responses, which the guard does not slow; the cost of a stale response is not promised.
+     - not covered
+   * - R80
+     - The interface should state the fabric order of the two responses and what a poisoned response's data beats carry.
+     - low
+     - The interface (Fabric response channel, Reads, writes and their errors) states the order, and every beat of a read response carries its decrypted data, poisoned or not.
+     - none needed, a document change

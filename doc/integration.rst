@@ -282,8 +282,9 @@ Building A1
 
 ``flow/a1_eco.tcl`` finds the hooks by query, rewires the spares (``flow/a1_stale_guard.tcl``, ``flow/a1_prefetch.tcl``, ``flow/a1_stale_order.tcl``), destroys the wires of every net whose pins changed, and routes those nets again with an incremental global route and the detailed router.
 During the detailed route every clock net's wire is held as fixed special wiring and attached again afterwards (``flow/a1_hold_clocks.tcl``), and the whole die is then checked for rule violations.
+The router keeps only the LEF spacing to special wiring, so the held copies of the clock nets with a non-default rule, their vias' metal included, are widened by the rule's extra spacing on M2 and above, and the router keeps the rule's spacing to them.
 It then extracts the wires, times the new paths at SS and FF, and fails if the router leaves a violation or any new path misses.
-``flow/a1_checks.tcl`` evaluates the new stale flag through the spare gates on 296 words against ``stored_hold != received_hold`` and checks that a spare holds the prefetch input at 1.
+``flow/a1_checks.tcl`` evaluates the new stale flag through the spare gates on 296 words against ``stored_hold != received_hold``, checks that a spare holds the prefetch input at 1, and that the stand-in register drives the early-leave net alone.
 ``flow/a1_frozen.tcl`` compares the outline, rows, pins, supply wiring, every cell with fill, and the pins and wires of every clock net with A0.
 
 The changes
@@ -300,15 +301,16 @@ The inverter is the free one nearest the gate that the tie drives.
 
 The response order (``flow/a1_stale_order.tcl``) changes four places of A0's netlist, each named there and checked against the registers that its logic reads before it is used.
 The head entry's check (``_064224_``, ``checked`` of the head slot) goes through a spare OR2 with the head slot's stale bit, which spare gates read again from the registers beside the check queue, so that a stale last beat leaves on its verdict.
-The first beat select (``net4777``) goes through a spare AND2 with the inverse of the four stale flags, which are spare flops of cluster 13 beside the select's loads; the cluster's spare clock gate has its enable driven high from a spare inverter.
-Each flag is set from the stale flag at its slot's push, cleared at its slot's pop and cleared by the reset.
+The first beat select (``net4777``) goes through a spare AND2 with the inverse of four tag match flags.
+Four spare flops of cluster 13 flag the stale entries, set at their slot's push, cleared at its pop and by the reset, and four more hold each flag's next state ANDed with an 8-bit compare of the slot's tag with ``context_tag``; the cluster's spare clock gate has its enable driven high from a spare inverter.
 The stand-in register ``u_rsp.u_stale_guard.stale_stand_in`` notes an entry that left before its GHASH result, and the credit return (``_063882_``, its inverse) goes through a spare OR2 with it, so that no receive credit is returned meanwhile.
 The stand-in's tie cell moves to the spare NAND2 that inverts the head check.
+The internal reset, slot 3's push and each ``context_tag`` bit reach the new gates through spare buffers beside their drivers, and the new registers' output nets carry the patched RTL's register names, by which sign-off pairs them.
 
 Spares, distances and slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures are from ``make a1-eco`` in the clean build of commit a3879cc whose sign-off figures the README gives.
+These figures are from ``make a1-eco`` in the build of commit 21ea6d1, on A0 rebuilt from the committed files, whose A1 sign-off figures the README gives.
 
 .. list-table::
    :header-rows: 1
@@ -316,30 +318,30 @@ These figures are from ``make a1-eco`` in the clean build of commit a3879cc whos
    * - figure
      - stale-pad guard
      - keystream prefetch
+     - stale response order
    * - spare cells used
      - 30 of cluster 0: 8 XOR2x1, 8 XNOR2x1, 7 NOR2x1, 6 NAND2x1, 1 NAND3x1
      - 1 INVx1 of cluster 7 (``spare_7_4``)
-   * - spares left in that cluster of those masters
-     - 1 XOR2x1, 1 XNOR2x1, 11 NOR2x1, 12 NAND2x1, 7 NAND3x1
-     - 8 INVx1
+     - 126: 24 gates of cluster 0, 32 of cluster 7, 32 of cluster 8, 29 gates and 8 SDFHx1 of cluster 13, 1 OR2x2 of cluster 27
    * - distances
      - ``stored_hold`` to the comparator 5.8 to 15.8 um, ``received_hold`` 4.6 to 14.2 um, comparator to the flag's loads 3.2 to 4.8 um
      - 9.3 um from the gate that the tie drives (the cluster beside the root gate is 99.4 um away)
+     - the tag compares of slots 0 and 1 in cluster 8 beside the check queue's tag registers, of slots 2 and 3 in cluster 7; the flags beside the first beat select's loads
    * - routed wire
-     - 5.7 um on the flag; the script counts 128.5 um in the 30 nets that the changes create (longest 8.9 um) and 594 um in all 64 rewired logic nets, with the sequence registers' outputs (longest 61.9 um)
-     - 9.5 um to the gate, 8.9 um from the old tie to the inverter
-   * - setup at SS, through the AND2 to the tag state enables
-     - +59.8 ps
-     - +78.7 ps to the root gate enable
-   * - setup at SS, to the stale flops
-     - +511.1 ps
-     -
+     - 6.1 um on the flag, 119.7 um in the comparator's 29 nets (longest 8.4 um)
+     - 9.5 um to the gate
+     - 1,748 um in its 127 new nets (longest 118.1 um), and 2,951 um in the 68 A0 nets that gained loads (longest 170.3 um)
+   * - setup at SS
+     - +52.7 ps through the AND2 to the tag state enables, +503.2 ps to the stale flops
+     - +77.6 ps to the root gate enable
+     - +11.7 ps through the head verdict, +63.2 ps through the first beat select, +104.6 ps and +49.7 ps into the stale and tag match flops, +123.1 ps into the early-leave register, +120.9 ps through the credit hold
    * - hold at FF
-     - +80.3 ps to the stale flops, +133.1 ps through the AND2
-     - +242.6 ps
+     - +82.0 ps to the stale flops, +134.9 ps through the AND2
+     - +243.2 ps
+     - +40.1 ps into the early-leave register, +52.2 ps into the stale flops, +67.8 ps into the tag match flops
 
-Every other spare of the 28 clusters is still free, among them the spare flops of every cluster.
-The whole A1 layout reads +59.8 ps of setup at SS and +9.0 ps of hold at FF in this timing, and sign-off's own timing of it gave +66.1 ps and +8.5 ps.
+Every other spare of the 28 clusters is still free, among them the spare flops of every cluster but cluster 13.
+The whole A1 layout reads +11.7 ps of setup at SS and +8.9 ps of hold at FF in this timing, and sign-off's own timing of it gave +47.3 ps and +8.4 ps.
 
 Routing room
 ~~~~~~~~~~~~
@@ -357,26 +359,38 @@ The script counts the routed M2 to M4 tracks in use within 10 um of the cells of
      - 10%
      - 16%
      - 22%
-   * - cluster 0 (stale guard)
+   * - cluster 0 (stale guard, head verdict, early-leave register)
      - 17%, fullest gcell 61%
      - 22%, fullest 85%
      - 41%, fullest 98%, 9 gcells at 90% or more
-   * - cluster 7 (prefetch)
+   * - cluster 7 (prefetch, tag compares)
      - 21%, fullest 63%
      - 35%, fullest 82%
      - 45%, fullest 100%, 16 gcells at 90% or more
+   * - cluster 8 (tag compares)
+     - 15%, fullest 54%
+     - 15%, fullest 68%
+     - 37%, fullest 94%, 6 gcells at 90% or more
+   * - cluster 13 (flags, first beat select)
+     - 9%, fullest 36%
+     - 22%, fullest 70%
+     - 20%, fullest 66%
+   * - cluster 27 (credit hold)
+     - 9%, fullest 38%
+     - 16%, fullest 74%
+     - 26%, fullest 77%
    * - cluster 1 (beside the root gates)
      - 22%, fullest 64%
      - 23%, fullest 89%
      - 54%, fullest 101%, 117 gcells at 90% or more
 
-The new nets have room at clusters 0 and 7: they routed with no violation and no new congestion.
+The new nets have room at the clusters used: they routed with no violation and no new congestion.
 Cluster 1 beside the root gates is the crowded one, because the five root gates' enable logic and the clock trunk meet there.
 
 Comparison with A0
 ~~~~~~~~~~~~~~~~~~
 
-``make a1-frozen`` finds 214,429 cells with none added, removed, moved or resized, 5,582 clock nets with the same pins and wires as in A0, and 97 nets with new wires, 95 of them with new pins (the spares' tie nets, the comparator's nets, the flag and the prefetch input).
+``make a1-frozen`` finds 214,429 cells with none added, removed, moved or resized, 5,582 clock nets with the same pins and wires as in A0, and 1,100 nets with new wires, 406 of them with new pins (the spares' tie nets, the new nets and the A0 nets that gained loads); the others are A0 nets that the router moved, within the clock nets' non-default spacing.
 
 The router moves routed wires to make way for new ones, and in an earlier run it moved the leaf clock net ``clknet_leaf_113__020058_`` by a 0.3 um jog in M2 and M3 for a comparator net, even with the clock nets routed first.
 The metal change now holds every clock net's wire as fixed special wiring during the route and attaches the original wire again afterwards (``flow/a1_hold_clocks.tcl``).

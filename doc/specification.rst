@@ -366,11 +366,19 @@ The keystream prefetch keeps the pad store's root clock gate open while the keys
 The gate's enable has an input that ANDs a tie-low cell with the FIFO's non-empty flag in A0, and A1 drives the tie's net high from a spare inverter.
 
 The stale response and the later matching one answer the same read with the same source and transaction, so A1 also keeps their beats apart on the fabric.
-A stale verdict needs no tag check, because STALE outranks a failed one, so the stale response's last beat leaves on it, and the matching response that follows directly still meets cycle 5.
+A stale verdict needs no tag check, because STALE outranks a failed one, so the stale response's last beat leaves on it, and the matching response that follows directly still meets cycle 5 when the stale response's beats need not wait behind an earlier response's last beat.
 While a stale response is in the check queue, a first beat with the same tag joins the beat queue instead of going straight to the output, so that it cannot pass the stale response's beats, while responses with other tags keep cycle 5.
+The hold ends when the stale response's last beat is loaded into the fabric output register, which holds one beat, so the matching first beat can only follow it.
 Four spare flops flag the stale entries of the check queue, set with the entry's push and cleared when it leaves, and four more hold each flag ANDed with a compare of the entry's tag with the current response's, a cycle ahead of the first beat that reads them.
-An entry that leaves before its GHASH result frees its slot before that result comes, so the stand-in register, which A1 no longer needs for the flag, notes that state, and the receive credits are held until the last such result has come.
-No response can then take the slot first, since the four responses that the credits allow are all in the block.
-This part takes 116 spare gates and eight spare flops, and three of A0's nets (the head entry's check, the first beat select and the credit return) each get one spare gate in front of their loads.
+All eight reset with ``rst_core_n`` and take ``clk_core`` through their cluster's clock gate, whose enable A1 holds high.
+
+GHASH results still come in order, each to its own check queue slot, also for an entry that has left.
+Such a slot must not take a new response before its result, so the stand-in register, which A1 no longer needs for the flag, notes that the check pointer is behind the head pointer, and it clears when the last result due to a slot that has left has come.
+While it is set the block returns no receive credit, and the credits owed meanwhile go back after it.
+The link has 16 credits, one for each flit, and the credit allowance lets at most four responses (20 flits) be between their header and the leaving of their last beat, so a fifth response needs a credit returned after the first of the four has left, which the hold delays until that slot's result has come.
+The held results need no new flit, since a response's last beat leaves only after its fourth data flit is in the receive buffer, so the hold always ends.
+The stand-in register is on the decryptor's gated clock, whose enable stays high while a GHASH result is pending.
+This part takes 118 spare gates and eight spare flops in clusters 0, 7, 8, 13 and 27, and three of A0's nets (the head entry's check, the first beat select and the credit return) each get one spare gate in front of their loads.
+The eight flops and the stand-in register are not in the scan chains.
 
 Spare clusters stand beside the stale flag's loads and beside the pad store root gate, and elsewhere so that no point of the core is more than 40 um from one.

@@ -122,6 +122,14 @@ Hold before the clock tree shows only that no path is short by construction.
      - as grade_1
      - as grade_1
      - as grade_1
+   * - `a1_order <a1_order.rst>`_
+     - A1's metal change with the stale response order, on A0 rebuilt unchanged, SIGNOFF PASS
+     - A1 +47.3
+     - 0
+     - A1 +8.4
+     - as route_5
+     - 0
+     - 24,183
 
 Area is ``report_design_area`` of the placed or routed block: cells, macros, taps and spares, without filler cells.
 Overflow is the global placer's final overflow for a placement, and for a routed run the tracks over the global router's adjusted capacity at its first route.

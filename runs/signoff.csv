@@ -31,14 +31,14 @@ georgette_ide-a1,core_area_um2,41033.6
 georgette_ide-a1,die_area_um2,41906.3
 georgette_ide-a1,excepted_endpoints,1112
 georgette_ide-a1,exceptions,18
-georgette_ide-a1,hold_slack_ns,0.008455
+georgette_ide-a1,hold_slack_ns,0.008424
 georgette_ide-a1,max_delays_ns,1.413
 georgette_ide-a1,period_ns,0.943
-georgette_ide-a1,power_mw,127.689
-georgette_ide-a1,setup_slack_ns,0.066073
-georgette_ide-a1,synth_cells,77889
-georgette_ide-a1,timed_endpoints,84142
-georgette_ide-a1,wire_length_um,852811
+georgette_ide-a1,power_mw,127.73
+georgette_ide-a1,setup_slack_ns,0.047286
+georgette_ide-a1,synth_cells,78148
+georgette_ide-a1,timed_endpoints,84160
+georgette_ide-a1,wire_length_um,856652
 georgette_ide_1200,bench_alternating_free_tags_lowest,128
 georgette_ide_1200,bench_alternating_interval_cycles,10
 georgette_ide_1200,bench_read_interval_cycles,8

@@ -3,7 +3,7 @@
 Georgette-IDE is the encrypted memory-link bridge of an HBM-attached accelerator chiplet.
 It encrypts fabric writes in counter mode with a truncated 96-bit GCM tag, sends reads and writes over a credit-based die-to-die link, and decrypts and checks read responses that return out of order.
 It is one flat block on ASAP7 with 22 SRAM macros (20 for the pad store, 2 for tag state), closed at 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C with 5% OCV.
-Two revisions ship at that speed: A0, and A1, a metal-only change of the routed A0 that adds the stale-pad guard and the keystream prefetch with spare cells.
+Two revisions ship at that speed: A0, and A1, a metal-only change of the routed A0 that adds, with spare cells, the stale-pad guard, with a stale response's beats kept ahead of the matching response's, and the keystream prefetch.
 A second speed grade runs `clk_core` at 1.2 GHz (0.833 ns), built from the same RTL in the same outline and pins.
 
 ![Routed layout](runs/routed.png)
@@ -13,39 +13,43 @@ A1 differs from it in M2 to M7 and V1 to V6 only (runs/layer_xor.txt), and the 1
 
 ## Targets
 
-The figures come from one fresh clone of commit afc4ae2 (testbench 1.1) with an empty build folder and an empty HOME.
+A1 was changed after release 1.1 so that a stale response and the matching response for the same read no longer interleave their beats on the fabric (commits 77839c7 to 9c3ecd7, runs/a1_order.rst).
+Its figures come from the build of commit 21ea6d1 in this checkout: A0 rebuilt from the committed files (the same netlist and flow as below), A1's synthesis and metal change, and then `signoff run signoff/georgette_ide_a1.toml --record`, which gave **SIGNOFF PASS** (29 passed, frozen included) and renewed A1's rows of runs/signoff.csv, with `make a1-check-own` and the layer XOR, all passed.
+A0 and the 1.2 GHz grade were not signed off again, because none of their inputs changed.
+
+The A0 and grade figures come from one fresh clone of commit afc4ae2 (testbench 1.1) with an empty build folder and an empty HOME.
 There `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran synthesis, layout to GDS and the ECO stage of A0, A1's synthesis and metal change, synthesis, layout and the ECO stage of the 1.2 GHz grade, and then the whole `signoff run` and the own checks of each, the layer XOR and the grade's path classes, in 200 minutes with status 0 (runs/grade_3.rst).
 A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, frozen included), and the 1.2 GHz grade gave **SIGNOFF PASS** (29 passed, frozen included).
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
 The three final layouts are byte for byte those of the clean build of f53d79a (A0's is the one first signed off at commit 005b092), and runs/signoff.csv was renewed from this run (only the power of A0 and A1 moved, in the last digit: 127.659 to 127.657 and 127.690 to 127.689 mW).
-Later commits change documents and records only.
+Later commits change documents, records and A1's patches and scripts only.
 CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on commit a968ae0, the first state of testbench 1.1: 15 steps, 0 failed, 23 minutes on a machine shared with other simulations, with the grade's bench, coverage and mutants now passing (99.56% of lines, 99.62% of branches, 100% of both mutant sets, as A0).
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | A0, 1.06 GHz | A1, 1.06 GHz | 1.2 GHz grade | from |
 |---|---|---|---|---|---|
-| setup slack, SS | at least 0 | +65.4 ps (func), +605.5 ps (shift) | +66.1 ps (func), +605.5 ps (shift) | +29.9 ps (func), +505.8 ps (shift) | sign-off slack |
-| hold slack, every corner | at least 0 | +8.5 ps (FF) | +8.5 ps (FF) | +8.3 ps (FF) | sign-off slack |
-| `clk_core` skew | at most 80 ps | 33.4 ps (sign-off: 30.1 ps) | 33.4 ps (sign-off: 30.1 ps) | 46.2 ps (sign-off: 45.6 ps) | `check-clock` |
-| `clk_core` insertion delay | at most 350 ps | 302.0 ps at nominal SS (sign-off mean arrival with derates and the port driver: 273.0 ps) | 302.0 ps (sign-off: 273.0 ps) | 313.0 ps (sign-off: 274.3 ps) | `check-clock` |
+| setup slack, SS | at least 0 | +65.4 ps (func), +605.5 ps (shift) | +47.3 ps (func), +605.5 ps (shift) | +29.9 ps (func), +505.8 ps (shift) | sign-off slack |
+| hold slack, every corner | at least 0 | +8.5 ps (FF) | +8.4 ps (FF) | +8.3 ps (FF) | sign-off slack |
+| `clk_core` skew | at most 80 ps | 33.4 ps (sign-off: 30.1 ps) | 33.8 ps (sign-off: 31.3 ps) | 46.2 ps (sign-off: 45.6 ps) | `check-clock` |
+| `clk_core` insertion delay | at most 350 ps | 302.0 ps at nominal SS (sign-off mean arrival with derates and the port driver: 273.0 ps) | 302.0 ps (sign-off: 272.8 ps) | 313.0 ps (sign-off: 274.3 ps) | `check-clock` |
 | SLVT share of cells | at most 35% | 6.51% | 6.51% | 7.30% | `check-vt` |
-| standard-cell idle power against full load, every tag filled | at most 15% | 6.48% (2.42 against 37.42 mW, sign-off's SS parasitics) | 8.01% (3.00 against 37.42 mW) | 6.00% (2.46 against 40.95 mW, at 1.2 GHz) | `check-power` |
+| standard-cell idle power against full load, every tag filled | at most 15% | 6.48% (2.42 against 37.42 mW, sign-off's SS parasitics) | 8.05% (3.02 against 37.46 mW) | 6.00% (2.46 against 40.95 mW, at 1.2 GHz) | `check-power` |
 | flops behind clock gates | at least 90% | 99.71% | 99.71% | 99.71% | `check-gating` |
 | static IR drop, 1.2 mW on each SRAM | at most 3% | VDD 1.48%, VSS 1.23% (estimate) | VDD 1.48%, VSS 1.23% (estimate) | VDD 1.53%, VSS 1.29% (estimate) | sign-off ir |
-| spare cells | 3% of cell area, every point within 40 um | 3.51%, 36.0 um | 3.51%, 36.0 um (31 of them now used) | 3.55%, 35.8 um | `check-spares` |
+| spare cells | 3% of cell area, every point within 40 um | 3.51%, 36.0 um | 3.51%, 36.0 um (157 of them now used) | 3.55%, 35.8 um | `check-spares` |
 | write interval | at most 10 cycles | 8.0 (a write and a read in turn, offered as fast as the block takes them), 10.0 (writes alone at one every 10 cycles) | 8.0 (in turn), 10.0 | 8.0 (in turn), 10.0 | bench `test=workload`, `test=refill` |
 | read response interval | at most 10 cycles | 8.0 (a write and a read in turn, offered as fast as the block takes them), 10.0 (reads alone at one every 10 cycles, 200-cycle partner) | 8.0 (in turn), 10.0 | 8.0 (in turn), 10.0 | bench `test=workload`, `test=refill` |
 | response latency | at most 5 cycles | 5 | 5 | 5 | bench `test=workload` |
 | bench runs (testbench 1.1) | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench |
 | gate-level runs | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
 | die area (outline fixed at the freeze) | at most 41,910 um2 | 41,906 um2 | same outline and pins (sign-off frozen) | 41,906 um2, same outline and pins as A0 (sign-off frozen) | sign-off goals |
-| synthesized cells | at most 1.5 x 96,000 | 77,787 | 77,889 (the patched RTL synthesized) | 78,749 (synthesized at 0.833 ns) | sign-off size |
+| synthesized cells | at most 1.5 x 96,000 | 77,787 | 78,148 (the patched RTL synthesized) | 78,749 (synthesized at 0.833 ns) | sign-off size |
 | DRC, LVS, routing | clean | 0 violations, pass | 0 violations, pass | 0 violations, pass | sign-off drc, lvs, routing |
-| coverage | 90% of lines and branches | 99.56% of lines, 99.62% of branches | 99.73% of lines, 99.81% of branches | 99.56% of lines, 99.62% of branches | sign-off coverage |
+| coverage | 90% of lines and branches | 99.56% of lines, 99.62% of branches | 99.74% of lines, 99.82% of branches | 99.56% of lines, 99.62% of branches | sign-off coverage |
 | mutants | 85% and 70% caught | 100% (30 of 30) and 100% (20 of 20) | 100% (30 of 30) and 100% (20 of 20), the stale compare in `pending_hit` caught | 100% (30 of 30) and 100% (20 of 20) | sign-off mutants |
 | scan chains | every chain shifts | 32 of 32 | 32 of 32 | 32 of 32 | `check-scan` |
 | control outputs after reset | none unknown | 0 in RTL and netlist | 0 in RTL and netlist | 0 in RTL and netlist | `check-reset-x` |
-| A1: cells added, moved, removed, resized | 0 each | | 0, 0, 0, 0; 96 nets rerouted; placement, base layers, clock tree, pins, outline and V7 to M9 unchanged; 0 of 5,582 clock nets with other pins or wires; rewired nets at least 1.376 um from the clock root nets (NDR spacing at most 0.064 um) | | sign-off frozen and goals, `make a1-frozen`, `make a1-ndr` |
+| A1: cells added, moved, removed, resized | 0 each | | 0, 0, 0, 0; 1,100 nets rerouted; placement, base layers, clock tree, pins, outline and V7 to M9 unchanged; 0 of 5,582 clock nets with other pins or wires; rewired nets at least the non-default spacing from the clock root nets (nearest exactly at it) | | sign-off frozen and goals, `make a1-frozen`, `make a1-ndr` |
 
 The one-sided streams are offered at the required rate, not faster, because only then is a held tag passed over; 10.0 is therefore the best such a run can show.
 Idle power is measured with every tag filled from the keystream and the keystream FIFO holding pads, the state an idle link reaches in use and the one in which A1's prefetch keeps the pad store gate open; it reads sign-off's SS parasitics (runs/route_5.rst), and for the grade both runs are simulated at 0.833 ns.
@@ -86,13 +90,17 @@ A1's RTL and bench changes are patches (eco/a1_rtl.patch, eco/a1_bench.patch) th
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the protocol models, the RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS of A0; A1's patches, bench, metal change, equivalence and layer XOR; the hand-off views of both revisions with stand-alone SDC; and the whole sign-off of both, SIGNOFF PASS, with every own check, from one clean-checkout `make signoff`, all on the full-size design.
-A1's metal change holds every clock net's wire fixed while it routes, so A1's clock nets have exactly A0's pins and wires (runs/route_6.rst), and `make a1-ndr` shows that every rewired net keeps the clock root nets' non-default spacing (nearest 1.376 um; it fails on a planted wire at the LEF minimum).
+Closed: the specification and interface, the protocol models, the RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS of A0; A1's patches, bench, metal change, equivalence and layer XOR; the hand-off views of both revisions with stand-alone SDC; and the whole sign-off of both, SIGNOFF PASS, with every own check, all on the full-size design.
+A0 and the grade passed it from one clean-checkout `make signoff`; A1 with the response order passed it on this checkout's build (see Targets).
+A1 keeps a stale response's beats ahead of the matching response's for every spacing of the two headers, gaps in either response's flits and fabric stalls: the A1 bench's `test=stale_order` (134 cases a pass) fails on the previous A1 RTL (93 cases out of order) and passes on this one, and sign-off's equiv and rtl checks prove the metal change equal to the patched RTL.
+A1's metal change holds every clock net's wire fixed while it routes, widened by the non-default rule's extra spacing where the net has one, so A1's clock nets have exactly A0's pins and wires (runs/route_6.rst), and `make a1-ndr` shows that every rewired net keeps the clock root nets' non-default spacing (nearest exactly at it; it fails on a planted wire at the LEF minimum).
 The 1.2 GHz grade is built, routed in A0's outline and pins, and signed off (SIGNOFF PASS) with every own check, on testbench 1.1.
 Review row R57's first fault (`write_now` dropped from `event_seen`) is proved unreachable on the RTL (`make prove-r57`), by a model checker where the equivalence check gave no answer.
 
 Open, or taken differently from the plan:
 
+- A1's response order (runs/a1_order.rst, review rows R69 to R80): the stand-in register and the eight spare flops that hold its state are outside the scan chains (R76), against full scan; a matching response misses cycle 5 when the stale response's beats wait behind an earlier response's last beat, as the interface says; the bench does not yet check `link_rx_credit` during the credit hold, two stale responses of one read in flight, or that responses with other tags keep cycle 5 while a stale response waits (cases for these were being written and did not land); the metal change needs 126 spare cells (118 gates, 8 flops) against the requirements' "about 20 gates" for the guard; the project's own equivalence check gave no answer on it (tools/README.rst), where sign-off's equiv and rtl checks pass.
+- Release 1.1's A1 is the one built from commit afc4ae2; A1 with the response order has passed the whole sign-off with `--record` but no `--release` run.
 - Testbench 1.1 weaknesses from its review: receive credits under fabric back-pressure are not checked (R64); a block with a stale write-slot flag passes, because the interface gives no least keystream-to-free-list latency for the model to bound its catch-up by (R65); later passes of a run over several seeds start with the design's unreset state (R67).
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
