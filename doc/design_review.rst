@@ -363,12 +363,12 @@ A row whose cover is not yet built says so.
      - Two stale responses of one read leave before the first one's GHASH result, and a single register that discards the next result hands the second stale result to the matching response as its verdict.
      - high
      - No result is discarded: results still come in order, each to its own check queue slot, also for an entry that has left. The register only notes that the check pointer is behind the head pointer and clears when the last result due to a slot that has left has come, so any number of stale entries may leave early. The specification (Stepping A1) now says so.
-     - assertions of the patched check queue in every A1 bench run: the register equals ``results_due > count`` and no push meets a slot whose result is due. Two stale responses of one read in flight: the cases added to ``test=stale_order`` in the second round, if they landed (see runs/a1_order.rst)
+     - assertions of the patched check queue in every A1 bench run: the register equals ``results_due > count`` and no push meets a slot whose result is due. Two stale responses of one read in flight are not yet a bench case
    * - R70
      - The plan asserted that holding the receive credits keeps a new response out of a freed slot without saying what the credits count or when they return, and a gate in front of the credit return could drop the held credits.
      - high
      - The specification now gives the 16 flit credits, the allowance of four responses (20 flits) up to the leaving of their last beat, and why a fifth response needs a credit returned after the hold; held credits stay owed and go back afterwards. The interface (Link receive) states when ``link_rx_credit`` stays low.
-     - assertion that no push meets a slot whose result is due, in every A1 bench run; the credit timing itself by the second round of ``test=stale_order``, if it landed
+     - assertion that no push meets a slot whose result is due, in every A1 bench run; the credit timing at the port is not yet checked by the bench
    * - R71
      - Holding every first beat while any stale entry is queued takes the 5-cycle first beat from unrelated responses, and the matching response misses cycle 5 when the stale response's beats wait behind an earlier response's last beat.
      - high
