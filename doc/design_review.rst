@@ -363,17 +363,17 @@ A row whose cover is not yet built says so.
      - Two stale responses of one read leave before the first one's GHASH result, and a single register that discards the next result hands the second stale result to the matching response as its verdict.
      - high
      - No result is discarded: results still come in order, each to its own check queue slot, also for an entry that has left. The register only notes that the check pointer is behind the head pointer and clears when the last result due to a slot that has left has come, so any number of stale entries may leave early. The specification (Stepping A1) now says so.
-     - assertions of the patched check queue in every A1 bench run: the register equals ``results_due > count`` and no push meets a slot whose result is due. Two stale responses of one read in flight are not yet a bench case
+     - assertions of the patched check queue in every A1 bench run: the register equals ``results_due > count`` and no push meets a slot whose result is due, and ``test=stale_order``'s 48 cases with two stale responses and the matching one of one read at several spacings, flit patterns and fabric stalls
    * - R70
      - The plan asserted that holding the receive credits keeps a new response out of a freed slot without saying what the credits count or when they return, and a gate in front of the credit return could drop the held credits.
      - high
      - The specification now gives the 16 flit credits, the allowance of four responses (20 flits) up to the leaving of their last beat, and why a fifth response needs a credit returned after the hold; held credits stay owed and go back afterwards. The interface (Link receive) states when ``link_rx_credit`` stays low.
-     - assertion that no push meets a slot whose result is due, in every A1 bench run; the credit timing at the port is not yet checked by the bench
+     - assertion that no push meets a slot whose result is due, in every A1 bench run; ``test=stale_order`` checks after every stale response that ``link_rx_credit`` stays low from the cycle after its poisoned last beat is on the output to 13 cycles after its header, and in 9 cases with the link kept busy shows the credits against the same traffic without the stale response; a hold that lasts beyond cycle 13, when the result comes later, is not judged at the port
    * - R71
      - Holding every first beat while any stale entry is queued takes the 5-cycle first beat from unrelated responses, and the matching response misses cycle 5 when the stale response's beats wait behind an earlier response's last beat.
      - high
      - The hold was narrowed to first beats with the stale response's tag (the same read while the tag is PENDING), with four spare compare flags. The matching response's exception is written in the interface (Fabric response channel, Latency and throughput); with gapless flits and a ready fabric it still meets cycle 5 when no earlier last beat waits.
-     - ``test=stale_order`` (the full-rate cases time the stale last beat by cycle 9 and the matching first beat in its cycle 5; the cases with a read ahead show the exception)
+     - ``test=stale_order`` (the full-rate cases time the stale last beat by cycle 9 and the matching first beat in its cycle 5; the cases with a read ahead show the exception; 24 cases with a stale response on another tag hold the first beat due in cycle 5)
    * - R72
      - The plan did not say whether the hold ends at the last beat's handshake or earlier, whether later beats of a held response also queue, or what a stale response after the matching one does.
      - medium

@@ -102,3 +102,18 @@ Equivalence
 With the earlier net names sign-off's equiv and rtl checks found no partner for the spare flops and the stand-in register, and with the flags on the decryptor's gated clock in the RTL, rtl found 4 of 18,658 registers' next states different (the tag match flags, which the layout recomputes in every cycle).
 Both were fixed as in run 10; on the final layout both checks pass, rtl with the same 7 multiplier points resting on random cycles as A0.
 ``make a1-equivalence`` (the project's own check with the equivalence checker of tools/README.rst) gave no answer on the run 7 and the final layout: after about 15 minutes of a 90-minute budget it found no relation between the registers.
+
+Bench cases for other tags, two stale responses and the receive credits
+------------------------------------------------------------------------
+
+The A1 bench patch (commit 03f0302) adds to ``test=stale_order``, which sign-off runs after ``test=errors`` with seeds 1 and 2:
+
+- 24 cases with a stale response on another tag: a first beat due in its cycle 5 is judged so unless a stale response of its own tag waits, from that stale response's cycle 6 until its last beat has left;
+- 48 cases with two stale responses and the matching one of one read (S1, S2, M) at several spacings, flit patterns and fabric stalls, a stall over beats 1 to 3 among them;
+- 9 cases with the link kept busy, which show the receive credits against the same traffic without the stale response, and after every stale response a check that ``link_rx_credit`` stays low from the cycle after its poisoned last beat is on the output to 13 cycles after its header.
+
+In the probe runs of the A1 bench (``make a1-probe``) all 12 runs passed on the A1 RTL. Planted faults in a copy of the RTL failed them: the same-tag compare taken as true for every tag (33 errors), the stale flags cleared on any pop (14), the credit hold dropped (154).
+The whole A1 sign-off of the build of commit 03f0302 (A0 rebuilt from the committed files, A1's synthesis and metal change, ``signoff run signoff/georgette_ide_a1.toml --record``, 10 threads, 54 minutes) gave SIGNOFF PASS (29 passed).
+In each of the two passes of ``test=errors`` (seeds 1 and 2) the bench printed the same figures: 134 order cases with 0 out of order, 24 other-tag cases with the first beat due in cycle 5 in 22 (13 of them ahead of queued stale beats), 48 two-stale cases with the second stale first beat held behind the first in 24, 9 credit cases (6 with credits in the same cycles as without the stale response), 187 credit windows with 534 cycles without a credit checked, and 409 first beats due in cycle 5 checked.
+Coverage stayed at 99.74% of lines and 99.82% of branches, mutants at 30 of 30 and 20 of 20, and every recorded figure equalled the earlier record (runs/signoff.csv unchanged); ``make a1-check-own`` and the layer XOR passed on the same build.
+A credit hold that lasts beyond cycle 13 after the stale header, because the tag check comes later, is not judged at the port; the assertions inside the check queue cover it.

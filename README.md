@@ -15,6 +15,7 @@ A1 differs from it in M2 to M7 and V1 to V6 only (runs/layer_xor.txt), and the 1
 
 A1 was changed after release 1.1 so that a stale response and the matching response for the same read no longer interleave their beats on the fabric (commits 77839c7 to 9c3ecd7, runs/a1_order.rst).
 Its figures come from the build of commit 21ea6d1 in this checkout: A0 rebuilt from the committed files (the same netlist and flow as below), A1's synthesis and metal change, and then `signoff run signoff/georgette_ide_a1.toml --record`, which gave **SIGNOFF PASS** (29 passed, frozen included) and renewed A1's rows of runs/signoff.csv, with `make a1-check-own` and the layer XOR, all passed.
+A1's bench then gained cases for other tags, two stale responses of one read and the receive credits (commit 03f0302). On a fresh build folder of that commit (A0 rebuilt, A1's synthesis and metal change), `signoff run signoff/georgette_ide_a1.toml --record` again gave **SIGNOFF PASS** (29 passed) with every recorded figure unchanged and the same coverage and mutant figures, and `make a1-check-own` (every own check, the 12 probe runs, the comparison with A0 and the NDR check) and the layer XOR passed (runs/a1_order.rst).
 A0 and the 1.2 GHz grade were not signed off again, because none of their inputs changed.
 
 The A0 and grade figures come from one fresh clone of commit afc4ae2 (testbench 1.1) with an empty build folder and an empty HOME.
@@ -92,14 +93,14 @@ A1's RTL and bench changes are patches (eco/a1_rtl.patch, eco/a1_bench.patch) th
 
 Closed: the specification and interface, the protocol models, the RTL and its testbench, constraints for both modes, synthesis, scan, floorplan, power grid, placement, clock tree, routing, the ECO stage and GDS of A0; A1's patches, bench, metal change, equivalence and layer XOR; the hand-off views of both revisions with stand-alone SDC; and the whole sign-off of both, SIGNOFF PASS, with every own check, all on the full-size design.
 A0 and the grade passed it from one clean-checkout `make signoff`; A1 with the response order passed it on this checkout's build (see Targets).
-A1 keeps a stale response's beats ahead of the matching response's for every spacing of the two headers, gaps in either response's flits and fabric stalls: the A1 bench's `test=stale_order` (134 cases a pass) fails on the previous A1 RTL (93 cases out of order) and passes on this one, and sign-off's equiv and rtl checks prove the metal change equal to the patched RTL.
+A1 keeps a stale response's beats ahead of the matching response's for every spacing of the two headers, gaps in either response's flits and fabric stalls: the A1 bench's `test=stale_order` (134 order cases a pass) fails on the previous A1 RTL (93 cases out of order) and passes on this one; its further cases (24 with a stale response on another tag, 48 with two stale responses of one read, 9 on the receive credits, and a credit check after every stale response) pass and fail on planted faults, and sign-off's equiv and rtl checks prove the metal change equal to the patched RTL.
 A1's metal change holds every clock net's wire fixed while it routes, widened by the non-default rule's extra spacing where the net has one, so A1's clock nets have exactly A0's pins and wires (runs/route_6.rst), and `make a1-ndr` shows that every rewired net keeps the clock root nets' non-default spacing (nearest exactly at it; it fails on a planted wire at the LEF minimum).
 The 1.2 GHz grade is built, routed in A0's outline and pins, and signed off (SIGNOFF PASS) with every own check, on testbench 1.1.
 Review row R57's first fault (`write_now` dropped from `event_seen`) is proved unreachable on the RTL (`make prove-r57`), by a model checker where the equivalence check gave no answer.
 
 Open, or taken differently from the plan:
 
-- A1's response order (runs/a1_order.rst, review rows R69 to R80): the stand-in register and the eight spare flops that hold its state are outside the scan chains (R76), against full scan; a matching response misses cycle 5 when the stale response's beats wait behind an earlier response's last beat, as the interface says; the bench does not yet check `link_rx_credit` during the credit hold, two stale responses of one read in flight, or that responses with other tags keep cycle 5 while a stale response waits (cases for these were being written and did not land); the metal change needs 126 spare cells (118 gates, 8 flops) against the requirements' "about 20 gates" for the guard; the project's own equivalence check gave no answer on it (tools/README.rst), where sign-off's equiv and rtl checks pass.
+- A1's response order (runs/a1_order.rst, review rows R69 to R80): the stand-in register and the eight spare flops that hold its state are outside the scan chains (R76), against full scan; a matching response misses cycle 5 when the stale response's beats wait behind an earlier response's last beat, as the interface says; the bench judges `link_rx_credit` during the credit hold only up to 13 cycles after the stale header, and a longer hold only through the check queue's assertions; the metal change needs 126 spare cells (118 gates, 8 flops) against the requirements' "about 20 gates" for the guard; the project's own equivalence check gave no answer on it (tools/README.rst), where sign-off's equiv and rtl checks pass.
 - Release 1.1's A1 is the one built from commit afc4ae2; A1 with the response order has passed the whole sign-off with `--record` but no `--release` run.
 - Testbench 1.1 weaknesses from its review: receive credits under fabric back-pressure are not checked (R64); a block with a stale write-slot flag passes, because the interface gives no least keystream-to-free-list latency for the model to bound its catch-up by (R65); later passes of a run over several seeds start with the design's unreset state (R67).
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
