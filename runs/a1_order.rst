@@ -117,3 +117,4 @@ The whole A1 sign-off of the build of commit 03f0302 (A0 rebuilt from the commit
 In each of the two passes of ``test=errors`` (seeds 1 and 2) the bench printed the same figures: 134 order cases with 0 out of order, 24 other-tag cases with the first beat due in cycle 5 in 22 (13 of them ahead of queued stale beats), 48 two-stale cases with the second stale first beat held behind the first in 24, 9 credit cases (6 with credits in the same cycles as without the stale response), 187 credit windows with 534 cycles without a credit checked, and 409 first beats due in cycle 5 checked.
 Coverage stayed at 99.74% of lines and 99.82% of branches, mutants at 30 of 30 and 20 of 20, and every recorded figure equalled the earlier record (runs/signoff.csv unchanged); ``make a1-check-own`` and the layer XOR passed on the same build.
 A credit hold that lasts beyond cycle 13 after the stale header, because the tag check comes later, is not judged at the port; the assertions inside the check queue cover it.
+On the same build ``signoff run signoff/georgette_ide_a1.toml --release`` (6 threads, 67 minutes) gave SIGNOFF PASS (30 passed, frozen and record included; runs/signoff_a1_release.txt holds its verdict lines), and ``make views VIEWS_VARIANT=a1`` wrote A1's views, whose views check and both stand-alone SDC checks passed.

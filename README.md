@@ -16,6 +16,7 @@ A1 differs from it in M2 to M7 and V1 to V6 only (runs/layer_xor.txt), and the 1
 A1 was changed after release 1.1 so that a stale response and the matching response for the same read no longer interleave their beats on the fabric (commits 77839c7 to 9c3ecd7, runs/a1_order.rst).
 Its figures come from the build of commit 21ea6d1 in this checkout: A0 rebuilt from the committed files (the same netlist and flow as below), A1's synthesis and metal change, and then `signoff run signoff/georgette_ide_a1.toml --record`, which gave **SIGNOFF PASS** (29 passed, frozen included) and renewed A1's rows of runs/signoff.csv, with `make a1-check-own` and the layer XOR, all passed.
 A1's bench then gained cases for other tags, two stale responses of one read and the receive credits (commit 03f0302). On a fresh build folder of that commit (A0 rebuilt, A1's synthesis and metal change), `signoff run signoff/georgette_ide_a1.toml --record` again gave **SIGNOFF PASS** (29 passed) with every recorded figure unchanged and the same coverage and mutant figures, and `make a1-check-own` (every own check, the 12 probe runs, the comparison with A0 and the NDR check) and the layer XOR passed (runs/a1_order.rst).
+On the same build `signoff run signoff/georgette_ide_a1.toml --release` gave **SIGNOFF PASS** (30 passed, frozen and record included, 67 minutes on 6 threads), and `make views VIEWS_VARIANT=a1` wrote A1's views, whose views check and both stand-alone SDC checks passed.
 A0 and the 1.2 GHz grade were not signed off again, because none of their inputs changed.
 
 The A0 and grade figures come from one fresh clone of commit afc4ae2 (testbench 1.1) with an empty build folder and an empty HOME.
@@ -24,7 +25,7 @@ A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, froze
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
 The three final layouts are byte for byte those of the clean build of f53d79a (A0's is the one first signed off at commit 005b092), and runs/signoff.csv was renewed from this run (only the power of A0 and A1 moved, in the last digit: 127.659 to 127.657 and 127.690 to 127.689 mW).
 Later commits change documents, records and A1's patches and scripts only.
-CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on commit b657d43, with A1's response order and its bench: 15 steps, 0 failed, 14 minutes.
+CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on commit c7e4b3a, with A1's response order and its bench: 15 steps, 0 failed, 25 minutes (beside an A1 sign-off run).
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | A0, 1.06 GHz | A1, 1.06 GHz | 1.2 GHz grade | from |
@@ -78,6 +79,7 @@ Over seeds 1 to 100 at both periods every test passes (2,200 of 2,200, runs/benc
 In the clean clone of afc4ae2 the grade gave **SIGNOFF PASS** (29 passed) with testbench 1.1, as did A0 and A1. On that build, after `make signoff`, `signoff run signoff/georgette_ide.toml --release` gave **SIGNOFF PASS** (29 passed, record included, 35 minutes) and `signoff run signoff/georgette_ide_a1.toml --release` **SIGNOFF PASS** (30 passed, frozen and record included, 33 minutes), and `signoff run signoff/georgette_ide_1200.toml --release` **SIGNOFF PASS** (30 passed, frozen and record included, 33 minutes).
 Release 1.1 is closed.
 Release 1.1 is A0, A1 and the 1.2 GHz grade with testbench 1.1; release 1.0 stays as built from commit a3879cc and was signed off with testbench 1.0.
+Release 1.1's A1 is the one built from commit afc4ae2. A1 with the stale response order, changed after it, passed `--release` on the build of commit c7e4b3a (see Targets), and its views are written by the same `make views VIEWS_VARIANT=a1`.
 
 ## RTL freeze and outline
 
@@ -101,7 +103,6 @@ Review row R57's first fault (`write_now` dropped from `event_seen`) is proved u
 Open, or taken differently from the plan:
 
 - A1's response order (runs/a1_order.rst, review rows R69 to R80): the stand-in register and the eight spare flops that hold its state are outside the scan chains (R76), against full scan; a matching response misses cycle 5 when the stale response's beats wait behind an earlier response's last beat, as the interface says; the bench judges `link_rx_credit` during the credit hold only up to 13 cycles after the stale header, and a longer hold only through the check queue's assertions; the metal change needs 126 spare cells (118 gates, 8 flops) against the requirements' "about 20 gates" for the guard; the project's own equivalence check gave no answer on it (tools/README.rst), where sign-off's equiv and rtl checks pass.
-- Release 1.1's A1 is the one built from commit afc4ae2; A1 with the response order has passed the whole sign-off with `--record` but no `--release` run.
 - Testbench 1.1 weaknesses from its review: receive credits under fabric back-pressure are not checked (R64); a block with a stale write-slot flag passes, because the interface gives no least keystream-to-free-list latency for the model to bound its catch-up by (R65); later passes of a run over several seeds start with the design's unreset state (R67).
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
