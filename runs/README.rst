@@ -123,7 +123,7 @@ Hold before the clock tree shows only that no path is short by construction.
      - as grade_1
      - as grade_1
    * - `a1_order <a1_order.rst>`_
-     - A1's metal change with the stale response order, on A0 rebuilt unchanged, SIGNOFF PASS; again with the bench cases for other tags, two stale responses and the credits (commit 03f0302), SIGNOFF PASS with the same figures
+     - A1's metal change with the stale response order, on A0 rebuilt unchanged, SIGNOFF PASS; again with the bench cases for other tags, two stale responses and the credits (commit 03f0302), SIGNOFF PASS with the same figures; no layout: A1's latest end of a tag check derived (29 cycles) and compared with scratch bench runs
      - A1 +47.3
      - 0
      - A1 +8.4

@@ -118,3 +118,43 @@ In each of the two passes of ``test=errors`` (seeds 1 and 2) the bench printed t
 Coverage stayed at 99.74% of lines and 99.82% of branches, mutants at 30 of 30 and 20 of 20, and every recorded figure equalled the earlier record (runs/signoff.csv unchanged); ``make a1-check-own`` and the layer XOR passed on the same build.
 A credit hold that lasts beyond cycle 13 after the stale header, because the tag check comes later, is not judged at the port; the assertions inside the check queue cover it.
 On the same build ``signoff run signoff/georgette_ide_a1.toml --release`` (6 threads, 67 minutes) gave SIGNOFF PASS (30 passed, frozen and record included; runs/signoff_a1_release.txt holds its verdict lines), and ``make views VIEWS_VARIANT=a1`` wrote A1's views, whose views check and both stand-alone SDC checks passed.
+
+Latest end of a tag check
+-------------------------
+
+The interface gave 26 cycles after the header as the latest end of a tag check with gapless data flits, in both steppings.
+That figure rests on the credit allowance: a header can only come once the last beat of the fourth kept response before it has left and its five credits have gone back, 6 cycles after that response's check ends at the soonest, and the checks of the three responses between and of its own take the GHASH unit 32 cycles after that check.
+In A1 a STALE response's last beat does not wait for its check, so its credits can go back earlier.
+From the RTL of A1 the header can come 5 cycles after that check ends when the last beat is loaded in the cycle of the result, 4 cycles when it is loaded a cycle before, and 3 cycles when it is loaded earlier, because the credit hold (``left_unchecked``) keeps ``link_rx_credit`` low until the cycle after the check ends.
+The latest end in A1 is therefore 32 less 3, 29 cycles after the header, and the interface (Latency and throughput) now gives 26 for A0 and 29 for A1 with this derivation.
+No RTL, layout or bench changed.
+
+The figure was compared with scratch runs of the bench at 0.943 ns, with a probe added to a copy of the decryptor (not kept) that notes each kept header, each check result and each last beat loaded into the output register.
+A tag check counts as gapless below when its own response and the three before it arrived without gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - checks
+     - latest end, any flits
+     - latest end, gapless
+     - least header lead over the fourth check before it
+   * - A0, ``test=random`` seeds 1 to 64
+     - 28,945
+     - 26
+     - 26 (914 checks)
+     - not probed
+   * - A1, the 12 runs of design.json
+     - 8,272
+     - 28 (``test=random`` seeds 3 and 4)
+     - 27 (``test=random`` seeds 1 and 2)
+     - not probed
+   * - A1, ``test=random`` seeds 1 to 64
+     - 29,480
+     - 28 (5 seeds)
+     - 28 once, 27 three times, 26 in 960 checks
+     - 6 after a checked response, and after a STALE one 5 (loaded in the cycle of its result), 4 (a cycle before) and 4 (two or more before)
+
+Every run passed.
+The least lead of 3 cycles was not seen, so whether 29 itself can be reached was not shown, and the bound was not proved by a formal tool.

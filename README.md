@@ -103,6 +103,7 @@ Review row R57's first fault (`write_now` dropped from `event_seen`) is proved u
 Open, or taken differently from the plan:
 
 - A1's response order (runs/a1_order.rst, review rows R69 to R80): the stand-in register and the eight spare flops that hold its state are outside the scan chains (R76), against full scan; a matching response misses cycle 5 when the stale response's beats wait behind an earlier response's last beat, as the interface says; the bench judges `link_rx_credit` during the credit hold only up to 13 cycles after the stale header, and a longer hold only through the check queue's assertions; the metal change needs 126 spare cells (118 gates, 8 flops) against the requirements' "about 20 gates" for the guard; the project's own equivalence check gave no answer on it (tools/README.rst), where sign-off's equiv and rtl checks pass.
+- The interface's latest end of a tag check in stepping A1, 29 cycles after the header with gapless flits against 26 in A0, is derived from the RTL's credit allowance and credit hold, not measured: scratch bench runs reached 28, and a header 4 cycles after the fourth check before it where the derivation allows 3, so whether 29 itself is reached was not shown, and no formal proof was run (runs/a1_order.rst).
 - Testbench 1.1 weaknesses from its review: receive credits under fabric back-pressure are not checked (R64); a block with a stale write-slot flag passes, because the interface gives no least keystream-to-free-list latency for the model to bound its catch-up by (R65); later passes of a run over several seeds start with the design's unreset state (R67).
 - A1's sign-off configuration freezes V7, M8, V8 and M9, not M1 to M7: sign-off's frozen check holds the layers it lists unchanged, and A1 changes M1 to M7 by design (base_layers holds what lies below M1).
 - The stand-alone SDC files give each port delay as a number against a named clock counted from a named register's clock pin (`-reference_pin`), as the project's constraints do, not from the ideal clock edge; a fixed number would hold at one corner only.
