@@ -25,7 +25,7 @@ A0 gave **SIGNOFF PASS** (28 passed), A1 gave **SIGNOFF PASS** (29 passed, froze
 Every own check of all three passed, A1's comparison with A0 and its clock NDR check included, and the layer XOR passed.
 The three final layouts are byte for byte those of the clean build of f53d79a (A0's is the one first signed off at commit 005b092), and runs/signoff.csv was renewed from this run (only the power of A0 and A1 moved, in the last digit: 127.659 to 127.657 and 127.690 to 127.689 mW).
 Later commits change documents, records and A1's patches and scripts only.
-CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on commit c7e4b3a, with A1's response order and its bench: 15 steps, 0 failed, 25 minutes (beside an A1 sign-off run).
+CI (`.ci/run`, fresh clone, empty HOME, four lanes of 4 threads) passed on commit 0766b12, with A1's response order, its bench and the A1 tag check bound in the interface: 15 steps, 0 failed, about 21 minutes (the grade's lane, 1,283 s).
 Figures marked as estimates rest on the SRAM's typical-only timing view and its Liberty power.
 
 | target | limit | A0, 1.06 GHz | A1, 1.06 GHz | 1.2 GHz grade | from |
