@@ -649,7 +649,7 @@ The tag check of a response ends 13 cycles after its header when no earlier chec
 With the data flits of every response arriving without gaps, it ends 26 cycles after the header at the latest (29 in stepping A1, where a STALE response's last beat does not wait for its tag check).
 The check queue holds four responses and each check takes the GHASH unit 8 cycles, so a check ends no later than 32 cycles after the check of the fourth response before it, or 22 cycles after its own header if that is later.
 The header can only come once the last beat of that fourth response has left and its five credits have gone back, which is 6 cycles after its check ends at the soonest.
-In stepping A1 the last beat of a STALE response can leave before its check ends, and the credit hold then lasts until the check ends, so the header can come 3 cycles after it.
+In stepping A1 the last beat of a STALE response can leave before its check ends, and the credit hold then lasts until the check ends, so the header can come 3 cycles after that check ends.
 A one-beat response is on the output 4 cycles after its request beat for a bad opcode or a read refused while requests are disabled, and 7 cycles after it for a configuration packet, when no request waits ahead of it, the output is free and no read beat waits.
 
 Resets
